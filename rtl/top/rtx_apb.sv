@@ -18,6 +18,7 @@ module rtx_apb (
   // core side
   input  logic         core_clk,
   input  logic         core_reset_n,
+  input  logic         scan_en,
 
   // control
   output logic         ctrl_enable,
@@ -202,6 +203,7 @@ module rtx_apb (
   logic [31:0] register_rdata;
   logic [31:0] hold_write;
   logic [31:0] hold_read;
+  logic [31:0] write_data_cleared;
   logic [11:0] irq_status;
   logic [11:0] irq_enable;
   logic [11:0] irq_set;
@@ -248,6 +250,9 @@ module rtx_apb (
   end
 
   assign start = (core_state == CoreIdle) && request_seen && !core_ack;
+
+  // Clear the written registers with a value that they all share in reset
+  assign write_data_cleared = core_reset_n ? held_wdata : 32'd0;
 
   // Serve the access
   always_ff @(posedge core_clk) begin
@@ -319,19 +324,30 @@ module rtx_apb (
   assign unit_done  = unit_schema ? schema_done : desc_done;
   assign unit_rdata = unit_schema ? schema_read_data : desc_read_data;
 
-  // Keep the holding registers of 64-bit entries
-  always_ff @(posedge core_clk) begin
-    if (!core_reset_n) begin
-      hold_write <= '0;
-      hold_read  <= '0;
-    end else begin
-      if (start && is_wide && held_write && !high_word) begin
-        hold_write <= held_wdata;
-      end
-      if (core_state == CoreUnit && unit_done && !held_write) begin
-        hold_read <= unit_rdata[63:32];
-      end
-    end
+  // Keep the holding registers of 64-bit entries, cleared in reset
+  logic hold_write_clk;
+  logic hold_read_clk;
+
+  clock_gate u_hold_write_gate (
+    .clk         (core_clk),
+    .enable      ((start && is_wide && held_write && !high_word) || !core_reset_n),
+    .test_enable (scan_en),
+    .gclk        (hold_write_clk)
+  );
+
+  always_ff @(posedge hold_write_clk) begin
+    hold_write <= write_data_cleared;
+  end
+
+  clock_gate u_hold_read_gate (
+    .clk         (core_clk),
+    .enable      ((core_state == CoreUnit && unit_done && !held_write) || !core_reset_n),
+    .test_enable (scan_en),
+    .gclk        (hold_read_clk)
+  );
+
+  always_ff @(posedge hold_read_clk) begin
+    hold_read <= core_reset_n ? unit_rdata[63:32] : 32'd0;
   end
 
   // Present the unit access
@@ -350,7 +366,6 @@ module rtx_apb (
       ctrl_page      <= 1'b0;
       reload_request <= 1'b0;
       irq_enable     <= '0;
-      sync_marker    <= '0;
     end else begin
       if (reload_finished) begin
         reload_request <= 1'b0;
@@ -364,16 +379,31 @@ module rtx_apb (
               reload_request <= 1'b1;
             end
           end
-          4'd4:    irq_enable          <= held_wdata[11:0];
-          4'd5:    sync_marker[31:0]   <= held_wdata;
-          4'd6:    sync_marker[63:32]  <= held_wdata;
-          4'd7:    sync_marker[95:64]  <= held_wdata;
-          4'd8:    sync_marker[127:96] <= held_wdata;
+          4'd4:    irq_enable <= held_wdata[11:0];
           default: begin
           end
         endcase
       end
     end
+  end
+
+  // Write the sync registers, one gated clock for each word
+  for (genvar w = 0; w < 4; w++) begin : g_sync
+    logic        sync_clk;
+    logic [31:0] stored;
+
+    clock_gate u_gate (
+      .clk         (core_clk),
+      .enable      ((start && register_hit && held_write && word_address == 4'(w + 5)) || !core_reset_n),
+      .test_enable (scan_en),
+      .gclk        (sync_clk)
+    );
+
+    always_ff @(posedge sync_clk) begin
+      stored <= write_data_cleared;
+    end
+
+    assign sync_marker[32*w +: 32] = stored;
   end
 
   // Set interrupt status ahead of a clear in the same cycle

@@ -65,7 +65,7 @@ module rtx_ingest #(
   logic [255:0] s0_inverted;
   logic [5:0]   s0_keep;
   logic [31:0]  s0_keep_bits;
-  logic [4:0]   s0_shift;
+  logic [3:0]   s0_shift;
   logic         s0_last;
   logic         s0_first;
   logic         s0_port;
@@ -87,7 +87,7 @@ module rtx_ingest #(
   logic         length_valid;
   logic         length_port;
   logic [32:0]  length_actual;
-  logic [5:0][255:0] marker_stage;
+  logic [4:0][127:0] marker_stage;
   logic [31:0]  byte_mismatch;
   logic         compare_valid;
   logic         compare_port;
@@ -191,7 +191,7 @@ module rtx_ingest #(
     s0_data      <= s_axis_tdata;
     s0_keep      <= keep_count;
     s0_keep_bits <= s_axis_tkeep;
-    s0_shift     <= 5'(keep_count + 6'd16);
+    s0_shift     <= keep_count[3:0];
     s0_last      <= s_axis_tlast;
     s0_first     <= accept_first;
     s0_port      <= next_port;
@@ -255,25 +255,28 @@ module rtx_ingest #(
   end
 
   // Compare the marker, the 16 bytes that end the packet. They lie in the
-  // last beat and may start in the upper half of the beat before it. The
-  // sync registers are rotated to the marker's place, byte j of the beat
-  // holding marker byte (j - keep + 16) mod 32, rather than moving the data.
-  assign marker_stage[0] = {128'd0, sync_marker};
+  // last beat and may start in the upper half of the beat before it. Beat
+  // byte j holds marker byte (j - keep) mod 16 wherever the keep bits place
+  // the marker, so the sync registers are rotated by keep mod 16 bytes and
+  // serve both halves of the beat, rather than moving the data.
+  assign marker_stage[0] = sync_marker;
 
-  for (genvar k = 0; k < 5; k++) begin : g_rotate
+  for (genvar k = 0; k < 4; k++) begin : g_rotate
     localparam int Step = 8 << k;
-    assign marker_stage[k + 1] = s0_shift[k] ? {marker_stage[k][255-Step:0], marker_stage[k][255 -: Step]} :
+    assign marker_stage[k + 1] = s0_shift[k] ? {marker_stage[k][127-Step:0], marker_stage[k][127 -: Step]} :
                                                marker_stage[k];
   end
 
   for (genvar j = 0; j < 32; j++) begin : g_marker
     if (j < 16) begin : g_low
       assign byte_mismatch[j] = s0_keep_bits[j] && !s0_keep_bits[j + 16] &&
-                                (s0_data[8*j +: 8] != marker_stage[5][8*j +: 8]);
+                                (s0_data[8*j +: 8] != marker_stage[4][8*j +: 8]);
     end else begin : g_high
-      assign byte_mismatch[j] = s0_keep_bits[j] ? (s0_data[8*j +: 8] != marker_stage[5][8*j +: 8]) :
-                                !s0_keep_bits[j - 16] &&
-                                (previous_upper[8*(j-16) +: 8] != marker_stage[5][8*j +: 8]);
+      logic [7:0] beat_byte;
+
+      assign beat_byte        = s0_keep_bits[j] ? s0_data[8*j +: 8] : previous_upper[8*(j-16) +: 8];
+      assign byte_mismatch[j] = (s0_keep_bits[j] || !s0_keep_bits[j - 16]) &&
+                                (beat_byte != marker_stage[4][8*(j-16) +: 8]);
     end
   end
 

@@ -157,7 +157,12 @@ module rtx_outbuf #(
   );
 
   // Write the status descriptors. APB and line updates never fall in the
-  // same cycle. They are core registers, so a core reset clears them.
+  // same cycle, so one value serves all four. They are core registers, so a
+  // core reset clears them.
+  logic [63:0] status_write_data;
+
+  assign status_write_data = apb_write_now ? desc_write_data : w_value;
+
   for (genvar lane = 0; lane < 4; lane++) begin : g_status
     logic        apb_hit;
     logic        line_hit;
@@ -178,7 +183,7 @@ module rtx_outbuf #(
       if (!rst_n) begin
         stored <= '0;
       end else begin
-        stored <= apb_hit ? desc_write_data : w_value;
+        stored <= status_write_data;
       end
     end
 

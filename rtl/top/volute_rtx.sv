@@ -169,6 +169,7 @@ module volute_rtx (
     .irq               (irq),
     .core_clk          (core_clk),
     .core_reset_n      (core_reset_n),
+    .scan_en           (scan_en),
     .ctrl_enable       (ctrl_enable),
     .ctrl_page         (ctrl_page),
     .reload_request    (reload_request),
