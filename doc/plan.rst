@@ -153,10 +153,10 @@ estimates.
      - scan flops
      - 4,096 flops
      - one read, one write
-   * - ingest buffer, 12 x 256
+   * - ingest buffer, 10 x 256
      - 1
      - scan flops
-     - 3,072 flops
+     - 2,560 flops
      - one write, one read for each running link
    * - lane frame stack, 16 deep
      - 4
@@ -238,7 +238,9 @@ them when 11\ *P*/16 <= 16\ *D*, so the largest block that keeps the full rate i
 
 Below this bound the link never waits on `in_ready`, and the ingest buffer is free in time for the next block.
 The ingest buffer has to hold the half of a block that its link has not yet taken when the block's last input
-beat arrives, 372 bytes for the largest full-rate block, so it is 12 input beats (384 bytes).
+beat arrives. That is 320 bytes for the workload's largest block of 640 payload bytes, so the buffer holds 10
+input beats (320 bytes). A block of up to 744 bytes still keeps its lane at full rate, but the input then waits
+for the buffer for a few cycles. A workload run with an 8-beat buffer gave 3.8357 fields a cycle.
 
 .. list-table::
    :header-rows: 1
