@@ -66,8 +66,11 @@ no held line and no block error. Every APB access must end within 16 wait states
 
 Every run starts with the same register checks: `ID`, `apb_pslverr` for writes to `ID`, `STATE`,
 `BLOCKS` and `HELD` and for accesses to unlisted addresses, a write and read-back of `IRQ_ENABLE`, and
-`BLOCKS` at 0. The APB master issues back-to-back transfers (`apb_psel` stays high between them)
-wherever the bench makes one access after another, and an idle cycle elsewhere.
+`BLOCKS` at 0. Two descriptor entries (126 and 127) then test the holding registers. One low-word write
+is followed by the high words of both entries, and both must read back that low word. A read of the high
+word of entry 126 after the low word of entry 127 must return the high word of entry 127. The APB master
+issues back-to-back transfers (`apb_psel` stays high between them) wherever the bench makes one access
+after another, and an idle cycle elsewhere.
 
 Each reload by `CTRL.RELOAD` is followed through `STATE`. `CTRL.RELOAD` must read 1 right after it is
 written, since a reload takes at least 256 cycles. The lanes' reload-done bits must then fall and rise
@@ -93,7 +96,7 @@ Case files
 The bench reads the files of the case-file contract and, from every case folder, ``rate.hex``: one 32-bit
 entry for each block, in block order, with the block's cycles by the lane rate table of the interface
 document (it leaves out every stall). The bench sums it for each lane. The `nullable` run uses the
-busiest lane's sum as one of its bounds, and the `strings` run compares it with its own count of
+lanes' sums in its least time, and the `strings` run compares it with its own count of
 1 + ceil(*L*/16) for the strings of each block, so that the two computations of the rate table must
 agree. The `workload` run prints the rate table's figure for phase 1 beside the measured one. The line
 counts of the status lines are computed by the bench from the lane, slot and block of every line in
@@ -141,11 +144,11 @@ the bench runs `apb_clk` at 10 ns.
        between measured and predicted cycle wanders by at most 12 cycles
    * - ``+test=nullable``
      - eight nullable ints per record, blocks of 16 records, at full rate. Prints
-       `nullable_fields_per_cycle`
+       `nullable_fields_per_cycle`, every term of the least time, and how far apart the column lines
+       leave `wr_*`
      - R5, `nullable`
-     - all checks, and the run takes at most 1.04 times its least time plus 40 cycles. The least time is
-       the largest of the busiest lane's ``rate.hex`` sum, two descriptor cycles for each column line,
-       and one cycle for each `wr_*` beat
+     - all checks, and the run takes at most 1.04 times its least time plus 40 cycles (see the next
+       section)
    * - ``+test=errors``
      - one block of each error class, each followed by a good block, then the `faults` case chained
        behind it. `irq` after the first error, `IRQ_STATUS` bits 11:8, masking by `IRQ_ENABLE`, clearing
@@ -199,12 +202,59 @@ the bench runs `apb_clk` at 10 ns.
        accepted for 300 cycles while the source offers one, every accepted block is written, and the
        lanes stay up
 
-Two pass criteria rest on figures of the interface document that are limits. The `nullable` bound uses the
-cost of two descriptor cycles for each column line (status lines use the status descriptor registers),
-which for this case equals the lanes' own time, so the case leaves the design almost no slack. The
-12-cycle wander allowed in the strings run covers the arbitration and staging of a line on its way to
-`wr_*`. The pass criteria of the rate runs catch a lane or a write path that is slower than the figures,
-but they cannot tell which of the two is at fault.
+Least time of the nullable run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The `nullable` case is limited by the write path and not by the lanes, as the interface document says of
+it (section Lane rates). Every block holds 16 records of 8 nullable int32 fields and sends 16 column lines
+(eight 64-byte value lines and eight 2-byte validity lines) and a status line. Four lanes at one field a
+cycle then need one column line every two cycles, which is all that the descriptor port can take. The run
+is timed from the first accepted beat to the last status line, and its least time is the largest of the
+terms below. Each term is a lower bound set by one resource at the rate that the interface document or the
+plan gives it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - resource and rate
+     - cycles
+   * - input
+     - one `s_axis` beat a cycle
+     - 1,275
+   * - lanes
+     - each lane from the cycle in which the packets ahead of its first block have passed the input, plus
+       its ``rate.hex`` sum (2,048)
+     - 2,106
+   * - merger grants
+     - one grant a cycle for each line and status line
+     - 120 + 1,088
+   * - merger into staging
+     - two 16-byte link beats a cycle (2,624 beats)
+     - 120 + 1,312
+   * - descriptor port
+     - one read and one write for each column line, none for a status line
+     - 120 + 2,048
+   * - `wr_*`
+     - one beat a cycle (1,664 beats)
+     - 120 + 1,664
+
+The write-path terms start at cycle 120, because 16 int32 values fill a line, so no column line is full
+before the last record of block 0 begins, after 15 records of 8 one-cycle fields. The descriptor port is
+idle until then, and its 2,048 cycles of work end no earlier than cycle 2,168. The least time is 2,168
+cycles, and the run passes at 2,295 cycles or fewer. The bench checks that every block holds 16 records of
+8 fields before it uses the 120 cycles.
+
+A status line takes a merger grant and two `wr_*` beats, but no descriptor port cycle, since it goes
+through its lane's status descriptor register. The bench makes no APB access during the run, so the
+port's APB cycle is counted as free. The interface document gives the port and `wr_*` figures as limits
+("at most") and does not say how often the APB cycle is kept, so the bound reads them as the rates that the
+write path keeps while APB is idle. The run also prints how far apart the column lines leave `wr_*`, which
+shows whether a miss lies in the write path (more than 2 cycles a line) or in the lanes.
+
+The 12-cycle wander allowed in the strings run covers the arbitration and staging of a line on its way to
+`wr_*`. Apart from the line spacing above, the pass criteria of the rate runs catch a lane or a write path
+that is slower than the figures, but they cannot tell which of the two is at fault.
 
 The look-up of a line and a descriptor write that land on the same entry in the same cycle cannot be
 aimed at from the ports. The descriptor races reach that cycle only by chance, and the bench cannot tell
@@ -255,14 +305,17 @@ counted. A test that cannot make one of its checks, because the case offers no b
 the check needs, fails instead of leaving the check out.
 
 Each of the main checks has been seen to fail on a bad input. A copy of the `small` case with one data
-byte changed, one with a status field changed, and one with `lines_before` raised each end in
-``BENCH FAIL`` with the matching error. A copy with one line moved to another block of its lane fails on
-the line count of its status line (``line count of slot 0 is 1, expected 2``), and a copy with a 4-byte line
+byte changed, one with a status field changed, and one with `lines_before` raised each end in ``BENCH
+FAIL`` with the matching error. A copy with one line moved to another block of its lane fails on the line
+count of its status line (``line count of slot 0 is 1, expected 2``), and a copy with a 4-byte line
 relabelled as 33 bytes fails on the line shape (``33 bytes in 1 beats, expected 2``). A copy of the bench
 that holds `wr_ready` at 0 from cycle 20,000 on (15,000 for `power` and `strings`, which end sooner) made
-every run end with ``BENCH FAIL`` within 2.4 s of wall time. The reload check and the rate checks fail on the RTL of this checkout, as the results below
-show. The checks after `pm_pgood` falls, the descriptor races, the drain check of the hold tests and the
-checks with `ENABLE` cleared have not been seen to fail.
+every run end with ``BENCH FAIL`` within 2.4 s of wall time. Copies of the bench that clear the write
+holding register between the two high-word writes, or read the low word of entry 126 again before its high
+word, fail on the holding-register checks. The reload check failed on earlier RTL of this design (reload
+done never fell), and the `nullable` bound fails on the RTL of this checkout. The checks after `pm_pgood`
+falls, the descriptor races, the drain check of the hold tests and the checks with `ENABLE` cleared have
+not been seen to fail.
 
 The bench's steps sit in three classes (`Verdict`, `ApbMaster` and `Tests`). Verilator copies a task into
 every place that calls it, and as class methods they are compiled once, so the bench builds in about a
@@ -272,9 +325,10 @@ Results
 -------
 
 The table gives the runs made by ``signoff run signoff/volute_rtx.toml --only design,bench`` against
-the RTL of this checkout, with the wall time of each on one core of the build machine. Together the
-eleven runs took 22.8 s of simulation. The design check passed, and the bench check failed with 6 of
-the 11 runs passing. Since the `workload` run fails, sign-off records no `bench_fields_per_cycle`.
+the RTL of this checkout, with the wall time of each on the shared build machine under load. Together
+the eleven runs took 35.4 s of wall time (34.7 s of CPU), within the 40 s that sign-off allows. The design
+check passed, and the bench check passed 10 of the 11 runs. The `nullable` run fails and stands on the
+pending list.
 
 .. list-table::
    :header-rows: 1
@@ -285,64 +339,76 @@ the 11 runs passing. Since the `workload` run fails, sign-off records no `bench_
      - wall time (s)
      - figures, first error
    * - ``+test=workload``
-     - fail
-     - 35,234
-     - 3.1
-     - `fields_per_cycle` 3.9556 (the rate table allows 4.0); then the page switch: `CTRL.RELOAD` raises `pm_ack` and takes the lanes down, and `STATE` stays 0x6FF (reload done never falls). `power_start_ns` and `power_end_ns` are not reached
+     - pass
+     - 36,251
+     - 4.2
+     - `fields_per_cycle` 3.9561 (the rate table allows 4.0), `power_start_ns` 35,910, `power_end_ns` 39,499
    * - ``+test=mixed``
-     - fail
-     - 25,612
-     - 2.2
-     - the reload ahead of `edges`: `STATE` stays 0x6FF, reload done never falls
+     - pass
+     - 33,920
+     - 3.2
+     -
    * - ``+test=strings``
      - pass
-     - 19,743
-     - 1.5
+     - 19,896
+     - 1.8
      - `string_bytes_per_cycle` 2.703 against 2.727 by the rate table; widest wander 11 cycles
    * - ``+test=nullable``
      - fail
-     - 16,287
-     - 1.5
-     - `nullable_fields_per_cycle` 2.6615; 3,078 cycles against a least time of 2,048 (lanes 2,048, descriptor port 2,048, `wr_*` beats 1,664)
+     - 16,323
+     - 1.9
+     - `nullable_fields_per_cycle` 2.9341; 2,792 cycles against a least time of 2,168 (limit 2,295). The
+       column lines left `wr_*` 2.56 cycles apart, against 2 for the descriptor port
    * - ``+test=errors``
-     - fail
-     - 20,491
-     - 1.8
-     - the reload ahead of `faults`: `STATE` stays 0x6FF, reload done never falls
+     - pass
+     - 24,163
+     - 2.4
+     -
    * - ``+test=power``
      - pass
-     - 19,140
-     - 1.6
+     - 19,338
+     - 1.8
      - 6 blocks lost after `pm_pgood` fell, with 119 of their lines not written
    * - ``+test=descriptors``
      - pass
-     - 26,575
-     - 2.4
+     - 26,413
+     - 2.5
      -
    * - ``+test=reset_core``
      - pass
-     - 35,720
-     - 2.7
+     - 35,477
+     - 3.9
      -
    * - ``+test=reset_apb``
      - pass
-     - 21,886
-     - 1.8
+     - 21,751
+     - 3.0
      -
    * - ``+test=reset_min``
-     - fail
-     - 20,734
-     - 1.7
-     - the reload of the second pass of `small`: `STATE` stays 0x6FF, reload done never falls
+     - pass
+     - 78,258
+     - 7.7
+     -
    * - ``+test=stress +seed=1``
      - pass
-     - 34,694
-     - 3.5
+     - 30,311
+     - 2.9
      - `ENABLE` cleared with a packet in progress
 
-Every reload by `CTRL.RELOAD` with the lanes up fails in the same way: `pm_ack` rises within about 10
-cycles of the write, the lanes go down, and they do not come up again. The reload at power-up, in the
-`power` run, passes.
+Mutants
+~~~~~~~
+
+``signoff run signoff/volute_rtx.toml --only mutants`` did not draw any mutant. Before it draws, it runs
+every run on the RTL as Yosys reads it, with no mutant on, and there all eleven runs fail at the first
+register checks: ``write to ID: write of 000 completes without apb_pslverr``, then `ID` reads 0 with
+`apb_pslverr` and `IRQ_ENABLE` reads 0 after a write. The same runs pass on the RTL as Verilator reads
+it. The difference lies in `rtx_apb`. A build with only `rtx_apb` taken from Yosys (through
+``read_slang`` or ``read_verilog``) fails in the same way, and beside the RTL instance, fed the same
+inputs, the Yosys reading raises `apb_pready` for the first read of `ID` one `apb_clk` cycle later.
+Neither the clock gate model nor the bench's sampling of the APB outputs changes this. The check took
+6 minutes with two threads to reach this point, so the catch rates and the survivors are not known.
+Note that the merger's grant assertions are not part of the RTL as Yosys reads it, so a mutant in
+`rtx_merge` is caught only at the ports.
 
 Running the bench
 -----------------

@@ -693,6 +693,29 @@ module volute_rtx_tb;
   real apb_done_time = -1.0;
   bit apb_back_to_back = 1'b1;
 
+  // The access tasks set these, and the pins follow them at each falling edge of apb_clk. The slave's outputs are
+  // read at the same falling edge. Neither then races the slave's flops at the rising edge, whatever order the
+  // simulator runs the class's code and the design's processes in.
+  logic apb_psel_next = 1'b0;
+  logic apb_penable_next = 1'b0;
+  logic apb_pwrite_next = 1'b0;
+  logic [11:0] apb_paddr_next = '0;
+  logic [31:0] apb_pwdata_next = '0;
+  logic apb_pready_seen = 1'b0;
+  logic apb_pslverr_seen = 1'b0;
+  logic [31:0] apb_prdata_seen = '0;
+
+  always @(negedge apb_clk) begin
+    apb_psel <= apb_psel_next;
+    apb_penable <= apb_penable_next;
+    apb_pwrite <= apb_pwrite_next;
+    apb_paddr <= apb_paddr_next;
+    apb_pwdata <= apb_pwdata_next;
+    apb_pready_seen <= apb_pready;
+    apb_pslverr_seen <= apb_pslverr;
+    apb_prdata_seen <= apb_prdata;
+  end
+
   // The access tasks live in one object, so that the compiled bench holds them once and not at every call.
   // With apb_back_to_back, an access that follows another at once keeps apb_psel high and starts its setup
   // phase in the cycle after the last one ended; otherwise one idle cycle comes between them.
@@ -703,13 +726,13 @@ module volute_rtx_tb;
       int waited;
       if (!apb_back_to_back || $realtime != apb_done_time)
         @(posedge apb_clk);
-      apb_psel <= 1'b1;
-      apb_penable <= 1'b0;
-      apb_pwrite <= write;
-      apb_paddr <= address;
-      apb_pwdata <= write_data;
+      apb_psel_next = 1'b1;
+      apb_penable_next = 1'b0;
+      apb_pwrite_next = write;
+      apb_paddr_next = address;
+      apb_pwdata_next = write_data;
       @(posedge apb_clk);
-      apb_penable <= 1'b1;
+      apb_penable_next = 1'b1;
       waited = 1;
       completed = 1'b0;
       read_data = '0;
@@ -719,10 +742,10 @@ module volute_rtx_tb;
         waited++;
         if (!apb_rst_n)
           break;
-        if (apb_pready) begin
+        if (apb_pready_seen) begin
           completed = 1'b1;
-          read_data = apb_prdata;
-          slave_error = apb_pslverr;
+          read_data = apb_prdata_seen;
+          slave_error = apb_pslverr_seen;
           break;
         end
         if (waited - 1 > APB_GIVE_UP)
@@ -736,8 +759,8 @@ module volute_rtx_tb;
                        waited - 2, APB_WAIT_STATES));
       last_access_cycles = waited;
       apb_done_time = $realtime;
-      apb_psel <= 1'b0;
-      apb_penable <= 1'b0;
+      apb_psel_next = 1'b0;
+      apb_penable_next = 1'b0;
       if (completed && slave_error && !write && read_data != 0)
         fail($sformatf("read of %03h with apb_pslverr returns %h, not 0", address, read_data));
     endtask
@@ -1093,6 +1116,14 @@ module volute_rtx_tb;
       apb_read(REG_BLOCKS, data);
       if (data != 0)
         fail($sformatf("BLOCKS reads %0d before any block", data));
+
+      // one low word serves two high-word writes, and a high-word read returns the entry of the last low read
+      apb_write(entry_address(126), 32'h1234_5678);
+      apb_write(entry_address(126) + 12'd4, 32'h0000_00A1);
+      apb_write(entry_address(127) + 12'd4, 32'h0000_00B2);
+      apb_expect(entry_address(126), 32'h1234_5678, '1, "low word of entry 126 after one low-word write");
+      apb_expect(entry_address(127), 32'h1234_5678, '1, "low word of entry 127 after a second high-word write");
+      apb_expect(entry_address(126) + 12'd4, 32'h0000_00B2, '1, "high word after the low word of entry 127 was read");
     endtask
 
     // Program a case and bring the lanes up
@@ -1420,48 +1451,108 @@ module volute_rtx_tb;
       check_end(block_offset + block_count, 32'h0);
     endtask
 
+    // The nullable case is write-path bound: every column line costs two descriptor port cycles, and with
+    // four lanes at one field a cycle the port is busy in every cycle once the first line is full.
     task automatic test_nullable();
       longint cycles;
-      longint lane_bound;
-      longint line_bound;
-      longint beat_bound;
       longint least;
+      longint first_written;
+      longint last_written;
       load_case("nullable", 1'b0, 0);
       bring_up(case_page, 1'b0, 1'b1);
       start_traffic(beat_count, 0, 0);
       wait_all("nullable");
       cycles = last_status_cycle - first_accept_cycle + 1;
-      rate_bounds(lane_bound, line_bound, beat_bound);
-      least = lane_bound;
-      if (line_bound > least)
-        least = line_bound;
-      if (beat_bound > least)
-        least = beat_bound;
-      note($sformatf("%0d fields in %0d cycles; the least is %0d (busiest lane %0d, descriptor port %0d, wr_* %0d)",
-                     field_count, cycles, least, lane_bound, line_bound, beat_bound));
+      least = least_cycles();
+      first_written = line_cycle[1];
+      last_written = line_cycle[1];
+      for (int i = 2; i <= line_count; i++) begin
+        if (line_cycle[i] < first_written)
+          first_written = line_cycle[i];
+        if (line_cycle[i] > last_written)
+          last_written = line_cycle[i];
+      end
+      note($sformatf("%0d fields in %0d cycles; the column lines left wr_* from cycle %0d to %0d of the run, %0.3f cycles apart",
+                     field_count, cycles, first_written - first_accept_cycle + 1, last_written - first_accept_cycle + 1,
+                     real'(last_written - first_written) / real'(line_count - 1)));
       $display("FIGURE nullable_fields_per_cycle %0.4f", real'(field_count) / real'(cycles));
       if (real'(cycles) > 1.04 * real'(least) + 40.0)
         fail($sformatf("nullable records take %0d cycles, over 1.04 times the least of %0d plus 40", cycles, least));
       check_end(block_offset + block_count, 32'h0);
     endtask
 
-    // Least cycles of the loaded case: the busiest lane by the rate table (rate.hex), two descriptor cycles for
-    // each column line, and one cycle for each wr_* beat
-    function automatic void rate_bounds(output longint lane_bound, output longint line_bound,
-                                        output longint beat_bound);
+    // Least cycles of the nullable case, from the first accepted beat to the last status line, by the rates
+    // that the interface document and the plan give. Each term is a lower bound, and the largest is taken.
+    function automatic longint least_cycles();
       longint lane_cycles [4];
-      for (int lane = 0; lane < 4; lane++)
-        lane_cycles[lane] = 0;
+      longint lane_start [4];
+      longint lane_bound;
+      longint first_line;
+      longint link_beats;
+      longint wr_beats;
+      longint terms [6];
+      string names [6];
+      longint least;
+      int records;
+
+      // check the case shape that the first-line term rests on
+      records = int'(meta_mem[2]);
       for (int b = 0; b < block_count; b++)
-        lane_cycles[(b + block_offset) % 4] += longint'(rate_mem[b + 1]);
+        if (status_mem[block_status[b]][63:32] != 32'd16)
+          fail($sformatf("nullable block %0d holds %0d records, not 16, so its bound does not hold", b,
+                         status_mem[block_status[b]][63:32]));
+      if (records == 0 || field_count != 8 * records)
+        fail($sformatf("the nullable case has %0d fields in %0d records, not 8 in each", field_count, records));
+
+      // each lane starts when the packets ahead of its first block have passed the input, a beat a cycle
+      for (int lane = 0; lane < 4; lane++) begin
+        lane_cycles[lane] = 0;
+        lane_start[lane] = -1;
+      end
+      for (int b = 0; b < block_count; b++) begin
+        int lane;
+        lane = (b + block_offset) % 4;
+        lane_cycles[lane] += longint'(rate_mem[b + 1]);
+        if (lane_start[lane] < 0)
+          lane_start[lane] = longint'(block_first_beat[b] - 1);
+      end
       lane_bound = 0;
       for (int lane = 0; lane < 4; lane++)
-        if (lane_cycles[lane] > lane_bound)
-          lane_bound = lane_cycles[lane];
-      line_bound = 2 * longint'(line_count);
-      beat_bound = 2 * longint'(status_count);
-      for (int i = 1; i <= line_count; i++)
-        beat_bound += line_bytes(i) <= 32 ? 1 : 2;
+        if (lane_start[lane] >= 0 && lane_start[lane] + lane_cycles[lane] > lane_bound)
+          lane_bound = lane_start[lane] + lane_cycles[lane];
+
+      // 16 int32 values fill a line, so no column line is full before the last record of block 0 starts
+      first_line = longint'(rate_mem[1]) - 8;
+
+      // write path: a line takes a link beat for each 16 bytes and a wr_* beat for each 32, a status line one
+      // link beat and two wr_* beats
+      link_beats = longint'(status_count);
+      wr_beats = 2 * longint'(status_count);
+      for (int i = 1; i <= line_count; i++) begin
+        link_beats += longint'((line_bytes(i) + 15) / 16);
+        wr_beats += line_bytes(i) <= 32 ? 1 : 2;
+      end
+
+      names[0] = "input, a beat a cycle";
+      terms[0] = longint'(beat_count);
+      names[1] = "busiest lane by rate.hex, from its first block";
+      terms[1] = lane_bound;
+      names[2] = "merger, a grant a cycle";
+      terms[2] = first_line + longint'(line_count + status_count);
+      names[3] = "merger into staging, two link beats a cycle";
+      terms[3] = first_line + (link_beats + 1) / 2;
+      names[4] = "descriptor port, two cycles a column line";
+      terms[4] = first_line + 2 * longint'(line_count);
+      names[5] = "wr_*, a beat a cycle";
+      terms[5] = first_line + wr_beats;
+      least = 0;
+      for (int i = 0; i < 6; i++) begin
+        note($sformatf("least by %s: %0d cycles", names[i], terms[i]));
+        if (terms[i] > least)
+          least = terms[i];
+      end
+      note($sformatf("no column line is full before cycle %0d", first_line));
+      return least;
     endfunction
 
     task automatic test_errors();
