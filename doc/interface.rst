@@ -556,11 +556,32 @@ A lane retires one field a cycle when its FIFO holds the bytes. The costs are th
    * - end of a record, start of a block, end of a block
      - 0
 
-These rates hold while the lane's output keeps up. Every line costs the top one descriptor read and one
-descriptor write on a single port, so the four lanes together can send at most one line every two
-cycles, less the APB slot, and at most one `wr_*` beat a cycle. A block that sends many partial lines,
-such as 16 records of 8 nullable int32 fields with a 2-byte validity line in every column, is limited
-by these and not by the lanes.
+These rates hold while the lane's output keeps up. With `wr_ready` at 1, the top keeps the following
+capacities for the four lanes together:
+
+.. list-table::
+   :header-rows: 1
+
+   * - resource
+     - capacity
+     - taken by
+   * - `rtx_merge` grants
+     - one a cycle
+     - every column line and every status beat
+   * - staging writes
+     - two 16-byte link beats a cycle
+     - every link beat of a line or status beat
+   * - descriptor port
+     - one read or one write a cycle
+     - one read and one write for each column line, so one column line every two cycles
+   * - `wr_*`
+     - one beat a cycle
+     - one beat for a line of at most 32 bytes, two for a longer line or a status line
+
+A status line uses its lane's status descriptor register and takes no descriptor port cycle. The port
+gives APB a cycle only when an APB access to a descriptor entry is waiting, and the lines then wait that
+one cycle. A block that sends many partial lines, such as 16 records of 8 nullable int32 fields with a
+2-byte validity line in every column, is limited by the descriptor port and not by the lanes.
 
 Error codes
 -----------
