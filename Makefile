@@ -38,6 +38,7 @@ mutants:
 
 -include flow/lane/lane.mk
 -include flow/top/top.mk
+-include flow/signoff_sim.mk
 
 ci:
 	scripts/ci.sh
