@@ -810,6 +810,10 @@ ends is served normally.
    * - `lane_rst_n` asserted
      - the lane's `in_ready` and `out_valid` 0, `sts_idle` 1
 
+At power-on every register is undefined, so the two resets must overlap there: `apb_rst_n` must be
+asserted before `core_rst_n` is released, because the core side of the APB crossing samples the APB
+side's request as soon as its own reset ends. Later, each reset can be applied alone.
+
 A reset of `core_rst_n` alone clears the core registers and the lanes. The descriptor table and the
 master schema store are SRAMs and keep their contents, which are undefined after power-on, so software
 writes them before it sets `ENABLE`. A reset of `apb_rst_n` alone clears only the APB slave. An access
