@@ -58,29 +58,56 @@ module lane_ingress (
   assign take_trailer = accept & (in_kind == KIND_TRAILER);
   assign take_schema  = accept & (in_kind == KIND_SCHEMA);
 
-  // Payload bytes still expected for the block being received, counted from byte 0 of its first DATA beat
+  // Payload bytes still expected for the block being received, counted from byte 0 of its first DATA beat. The
+  // header's size and skip are registered as they arrive and added in the next cycle, because the link's budget
+  // leaves no room for an adder behind the pins.
   logic [31:0] expect_bytes;
+  logic [31:0] expect_now;
+  logic        header_fresh;
+  logic [31:0] fresh_size;
+  logic [3:0]  fresh_skip;
   logic        expect_more;
   logic [4:0]  beat_end;
   logic        beat_last;
 
-  assign expect_more = (expect_bytes != 32'd0);
-  assign beat_last   = (expect_bytes <= 32'd16);
-  assign beat_end    = beat_last ? expect_bytes[4:0] : 5'd16;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      header_fresh <= 1'b0;
+    end else begin
+      header_fresh <= take_header;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take_header) begin
+      fresh_size <= in_data[63:32];
+      fresh_skip <= in_data[99:96];
+    end
+  end
+
+  always_comb begin
+    if (!header_fresh) begin
+      expect_now = expect_bytes;
+    end else if (fresh_size == 32'd0) begin
+      expect_now = 32'd0;
+    end else begin
+      expect_now = fresh_size + {28'd0, fresh_skip};
+    end
+  end
+
+  assign expect_more = (expect_now != 32'd0);
+  assign beat_last   = (expect_now <= 32'd16);
+  assign beat_end    = beat_last ? expect_now[4:0] : 5'd16;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       expect_bytes <= 32'd0;
-    end else if (take_header) begin
-      if (in_data[63:32] == 32'd0) begin
-        expect_bytes <= 32'd0;
-      end else begin
-        expect_bytes <= in_data[63:32] + {28'd0, in_data[99:96]};
-      end
     end else if (take_trailer) begin
       expect_bytes <= 32'd0;
     end else if (take_data && expect_more) begin
-      expect_bytes <= expect_bytes - {27'd0, beat_end};
+      expect_bytes <= expect_now - {27'd0, beat_end};
+    end else begin
+      expect_bytes <= expect_now;
     end
   end
 
@@ -131,7 +158,7 @@ module lane_ingress (
 
   logic [5:0] data_level_after;
 
-  // Apply the pop last, because it comes late from the window
+  // Move the pointers and the level
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       data_write <= DATA_DEPTH'(1);
@@ -155,19 +182,18 @@ module lane_ingress (
   assign data_starved = data_head[134];
 
   // Header queue
-  wire  [126:0]           header_selected [BLOCK_DEPTH];
-  logic [126:0]           header_entry;
+  wire  [99:0]            header_selected [BLOCK_DEPTH];
+  logic [99:0]            header_entry;
   logic [BLOCK_DEPTH-1:0] header_write;
   logic [BLOCK_DEPTH-1:0] header_read;
   logic [2:0]             header_count_level;
-  logic [126:0]           header_head;
+  logic [99:0]            header_head;
 
-  // Keep the payload size's high part less one with the header, for the lane's byte counter
-  assign header_entry = {in_data[63:37] - 27'd1, in_data[99:0]};
+  assign header_entry = in_data[99:0];
 
   for (genvar i = 0; i < BLOCK_DEPTH; i++) begin : g_header
-    logic         entry_clk;
-    logic [126:0] entry;
+    logic        entry_clk;
+    logic [99:0] entry;
 
     clock_gate u_gate (
       .clk         (clk),
@@ -180,7 +206,7 @@ module lane_ingress (
       entry <= header_entry;
     end
 
-    assign header_selected[i] = entry & {127{header_read[i]}};
+    assign header_selected[i] = entry & {100{header_read[i]}};
   end
 
   always_comb begin
@@ -211,7 +237,7 @@ module lane_ingress (
   assign header_size  = header_head[63:32];
   assign header_block = header_head[95:64];
   assign header_skip  = header_head[99:96];
-  assign header_size_less = header_head[126:100];
+  assign header_size_less = header_head[63:37] - 27'd1;
 
   // Trailer queue
   logic [7:0]             trailer_memory [BLOCK_DEPTH];

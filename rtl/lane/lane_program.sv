@@ -940,8 +940,12 @@ module lane_program (
   endfunction
 
   assign pass      = ~stall & ~early_fault;
-  assign plan_pass = plan_fetch(1'b1);
-  assign plan_hold = plan_fetch(1'b0);
+  // Evaluate the plans in a process, since a continuous assignment is not sensitive to the signals that
+  // the function reads, and an event-driven simulator would never update it
+  always_comb begin
+    plan_pass = plan_fetch(1'b1);
+    plan_hold = plan_fetch(1'b0);
+  end
 
   assign load_first      = pass ? plan_pass.load_first : plan_hold.load_first;
   assign load_body       = pass ? plan_pass.load_body : plan_hold.load_body;

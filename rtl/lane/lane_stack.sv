@@ -222,11 +222,6 @@ module lane_stack (
   logic [3:0] array_index;
   logic       array_valid;
 
-  assign array_address = frame_address[array_index];
-  assign array_target  = frame_target[array_index];
-  assign array_vslot   = frame_vslot[array_index];
-  assign array_close   = frame_close[array_index];
-
   logic [4:0] outer_array;
 
   assign outer_array = frame_below[array_index];
@@ -374,7 +369,7 @@ module lane_stack (
     assign frame_waiting[k]    = waiting;
   end
 
-  // Copy of the innermost array's changing fields
+  // Copy of the innermost array's fields, so that the program reads them from registers
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       array_valid      <= 1'b0;
@@ -390,6 +385,20 @@ module lane_stack (
       array_body_valid <= 1'b0;
     end else if (body_capture) begin
       array_body_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push && (push_kind == KIND_ARRAY)) begin
+      array_address <= push_address;
+      array_target  <= push_target;
+      array_vslot   <= push_vslot;
+      array_close   <= push_close;
+    end else if (array_pop) begin
+      array_address <= frame_address[outer_array[3:0]];
+      array_target  <= frame_target[outer_array[3:0]];
+      array_vslot   <= frame_vslot[outer_array[3:0]];
+      array_close   <= frame_close[outer_array[3:0]];
     end
   end
 

@@ -50,8 +50,9 @@ module lane_window (
     end
   end
 
-  // Remove the consumed beats, then fill the first free place from the queue. The shift of a block transition is known
-  // from registers, the one of a field only late in the cycle, so both are formed and the transition selects.
+  // Remove the consumed beats, then put the beat taken from the queue in the first free place. The shift of a block
+  // transition is known from registers, the one of a field only late in the cycle, so both are formed and the
+  // transition selects.
   logic [127:0] kept_bytes   [2][3];
   logic [15:0]  kept_mask    [2][3];
   logic         kept_last    [2][3];
@@ -101,7 +102,7 @@ module lane_window (
   always_comb begin
     for (int c = 0; c < 2; c++) begin
       for (int i = 0; i < 3; i++) begin
-        next_valid[c][i] = kept_valid[c][i] | (head_valid & ((i == 0) || kept_valid[c][i - 1]));
+        next_valid[c][i] = kept_valid[c][i] | (head_pop & ((i == 0) || kept_valid[c][i - 1]));
         if (kept_valid[c][i]) begin
           next_bytes[c][i]   = kept_bytes[c][i];
           next_mask[c][i]    = kept_mask[c][i];
@@ -117,7 +118,9 @@ module lane_window (
     end
   end
 
-  assign head_pop = head_valid & ~(transition ? kept_valid[1][2] : kept_valid[0][2]);
+  // Take a beat whenever the place fetched ahead is free before this cycle's shift. The pop then comes from
+  // registers alone, and the window still holds two beats while it moves by one beat a cycle.
+  assign head_pop = head_valid & ~beat_valid[2];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -172,11 +175,13 @@ module lane_window (
     end
   end
 
-  // The offset is held one-hot for the short rotations of the length loop, in a second inverted one-hot copy for the
-  // first bytes, and binary for the wide byte rotation, so each copy drives a light load. The copies are encoded
-  // differently because synthesis merges registers that have the same input.
+  // The offset is held one-hot for the program's rotations, once more for each of the length loop's rotations, in an
+  // inverted one-hot copy for the first bytes, and binary for the wide byte rotation, so each copy drives a light
+  // load. The copies differ in encoding or reset because synthesis merges registers that have the same input.
   logic [15:0] offset_next;
   logic [15:0] near_cold;
+  logic [15:0] stop_offset;
+  logic [15:0] avail_cold;
   logic [3:0]  offset_inverse;
   logic [3:0]  offset_copy;
   logic [3:0]  offset_code;
@@ -205,6 +210,12 @@ module lane_window (
   end
 
   assign offset_copy = ~offset_inverse;
+
+  // Keep the loop's copies without a reset. They take the offset's reset value in the second cycle of a lane reset.
+  always_ff @(posedge clk) begin
+    stop_offset <= offset_next;
+    avail_cold  <= ~offset_next;
+  end
 
   // Rotate the 32-byte window to the offset
   logic [255:0] window;
@@ -235,8 +246,8 @@ module lane_window (
     stop  = 12'd0;
     avail = 16'd0;
     for (int k = 0; k < 16; k++) begin
-      stop  = stop | (window_stop[k +: 12] & {12{offset[k]}});
-      avail = avail | (window_avail[k +: 16] & {16{offset[k]}});
+      stop  = stop | (window_stop[k +: 12] & {12{stop_offset[k]}});
+      avail = avail | (window_avail[k +: 16] & {16{~avail_cold[k]}});
     end
     avail = avail & {16{~data_done}};
   end
