@@ -148,10 +148,10 @@ estimates.
      - `fakeram_256x64`
      - 16.72 x 42.0
      - one read/write
-   * - lane input FIFO, 32 x 128
+   * - lane input FIFO, 32 x 135 (a beat and its kind, first, last and byte count)
      - 4
      - scan flops
-     - 4,096 flops
+     - 4,320 flops
      - one read, one write
    * - ingest buffer, 10 x 256
      - 1
@@ -176,7 +176,10 @@ The lane loop
 A lane retires one field a cycle, and the loop that sets this closes in one cycle. The window offset selects
 16 bytes out of the 32 that `lane_window` holds, the continuation bits of the first ten selected bytes give the
 varint's length through a priority encoder, and the length added to the offset is the next offset. When the
-offset passes 16, the window drops its lower beat and takes the next beat from the FIFO in the same cycle.
+offset passes 16, the window drops its lower beat and shifts in the beat held in its prefetch register. The
+prefetch register is refilled from the FIFO whenever it was empty at the start of a cycle, so the FIFO's read
+pointer and level never wait on the loop. Two copies of the offset register, without reset, drive the byte
+rotations, to keep the fanout of the loop's own register low.
 FLOAT and DOUBLE add 4 or 8, a STRING chunk adds up to 16, and a nullable field runs two length finders side by
 side, at the offset for the branch byte and one byte later for the value, so that the branch byte chooses 1 or
 1 plus the value's length. Only the length feeds back. The selected bytes are registered, and the zigzag
@@ -370,7 +373,7 @@ lane.
      - 192.2 to 312.2
 
 A lane holds 1,475 um2 of macros (one 256 x 32 and four 128 x 64 views) and an estimated 3,525 um2 of cells
-(24,000 instances, of which the FIFO's 4,096 scan flops are about 1,500 um2). At the required 54% starting
+(24,000 instances, of which the FIFO's 4,320 scan flops are about 1,600 um2). At the required 54% starting
 utilization its 5,000 um2 need 9,259 um2, which is 77 x 120 um (1.56:1, within 1.6:1). The lane is tall because
 the program SRAM and the fixed-width pair stand in a column along its west edge, 42 + 33.6 + 33.6 um with 2.16
 um keep-outs (about 114 um), while the string pair stands along the north edge, and because two lanes side by

@@ -3,7 +3,8 @@ Lane size against LANE_COLUMNS
 
 The plan sets `LANE_COLUMNS` from the first synthesis, to come nearest 24,000 placed instances a lane. The
 first full synthesis at 16 gave 48,124 cells and run b130d041 placed 48,564, with 10,422 flops, of which the
-32-beat input FIFO holds 4,096 and its read selection about 8,000 cells.
+32-beat input FIFO holds 4,320 (135 bits a beat). Its read selection is about 2,600 cells, measured
+later by synthesizing `lane_ingress` alone; the first estimate here was about 8,000.
 
 To see what the parameter buys, the lane was synthesized by Yosys to generic gates (AND, NAND, OR, NOR,
 XOR, XNOR, MUX, with flops) at three settings, with the macros and the clock gate as black boxes.

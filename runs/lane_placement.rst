@@ -170,3 +170,48 @@ Both are the turned (R90) string SRAMs, and the pin is the one nearest a corner 
 macro. Moving the macros so that their pins lie on M5 tracks, and turning them MXR90
 instead, each gave the same error in a ``pin_access`` test on the floorplan. This is open;
 no route, GDS or abstract exists yet.
+
+Run 8fcc6deb
+------------
+
+Three changes to the lane RTL took the byte loop's neighbours out of it. The window now pops
+the input FIFO whenever its prefetch register was empty at the start of the cycle, so the
+FIFO's read pointer and level no longer wait on the loop. Two unreset copies of the offset
+drive the byte rotations, where one register had driven about 54 loads a bit through three
+buffers. A HEADER beat's size and skip are registered before the byte count is formed, and
+the innermost array's frame fields are registers loaded on push and pop. The comparison run
+placed the unchanged netlist of run b130d041 with the macro placement of the time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run b130d041, today's macro placement
+     - run 8fcc6deb
+   * - cells after synthesis
+     - 52,379 (the RTL before the change, same flow)
+     - 52,691
+   * - WNS, TNS at placement
+     - -110.5 ps, -28.7 ns
+     - -23.5 ps, -0.41 ns
+   * - hold WNS at placement (ideal clocks)
+     - -4.3 ps
+     - -2.9 ps
+   * - design area, utilization after placement
+     -
+     - 9,589 um2, 56%
+   * - SLVT share of the cells
+     -
+     - 15.7%
+
+The worst paths left start at ``u_program.record_pending``, the compare for the last record of
+a block, which feeds the block-end decision and then a three-buffer fanout into the window::
+
+   -23.5    22 u_program.record_pending$_SDFF_PP0_ -> u_window.beat_mask[*][*]$_DFF_P_
+   -20.1     2 u_program.record_pending$_SDFF_PP0_ -> u_window.offset_inverse[*]$_SDFF_PN1_
+   -12.0     4 u_program.phase[*]$_DFF_P_ -> u_program_memory.u_ram/addr_in[*]
+
+Registering the last-record flag a cycle ahead is the next fix. A synthesis-only estimate
+(OpenSTA without wires) showed every internal path with more than 150 ps to spare while the
+same paths missed by 80 to 110 ps after placement, so changes were judged by placed runs
+only. The bench gives the same results as before the change (workload 3.9561).
