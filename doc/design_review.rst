@@ -239,7 +239,7 @@ where the fix stands in this trial netlist.
      - A line of at most 32 bytes leaves as one beat. The output-side limit is stated, and ``nullable`` is
        judged against it.
      - ``nullable``
-     - in the specification and bench; the top's write path still misses the limit
+     - in the specification, RTL and bench (see D1)
    * - C6
      - Validity bits and values can need two writes on one column SRAM port in a cycle, and the bits past a
        bitmap's row count are undefined.
@@ -273,3 +273,52 @@ where the fix stands in this trial netlist.
      - The core's reset state is synchronized into `apb_clk`, and such an access ends with `apb_pslverr`.
      - ``reset_core``, ``reset_min``
      - in the specification, RTL and bench
+
+Review of the write path
+------------------------
+
+The write path was redesigned after the ``nullable`` run missed its bound. The cases below were found by
+tracing that run cycle by cycle and by reading the new path against the collision rules of the *Volute-RTX
+interface*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 27 20 12
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - D1
+     - Blocks of 16 nullable int32 records ran at 2.56 cycles a column line against 2, since status lines took
+       descriptor port slots and the merger held one line a lane until its descriptor decision, about 9
+       cycles, so that no whole line waited when the port was free.
+     - high
+     - Lines are copied into staging word by word as their beats arrive, each lane keeps two staged lines for
+       look-up, and status lines use their own registers in any cycle.
+     - ``nullable`` (2,284 cycles against its limit of 2,295)
+     - in the specification, RTL and bench
+   * - D2
+     - With two look-ups of one lane in flight, a second look-up of the same slot reads the descriptor before
+       the first line's update, so two lines get one address.
+     - high
+     - The two look-ups of a lane are always for different slots.
+     - every run (each line's address against the model)
+     - in the RTL
+   * - D3
+     - When a lane's first look-up is held, its second look-up, already in flight, would let a later line of
+       the lane leave first.
+     - high
+     - The second look-up is cancelled and done again after the held line has left.
+     - no run reaches it yet: it needs a held line with another slot's line right behind it
+     - in the RTL; untested
+   * - D4
+     - A status line whose counts are taken while earlier lines of its lane are still in staging reports too
+       few lines.
+     - medium
+     - A status line takes its counts only once every earlier line of its lane has been accepted, and the
+       counts are cleared in the cycle it is accepted.
+     - every run (status line counts against the model)
+     - in the RTL

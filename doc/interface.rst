@@ -565,12 +565,12 @@ capacities for the four lanes together:
    * - resource
      - capacity
      - taken by
-   * - `rtx_merge` grants
-     - one a cycle
-     - every column line and every status beat
    * - staging writes
-     - two 16-byte link beats a cycle
-     - every link beat of a line or status beat
+     - one 32-byte word a cycle
+     - every word of a line or status beat
+   * - `rtx_merge` look-ups
+     - one a cycle
+     - every column line and every status line
    * - descriptor port
      - one read or one write a cycle
      - one read and one write for each column line, so one column line every two cycles
@@ -638,9 +638,10 @@ plus 32 with `wr_last`. A line of at most 32 bytes leaves as its first beat alon
 `wr_strb` marks the bytes that the line holds, so a partial line has fewer strobes. A beat moves in a cycle in which `wr_valid` and
 `wr_ready` are both 1, and the stream holds its beat while `wr_ready` is 0.
 
-`rtx_merge` grants one lane at a time, round robin, for a whole line or status beat. A lane with a line
-ready is served within four grants. A lane whose next line is held by its descriptor does not request,
-and the top keeps at most one held line for each lane. Lines of one lane leave `wr_*` in the order in which the lane sent
+`rtx_merge` takes each line into staging as its beats arrive and looks up one line at a time, round
+robin over the lanes. A lane with a line staged is served within four look-ups. A lane whose next line is
+held by its descriptor does not request, and the top keeps at most one held line for each lane. The lines
+behind a held line wait in the top and in the lane. Lines of one lane leave `wr_*` in the order in which the lane sent
 them. The lines of different lanes interleave in any order.
 
 Descriptors

@@ -19,9 +19,9 @@ A block arrives as one packet. `rtx_ingest` decodes its record count and payload
 marker, and sends the block to lane *n* mod 4 as a HEADER beat, the 16-byte halves that hold payload, and a
 TRAILER beat with the error that it found. The lane runs the schema program once for each record and appends
 values, offsets and validity bits to its buffer slots. A slot sends a line as soon as it has 64 bytes, and when
-the block ends every slot sends its partial line, followed by the block's status beat. `rtx_merge` takes whole
-lines from the lanes in turn into the staging SRAMs, and `rtx_outbuf` writes each line to the address in its
-descriptor and advances the descriptor.
+the block ends every slot sends its partial line, followed by the block's status beat. `rtx_merge` copies
+each line into the staging SRAMs as its beats arrive and looks up the staged lines of the lanes in turn, and
+`rtx_outbuf` writes each line to the address in its descriptor and advances the descriptor.
 
 .. list-table:: top units
    :header-rows: 1
@@ -36,14 +36,15 @@ descriptor and advances the descriptor.
      - one AND gate for each lane output (an OR gate for `sts_idle`), in VDD, closed by the clamp-enable
        register of `rtx_power` and opened by `scan_mode`
    * - `rtx_merge`
-     - round-robin arbiter over the four lanes. It issues at most one grant a cycle, each for a whole line or
-       status beat, and two granted lines can move at once, each at its link's 16 bytes a cycle, so lines
-       enter staging at 32 bytes a cycle
+     - registers each lane's beats by their place in the line and copies every 32-byte word into staging
+       once it is whole, one word a cycle, round robin over the lanes. It keeps two staged lines for each
+       lane and looks them up round robin, a column line in each read slot of the descriptor port and a
+       status line in any cycle
    * - `rtx_outbuf`
      - the two staging SRAMs, descriptor look-up and update, status lines, held lines, and the `wr_*` stream
    * - `rtx_apb`
      - APB slave on `apb_clk`, with a handshake into `core_clk` for every register and SRAM access. The
-       descriptor port keeps a cycle free for APB
+       access takes the descriptor port's next read slot
    * - `rtx_power`
      - synchronizes `pm_req` and `pm_pgood`, and sequences ingest, clamps, `lane_rst_n` and reload around them
 
@@ -68,8 +69,10 @@ descriptor and advances the descriptor.
      - reads full lines, and at the end of a block the partial ones, onto `out_*` as four 16-byte beats, then
        the status beat
 
-The merger follows the round-robin scheme of the reference documents. The testbench carries three grant
-properties of the paper on a formal property library for arbiters (section II, Table 1) as assertions: one
+The merger's two arbiters, one for copies into staging and one for look-ups, follow the round-robin scheme
+of the reference documents. The copy arbiter serves word 1 first, since it completes a line. The testbench
+carries three grant properties of the paper on a formal property library for arbiters (section II, Table 1)
+as assertions on both arbiters: one
 grant at a time, a grant only on request, and each lane served within four grants.
 
 Clocking and resets
@@ -218,15 +221,36 @@ Rates
      - one 16-byte beat a cycle
      - 33 beats in 128 cycles (8 lines and a status beat)
    * - merger into staging
-     - 32 B a cycle (two lines in flight)
+     - 32 B a cycle (one word a cycle)
      - 16.5 B a cycle
+   * - descriptor port
+     - one column line every two cycles (a read and a write)
+     - 32 column lines in 128 cycles (50%)
    * - write stream
      - one 32-byte beat a cycle
      - 72 beats in 128 cycles (0.56)
 
 The workload needs 4 fields of 4.94 bytes a cycle, plus 19 bytes of header and marker for every 128 fields,
-which is 20.3 bytes a cycle. One line at a time would move 16 bytes a cycle into staging, below the 16.5 bytes
-that four lanes' lines and status beats need, so the merger keeps two lines in flight.
+which is 20.3 bytes a cycle. The merger copies a word in every cycle in which one is whole, so staging takes up
+to 32 bytes a cycle, about twice what the workload needs. The descriptor port sets the rate of column lines,
+one every two cycles, and the workload uses half of it.
+
+Write path
+~~~~~~~~~~
+
+The merger registers each beat straight into one of four beat registers of its lane and copies a 32-byte
+word into staging as soon as both of its beats are there. A line's two words sit at the same index of the two
+staging SRAMs, in a ring of 16 entries for each lane. Word 0 goes to the SRAM that does not hold the next word
+to be read, and word 1 to the other one, so reads wait only when a word 1 needs the SRAM being read. A status
+line waits until every earlier line of its lane has been accepted, so that its counts are complete, and its
+counts are cleared when it is accepted.
+
+Each lane keeps two staged lines for look-up. A column line is looked up in a read slot of the descriptor
+port and written back in the following write slot. A status line uses its lane's status descriptor register
+and is looked up in any cycle. A lane may have two look-ups in flight, always for different slots, so no
+look-up needs a bypass. When the first is held, the second is cancelled and looked up again after the first
+has left. An APB access takes the next read slot, and an APB write to a status descriptor also waits while a
+status line reads or writes that register.
 
 Lane FIFO depth
 ~~~~~~~~~~~~~~~
@@ -266,7 +290,7 @@ A FIFO of 16 beats is not enough once every block is its own batch. The largest 
 holds 9 records, and each of the 8 int32 columns then ends with a partial line of 36 bytes. The block sends 8
 lines and a status line, 18 write-stream beats, in the 72 cycles that its lane takes, so four lanes need 72
 beats in 72 cycles, the whole write stream, with nothing left for `wr_ready`, arbitration or the APB cycle of
-the descriptor port. The descriptor table, read and written once for every line, would be busy 64 of those 72
+the descriptor port. The descriptor table, read and written once for every column line, would be busy 64 of those 72
 cycles as well. A block of 16 records fills each column's line exactly (16 times 4 bytes), so it sends the same
 18 beats in 128 cycles, 56% of the write stream, and it fits a FIFO of 32 beats.
 

@@ -26,212 +26,360 @@ module rtx_merge (
   output logic [3:0]        block_error_event,
   output logic [3:0]        status_arrived,
 
-  // line grants to the output buffer
-  input  logic              grant_enable,
+  // look-ups to the output buffer
+  input  logic              column_enable,
+  input  logic              room,
   output logic              line_valid,
   output logic [1:0]        line_lane,
   output logic [4:0]        line_slot,
   output logic [6:0]        line_bytes,
   output logic              line_status,
+  output logic [6:0]        line_place,
+  output logic              line_second,
 
-  // descriptor decision, then the two words of an accepted line
+  // descriptor decisions
   input  logic              decision_valid,
   input  logic [1:0]        decision_lane,
   input  logic              decision_accept,
+  input  logic              decision_second,
   input  logic              retry_all,
-  input  logic [11:0]       word_select,
+  output logic [3:0]        lane_blocked,
+
+  // words into staging
+  input  logic              write_bank,
+  output logic              stage_write,
+  output logic              stage_second,
+  output logic              stage_bank,
+  output logic [5:0]        stage_index,
   output logic [255:0]      word_data,
+  output logic [3:0]        count_first,
+  output logic [3:0]        count_second,
 
   output logic              merge_empty
 );
 
+  // a staged line waiting for its look-up
+  typedef struct packed {
+    logic [4:0] slot;
+    logic [6:0] bytes;
+    logic       status;
+    logic [3:0] entry;
+    logic       bank0;
+  } staged_t;
+
   logic flush;
 
-  // register after the clamps
-  logic [3:0]          beat_valid;
-  logic [3:0][127:0]   beat_data;
-  logic [3:0][1:0]     beat_index;
-  logic [3:0][4:0]     beat_slot;
-  logic [3:0][6:0]     beat_bytes;
-  logic [3:0]          beat_last;
-  logic [3:0]          beat_status;
   logic [3:0]          block_end_seen;
   logic [3:0]          error_seen;
 
-  // line store: beats 0 to 2, with beat 3 left in the capture register
-  logic [3:0][2:0][127:0] line_data;
-  logic [3:0][4:0]        line_slot_held;
-  logic [3:0][6:0]        line_bytes_held;
-  logic [3:0]             line_status_held;
-  logic [3:0]             line_complete;
-  logic [3:0]             last_in_capture;
+  // beats by position
+  logic [3:0][3:0][127:0] position_data;
+  logic [3:0][3:0]        position_valid;
+  logic [3:0][4:0]        head_slot;
+  logic [3:0][6:0]        head_bytes;
+  logic [3:0]             head_status;
+
+  // a line whose word 0 is staged and word 1 not yet
+  logic [3:0]             building;
+  logic [3:0][4:0]        build_slot;
+  logic [3:0][6:0]        build_bytes;
+  logic [3:0]             build_status;
+  logic [3:0][3:0]        build_entry;
+  logic [3:0]             build_bank;
+  logic [3:0][3:0]        next_entry;
+
+  // staged lines of each lane, oldest first
+  logic [3:0][1:0]        queued;
+  staged_t                queue_head [4];
 
   logic [3:0] transfer;
-  logic [3:0] move;
-  logic [3:0] capture_free;
-  logic [3:0] store_free;
-  logic [3:0] ends_line;
-  logic [3:0] waiting_ends;
-  logic [3:0] beat_valid_next;
-  logic [1:0] index_next [4];
-  logic [3:0] line_complete_next;
-  logic [3:0] last_in_capture_next;
-  logic [3:0] line_release;
-  logic [3:0] release_next;
-  logic [3:0] short_line;
-  logic       decided_short;
-  logic [3:0] in_flight;
+  logic [3:0] word0_ready;
+  logic [3:0] word1_ready;
+  logic [3:0] two_words;
+  logic [3:0] copy_request;
+  logic [3:0] copy_chosen;
+  logic [3:0] copy_first;
+  logic [3:0] copy_second;
+  logic [3:0][1:0] flights;
+  logic [3:0] blocked;
   logic [3:0] waiting;
-  logic [3:0] request;
+  logic [3:0] decided;
+  logic [3:0] lookup_request;
+  logic [3:0] lookup_ready;
+  logic [3:0] column_ready;
+  logic [3:0] status_ready;
 
-  // arbiter
-  logic [1:0] last_grant;
-  logic [3:0] rotated;
-  logic [1:0] offset;
-  logic       grant;
-  logic [1:0] grant_lane;
-  logic [3:0] grant_vector;
-  logic       grant_clk;
+  // copy arbiter
+  logic [1:0] copy_last;
+  logic [3:0] copy_rotated;
+  logic [1:0] copy_offset;
+  logic       copy_grant;
+  logic [1:0] copy_lane;
+  logic [3:0] copy_vector;
+  logic       copy_clk;
+
+  // look-up arbiter
+  logic [1:0] lookup_last;
+  logic [3:0] lookup_rotated;
+  logic [1:0] lookup_offset;
+  logic       lookup_grant;
+  logic [1:0] lookup_lane;
+  logic [3:0] lookup_vector;
+  logic       lookup_clk;
 
   // word transfer
-  logic [3:0][255:0] lower_word;
-  logic [3:0][255:0] upper_word;
-  logic       second_word;
-  logic [1:0] second_lane;
+  logic [3:0] select_low;
+  logic [3:0] select_high;
+  logic [3:0] select_upper;
 
   assign flush = !lanes_live;
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
-    logic         capture_clk;
-    logic         meta_clk;
-    logic [127:0] captured_data;
-    logic [1:0]   captured_index;
-    logic [4:0]   captured_slot;
-    logic [6:0]   captured_bytes;
-    logic         captured_last;
-    logic         captured_status;
-    logic [4:0]   stored_slot;
-    logic [6:0]   stored_bytes;
-    logic         stored_status;
+    logic         head_clk;
+    logic         build_clk;
+    logic [4:0]   kept_slot;
+    logic [6:0]   kept_bytes;
+    logic         kept_status;
+    logic [4:0]   line_slot_kept;
+    logic [6:0]   line_bytes_kept;
+    logic         line_status_kept;
+    logic [3:0]   line_entry_kept;
+    logic         line_bank_kept;
+    logic [1:0]   expected;
+    logic [1:0]   expected_next;
+    logic         line_open;
+    logic         build_open;
+    logic         drop_line;
+    logic [3:0]   loadable;
+    logic [3:0]   arriving;
+    logic [3:0]   position_next;
+    logic [3:0]   freeing;
+    logic [3:0]   freeing_next;
+    logic [3:0]   dropping;
+    logic         push;
+    logic         pop;
+    staged_t      push_entry;
+    staged_t      queue_entry [2];
+    staged_t      queue_first;
+    staged_t      queue_second;
+    logic         queue_start;
 
-    // Capture exactly the beats that moved at the lane's pins. A beat of the
-    // line being gathered moves on into the store, and a beat of the next
-    // line waits here while a whole line awaits its grant. Beat 3 stays here
-    // until its line has left. out_ready for the next cycle is set only when
-    // this register will be free then, so no beat is lost or repeated. A
-    // line is complete in the cycle its last beat is captured.
-    assign transfer[lane]     = out_valid[lane] && out_ready[lane];
-    assign line_release[lane] = (second_word && (second_lane == 2'(lane))) ||
-                                (decision_valid && decision_accept && decided_short && (decision_lane == 2'(lane)));
-    assign release_next[lane] = decision_valid && decision_accept && !decided_short && (decision_lane == 2'(lane));
-    assign move[lane]         = beat_valid[lane] && (beat_index[lane] != 2'd3) &&
-                                (!line_complete[lane] || last_in_capture[lane]);
-    assign capture_free[lane] = !beat_valid[lane] || move[lane] ||
-                                (line_release[lane] && last_in_capture[lane]);
-    assign store_free[lane]   = !line_complete[lane] || line_release[lane];
-    assign ends_line[lane]    = transfer[lane] && out_last[lane] && store_free[lane];
-    assign waiting_ends[lane] = line_release[lane] && beat_valid[lane] && !last_in_capture[lane] &&
-                                beat_last[lane];
-    assign lower_word[lane]   = {line_data[lane][1], line_data[lane][0]};
-    assign upper_word[lane]   = {beat_data[lane], line_data[lane][2]};
+    // Register each beat straight into its position. The lane's order gives
+    // the position: beat 0 after a last beat, else the one after the last
+    // beat. out_ready for the next cycle is set only when that position will
+    // be empty or copied then, so no beat is lost or repeated.
+    assign transfer[lane] = out_valid[lane] && out_ready[lane];
+    assign freeing        = {{2{copy_second[lane] && !build_status[lane]}}, {2{copy_first[lane]}}};
+    assign loadable       = ~position_valid[lane] | freeing;
+    assign arriving       = transfer[lane] ? (4'b0001 << expected) : 4'b0000;
+    assign expected_next  = (flush || (transfer[lane] && out_last[lane])) ? 2'd0 :
+                            (transfer[lane] ? expected + 2'd1 : expected);
 
-    assign beat_valid_next[lane]    = (beat_valid[lane] && !capture_free[lane]) || transfer[lane];
-    assign index_next[lane]         = transfer[lane] ? out_beat[lane] : beat_index[lane];
-    assign line_complete_next[lane] = (line_complete[lane] && !line_release[lane]) || ends_line[lane] ||
-                                      waiting_ends[lane];
+    // Drop the line that was only partly in the top when the lanes go down,
+    // and its word 0 if that is in staging already. A word 0 copied in the
+    // cycle of the drop is dropped in the next.
+    assign drop_line = flush && line_open;
+    assign dropping  = {1'b0, drop_line && (expected == 2'd3), drop_line, drop_line};
 
-    always_comb begin
-      last_in_capture_next[lane] = last_in_capture[lane];
-      if (ends_line[lane] || waiting_ends[lane]) begin
-        last_in_capture_next[lane] = 1'b1;
-      end else if (move[lane] || line_release[lane]) begin
-        last_in_capture_next[lane] = 1'b0;
-      end
-    end
+    assign position_next = (position_valid[lane] & ~freeing & ~dropping) | arriving;
+
+    // A copy granted now frees its positions in the next cycle
+    assign freeing_next = {{2{copy_vector[lane] && building[lane] && !build_status[lane]}},
+                           {2{copy_vector[lane] && !building[lane]}}};
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        beat_valid[lane]      <= 1'b0;
-        out_ready[lane]       <= 1'b0;
-        line_complete[lane]   <= 1'b0;
-        last_in_capture[lane] <= 1'b0;
+        out_ready[lane]      <= 1'b0;
+        position_valid[lane] <= '0;
+        expected             <= '0;
+        line_open            <= 1'b0;
+        build_open           <= 1'b0;
+        status_arrived[lane] <= 1'b0;
       end else begin
-        beat_valid[lane]      <= beat_valid_next[lane] && !(flush && !beat_last[lane]);
-        out_ready[lane]       <= !flush && (!beat_valid_next[lane] ||
-                                 (index_next[lane] != 2'd3 &&
-                                  (!line_complete_next[lane] || last_in_capture_next[lane])) ||
-                                 (release_next[lane] && last_in_capture_next[lane]));
-        line_complete[lane]   <= line_complete_next[lane];
-        last_in_capture[lane] <= last_in_capture_next[lane];
+        out_ready[lane]      <= !flush && (!position_next[expected_next] || freeing_next[expected_next]);
+        position_valid[lane] <= position_next;
+        expected             <= expected_next;
+        line_open            <= !flush && (transfer[lane] ? !out_last[lane] : line_open);
+        if (copy_first[lane]) begin
+          build_open <= line_open && !(transfer[lane] && out_last[lane]);
+        end else if ((transfer[lane] && out_last[lane]) || flush) begin
+          build_open <= 1'b0;
+        end
+        status_arrived[lane] <= transfer[lane] && out_status[lane];
       end
     end
 
-    clock_gate u_capture_gate (
-      .clk         (clk),
-      .enable      (capture_free[lane]),
-      .test_enable (scan_en),
-      .gclk        (capture_clk)
-    );
-
-    always_ff @(posedge capture_clk) begin
-      captured_data   <= out_data[lane];
-      captured_index  <= out_beat[lane];
-      captured_slot   <= out_slot[lane];
-      captured_bytes  <= out_bytes[lane];
-      captured_last   <= out_last[lane];
-      captured_status <= out_status[lane];
-    end
-
-    assign beat_data[lane]   = captured_data;
-    assign beat_index[lane]  = captured_index;
-    assign beat_slot[lane]   = captured_slot;
-    assign beat_bytes[lane]  = captured_bytes;
-    assign beat_last[lane]   = captured_last;
-    assign beat_status[lane] = captured_status;
-
-    // Fill the line store by beat number
-    for (genvar b = 0; b < 3; b++) begin : g_beat
+    // Load every position that may take the next beat, and mark it full only
+    // when the beat moved
+    for (genvar b = 0; b < 4; b++) begin : g_beat
       logic         beat_clk;
       logic [127:0] stored_beat;
 
       clock_gate u_beat_gate (
         .clk         (clk),
-        .enable      (move[lane] && beat_index[lane] == 2'(b)),
+        .enable      (expected == 2'(b) && loadable[b]),
         .test_enable (scan_en),
         .gclk        (beat_clk)
       );
 
-      // Keep the beat inverted. The scan flops have only an inverted output,
-      // so the capture register's output feeds this one and the select
-      // below without an inverter for each bit.
       always_ff @(posedge beat_clk) begin
-        stored_beat <= ~beat_data[lane];
+        stored_beat <= out_data[lane];
       end
 
-      assign line_data[lane][b] = ~stored_beat;
+      assign position_data[lane][b] = stored_beat;
     end
 
-    clock_gate u_meta_gate (
+    // Check that each beat comes in the order assumed and finds its place
+    always_ff @(posedge clk) begin
+      if (rst_n && transfer[lane]) begin
+        assert (out_beat[lane] == expected);
+        assert (loadable[expected]);
+      end
+      if (rst_n && push) begin
+        assert (queued[lane] != 2'd2);
+      end
+    end
+
+    // Take the line's slot and size with its beat 0
+    clock_gate u_head_gate (
       .clk         (clk),
-      .enable      (move[lane]),
+      .enable      (expected == 2'd0 && loadable[0]),
       .test_enable (scan_en),
-      .gclk        (meta_clk)
+      .gclk        (head_clk)
     );
 
-    always_ff @(posedge meta_clk) begin
-      stored_slot   <= beat_slot[lane];
-      stored_bytes  <= beat_bytes[lane];
-      stored_status <= beat_status[lane];
+    always_ff @(posedge head_clk) begin
+      kept_slot   <= out_slot[lane];
+      kept_bytes  <= out_bytes[lane];
+      kept_status <= out_status[lane];
     end
 
-    // Take the line's slot and size from the capture register while its last
-    // beat is still on the way to the store
-    assign line_slot_held[lane]   = (last_in_capture[lane] && beat_index[lane] != 2'd3) ? beat_slot[lane] : stored_slot;
-    assign line_bytes_held[lane]  = (last_in_capture[lane] && beat_index[lane] != 2'd3) ? beat_bytes[lane] : stored_bytes;
-    assign line_status_held[lane] = (last_in_capture[lane] && beat_index[lane] != 2'd3) ? beat_status[lane] : stored_status;
-    assign short_line[lane]       = stored_status || (stored_bytes <= 7'd32);
+    assign head_slot[lane]   = kept_slot;
+    assign head_bytes[lane]  = kept_bytes;
+    assign head_status[lane] = kept_status;
 
+    // A status line copies its counts, which must hold every line before it,
+    // so it waits until the lane has no staged line left. Word 0 waits for
+    // the line before to be staged whole.
+    assign two_words[lane]   = head_status[lane] || (head_bytes[lane] > 7'd32);
+    assign word0_ready[lane] = position_valid[lane][0] && !building[lane] &&
+                               (head_status[lane] || (head_bytes[lane] <= 7'd16) || position_valid[lane][1]);
+    assign word1_ready[lane] = building[lane] &&
+                               (build_status[lane] ||
+                                (position_valid[lane][2] && ((build_bytes[lane] <= 7'd48) || position_valid[lane][3])));
+
+    // A lane copies at most one word every other cycle, since its state
+    // moves on at the end of the copy
+    assign copy_request[lane] = !copy_first[lane] && !copy_second[lane] &&
+                                ((word0_ready[lane] && !(head_status[lane] && queued[lane] != 2'd0) &&
+                                  (queued[lane] != 2'd2) && !drop_line) ||
+                                 word1_ready[lane]);
+
+    // Keep a line between its two words
+    clock_gate u_build_gate (
+      .clk         (clk),
+      .enable      (copy_first[lane] && two_words[lane]),
+      .test_enable (scan_en),
+      .gclk        (build_clk)
+    );
+
+    always_ff @(posedge build_clk) begin
+      line_slot_kept   <= head_slot[lane];
+      line_bytes_kept  <= head_bytes[lane];
+      line_status_kept <= head_status[lane];
+      line_entry_kept  <= next_entry[lane];
+      line_bank_kept   <= write_bank;
+    end
+
+    assign build_slot[lane]   = line_slot_kept;
+    assign build_bytes[lane]  = line_bytes_kept;
+    assign build_status[lane] = line_status_kept;
+    assign build_entry[lane]  = line_entry_kept;
+    assign build_bank[lane]   = line_bank_kept;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        building[lane] <= 1'b0;
+      end else if (copy_first[lane] && two_words[lane]) begin
+        building[lane] <= 1'b1;
+      end else if (copy_second[lane] || (flush && build_open)) begin
+        building[lane] <= 1'b0;
+      end
+    end
+
+    // Queue a line once it is staged whole, and take it off once accepted.
+    // The two entries take turns, and queue_start names the oldest. A line
+    // is pushed only when the queue has room, since its word 0 waited for it.
+    assign push = (copy_first[lane] && !two_words[lane]) || copy_second[lane];
+    assign pop  = decided[lane] && decision_accept && !(decision_second && blocked[lane]);
+
+    always_comb begin
+      if (copy_second[lane]) begin
+        push_entry = {build_slot[lane], build_bytes[lane], build_status[lane], build_entry[lane],
+                      build_bank[lane]};
+      end else begin
+        push_entry = {head_slot[lane], head_bytes[lane], head_status[lane], next_entry[lane], write_bank};
+      end
+    end
+
+    for (genvar k = 0; k < 2; k++) begin : g_entry
+      logic    queue_clk;
+      staged_t stored;
+
+      clock_gate u_queue_gate (
+        .clk         (clk),
+        .enable      (push && (queue_start ^ queued[lane][0]) == 1'(k)),
+        .test_enable (scan_en),
+        .gclk        (queue_clk)
+      );
+
+      always_ff @(posedge queue_clk) begin
+        stored <= push_entry;
+      end
+
+      assign queue_entry[k] = stored;
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        queued[lane] <= '0;
+        queue_start  <= 1'b0;
+      end else begin
+        queued[lane] <= queued[lane] + 2'(push) - 2'(pop);
+        if (pop) begin
+          queue_start <= !queue_start;
+        end
+      end
+    end
+
+    assign queue_first      = queue_entry[queue_start];
+    assign queue_second     = queue_entry[!queue_start];
+    assign queue_head[lane] = (flights[lane] == 2'd0) ? queue_first : queue_second;
+
+    // Step the staging entry with each line's word 0
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        next_entry[lane] <= '0;
+      end else if (copy_first[lane]) begin
+        next_entry[lane] <= next_entry[lane] + 4'd1;
+      end
+    end
+
+    // Ask for a look-up of the next staged line. Two column lines of a lane
+    // can be in flight, and the second is cancelled when the first is held.
+    // The second must be for another slot, since it reads the table before
+    // the first writes it back. A column line needs the descriptor port's
+    // read slot, a status line only its own register, so a status line gives
+    // way to column lines in the cycles of the read slot.
+    assign decided[lane]       = decision_valid && (decision_lane == 2'(lane));
+    assign lookup_ready[lane]  = (queued[lane] > flights[lane]) && (flights[lane] != 2'd2) && !waiting[lane] &&
+                                 (!blocked[lane] || flights[lane] == 2'd0) &&
+                                 (flights[lane] == 2'd0 || queue_second.slot != queue_first.slot) && room;
+    assign column_ready[lane]  = lookup_ready[lane] && !queue_head[lane].status && column_enable;
+    assign status_ready[lane]  = lookup_ready[lane] && queue_head[lane].status && (flights[lane] == 2'd0);
   end
+
+  assign lookup_request = column_ready | (status_ready & {4{!(|column_ready)}});
 
   // Register the lane status after the clamps
   always_ff @(posedge clk) begin
@@ -249,139 +397,185 @@ module rtx_merge (
   end
 
   assign block_error_event = block_end_seen & error_seen;
-  assign status_arrived    = move & beat_status;
 
-  // Request for a complete line that is neither granted already nor held
-  assign request = line_complete & ~in_flight & ~waiting;
+  // Copy word 1 first, since it completes a line and lets the line be
+  // looked up
+  assign copy_chosen = (|(copy_request & building)) ? (copy_request & building) : copy_request;
 
-  // Grant round robin. Each request blocks every request below it, as in the
-  // simple priority arbiter of the priority arbiter article (Listado 1, the
-  // three-input arbiter), and the chain starts after the previous winner,
-  // which is how the Arbiter Formal Property Library builds a round robin
-  // arbiter from a priority arbiter (section II, Table 1,
-  // ASSUME_WINNER_AS_PREV_CYCLE_GNT). The checks at the end of this file are
-  // that table's ASSERT_ONE_GNT_AT_A_TIME, ASSERT_GNT_ONLY_ON_REQ and
+  // Grant round robin, in both arbiters. Each request blocks every request
+  // below it, as in the simple priority arbiter of the priority arbiter
+  // article (Listado 1, the three-input arbiter), and the chain starts after
+  // the previous winner, which is how the Arbiter Formal Property Library
+  // builds a round robin arbiter from a priority arbiter (section II, Table
+  // 1, ASSUME_WINNER_AS_PREV_CYCLE_GNT). The checks at the end of this file
+  // are that table's ASSERT_ONE_GNT_AT_A_TIME, ASSERT_GNT_ONLY_ON_REQ and
   // ASSERT_RR_GNT_WITHIN_N_CYCLES, with N counted as four grants.
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      rotated[i] = request[2'(last_grant + 2'd1 + 2'(i))];
+      copy_rotated[i]   = copy_chosen[2'(copy_last + 2'd1 + 2'(i))];
+      lookup_rotated[i] = lookup_request[2'(lookup_last + 2'd1 + 2'(i))];
     end
-    offset = 2'd0;
+    copy_offset   = 2'd0;
+    lookup_offset = 2'd0;
     for (int i = 3; i >= 0; i--) begin
-      if (rotated[i]) begin
-        offset = 2'(i);
+      if (copy_rotated[i]) begin
+        copy_offset = 2'(i);
+      end
+      if (lookup_rotated[i]) begin
+        lookup_offset = 2'(i);
       end
     end
-    grant        = grant_enable && (|request);
-    grant_lane   = last_grant + 2'd1 + offset;
-    grant_vector = grant ? (4'b0001 << grant_lane) : 4'b0000;
+    copy_grant    = |copy_chosen;
+    copy_lane     = copy_last + 2'd1 + copy_offset;
+    copy_vector   = copy_grant ? (4'b0001 << copy_lane) : 4'b0000;
+    lookup_grant  = |lookup_request;
+    lookup_lane   = lookup_last + 2'd1 + lookup_offset;
+    lookup_vector = lookup_grant ? (4'b0001 << lookup_lane) : 4'b0000;
   end
 
+  // Copy the granted word in the next cycle, through one-hot selects, since
+  // each select drives 128 bits towards the staging memories. Word 1 shares
+  // word 0's index, so it must go to the other memory. A status line takes
+  // its beat into the low half of word 0 and its counts from the output
+  // buffer.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      last_grant <= 2'd3;
-      line_valid <= 1'b0;
+      copy_last    <= 2'd3;
+      lookup_last  <= 2'd3;
+      copy_first   <= '0;
+      copy_second  <= '0;
+      select_low   <= '0;
+      select_high  <= '0;
+      select_upper <= '0;
+      count_first  <= '0;
+      count_second <= '0;
+      stage_write  <= 1'b0;
+      stage_second <= 1'b0;
+      line_valid   <= 1'b0;
     end else begin
-      line_valid <= grant;
-      if (grant) begin
-        last_grant <= grant_lane;
+      if (copy_grant) begin
+        copy_last <= copy_lane;
       end
+      if (lookup_grant) begin
+        lookup_last <= lookup_lane;
+      end
+      copy_first   <= copy_vector & ~building;
+      copy_second  <= copy_vector & building;
+      select_low   <= copy_vector & ~building;
+      select_high  <= copy_vector & ~building & ~head_status;
+      select_upper <= copy_vector & building & ~build_status;
+      count_first  <= copy_vector & ~building & head_status;
+      count_second <= copy_vector & building & build_status;
+      stage_write  <= copy_grant;
+      stage_second <= copy_grant && building[copy_lane];
+      line_valid   <= lookup_grant;
     end
   end
 
-  clock_gate u_grant_gate (
+  clock_gate u_copy_gate (
     .clk         (clk),
-    .enable      (grant),
+    .enable      (copy_grant),
     .test_enable (scan_en),
-    .gclk        (grant_clk)
+    .gclk        (copy_clk)
   );
 
-  always_ff @(posedge grant_clk) begin
-    line_lane   <= grant_lane;
-    line_slot   <= line_slot_held[grant_lane];
-    line_bytes  <= line_bytes_held[grant_lane];
-    line_status <= line_status_held[grant_lane];
+  always_ff @(posedge copy_clk) begin
+    stage_index <= {copy_lane, building[copy_lane] ? build_entry[copy_lane] : next_entry[copy_lane]};
+    stage_bank  <= !build_bank[copy_lane];
   end
 
-  // Track lines from grant until their words have moved, and lines held on
-  // their descriptor
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      in_flight <= '0;
-      waiting   <= '0;
-    end else begin
-      for (int lane = 0; lane < 4; lane++) begin
-        if (grant_vector[lane]) begin
-          in_flight[lane] <= 1'b1;
-        end else if (line_release[lane] || (decision_valid && decision_lane == 2'(lane) && !decision_accept)) begin
-          in_flight[lane] <= 1'b0;
-        end
-        if (decision_valid && decision_lane == 2'(lane) && !decision_accept) begin
-          waiting[lane] <= 1'b1;
-        end else if (retry_all) begin
-          waiting[lane] <= 1'b0;
-        end
-      end
-    end
-  end
-
-  // Hand over word 0 in the decision cycle and word 1 in the next. A line of
-  // at most two beats, or a status line, needs the store for word 0 alone and
-  // frees it in the decision cycle.
-  assign decided_short = short_line[decision_lane];
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      second_word <= 1'b0;
-    end else begin
-      second_word <= decision_valid && decision_accept && !decided_short;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (decision_valid) begin
-      second_lane <= decision_lane;
-    end
-  end
-
-  // Select with the output buffer's one-hot registers, since each select
-  // drives 128 bits towards the staging memories. A status line takes only
-  // the low half of its first word.
   always_comb begin
     word_data = '0;
     for (int lane = 0; lane < 4; lane++) begin
       word_data = word_data |
-                  {{128{word_select[lane + 4]}} & lower_word[lane][255:128],
-                   {128{word_select[lane]}} & lower_word[lane][127:0]} |
-                  ({256{word_select[lane + 8]}} & upper_word[lane]);
+                  {{128{select_high[lane]}} & position_data[lane][1],
+                   {128{select_low[lane]}} & position_data[lane][0]} |
+                  {{128{select_upper[lane]}} & position_data[lane][3],
+                   {128{select_upper[lane]}} & position_data[lane][2]};
     end
   end
 
-  assign merge_empty = !(|beat_valid) && !(|line_complete) && !(|in_flight) && !second_word;
+  // Register the look-up
+  clock_gate u_lookup_gate (
+    .clk         (clk),
+    .enable      (lookup_grant),
+    .test_enable (scan_en),
+    .gclk        (lookup_clk)
+  );
 
-  // Check the grant properties
-  logic [3:0][1:0] grants_passed;
+  always_ff @(posedge lookup_clk) begin
+    line_lane   <= lookup_lane;
+    line_slot   <= queue_head[lookup_lane].slot;
+    line_bytes  <= queue_head[lookup_lane].bytes;
+    line_status <= queue_head[lookup_lane].status;
+    line_place  <= {queue_head[lookup_lane].bank0, lookup_lane, queue_head[lookup_lane].entry};
+    line_second <= (flights[lookup_lane] != 2'd0);
+  end
+
+  // Count each lane's look-ups in flight, and hold a lane whose line found
+  // no room until a descriptor is written. Only the held line reads again
+  // while its lane is blocked.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flights <= '0;
+      blocked <= '0;
+      waiting <= '0;
+    end else begin
+      for (int lane = 0; lane < 4; lane++) begin
+        flights[lane] <= flights[lane] + 2'(lookup_vector[lane]) - 2'(decided[lane]);
+        if (decided[lane] && !(decision_second && blocked[lane])) begin
+          blocked[lane] <= !decision_accept;
+        end
+        // Any descriptor write lets a held line read again, one in its
+        // decision cycle too
+        waiting[lane] <= (waiting[lane] ||
+                          (decided[lane] && !decision_accept && !(decision_second && blocked[lane]))) &&
+                         !retry_all;
+      end
+    end
+  end
+
+  assign lane_blocked = blocked;
+
+  assign merge_empty = !(|position_valid) && !(|building) && (queued == '0) && !stage_write;
+
+  // Check the grant properties of both arbiters
+  logic [3:0][1:0] copies_passed;
+  logic [3:0][1:0] lookups_passed;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      grants_passed <= '0;
+      copies_passed  <= '0;
+      lookups_passed <= '0;
     end else begin
       for (int lane = 0; lane < 4; lane++) begin
-        if (!request[lane] || grant_vector[lane]) begin
-          grants_passed[lane] <= 2'd0;
-        end else if (grant) begin
-          grants_passed[lane] <= grants_passed[lane] + 2'd1;
+        if (!copy_chosen[lane] || copy_vector[lane]) begin
+          copies_passed[lane] <= 2'd0;
+        end else if (copy_grant) begin
+          copies_passed[lane] <= copies_passed[lane] + 2'd1;
+        end
+        if (!lookup_request[lane] || lookup_vector[lane]) begin
+          lookups_passed[lane] <= 2'd0;
+        end else if (lookup_grant) begin
+          lookups_passed[lane] <= lookups_passed[lane] + 2'd1;
         end
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n && grant) begin
-      assert ((grant_vector & (grant_vector - 4'd1)) == 4'd0);
-      assert ((grant_vector & ~request) == 4'd0);
+    if (rst_n && copy_grant) begin
+      assert ((copy_vector & (copy_vector - 4'd1)) == 4'd0);
+      assert ((copy_vector & ~copy_chosen) == 4'd0);
       for (int lane = 0; lane < 4; lane++) begin
-        assert (!(request[lane] && !grant_vector[lane] && grants_passed[lane] == 2'd3));
+        assert (!(copy_chosen[lane] && !copy_vector[lane] && copies_passed[lane] == 2'd3));
+      end
+    end
+    if (rst_n && lookup_grant) begin
+      assert ((lookup_vector & (lookup_vector - 4'd1)) == 4'd0);
+      assert ((lookup_vector & ~lookup_request) == 4'd0);
+      for (int lane = 0; lane < 4; lane++) begin
+        assert (!(lookup_request[lane] && !lookup_vector[lane] && lookups_passed[lane] == 2'd3));
       end
     end
   end

@@ -1,7 +1,7 @@
 // Output buffer and write stream
 
 module rtx_outbuf #(
-  parameter int StagingLines = 4
+  parameter int StagingLines = 8
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -9,18 +9,31 @@ module rtx_outbuf #(
   input  logic         lanes_live,
 
   // line grants and decisions
-  output logic         grant_enable,
+  output logic         column_enable,
+  output logic         room,
   input  logic         line_valid,
   input  logic [1:0]   line_lane,
   input  logic [4:0]   line_slot,
   input  logic [6:0]   line_bytes,
   input  logic         line_status,
+  input  logic [6:0]   line_place,
+  input  logic         line_second,
+  input  logic [3:0]   lane_blocked,
   output logic         decision_valid,
   output logic [1:0]   decision_lane,
   output logic         decision_accept,
+  output logic         decision_second,
   output logic         retry_all,
-  output logic [11:0]  word_select,
+
+  // line words into staging
+  output logic         write_bank,
+  input  logic         stage_write,
+  input  logic         stage_second,
+  input  logic         stage_bank,
+  input  logic [5:0]   stage_index,
   input  logic [255:0] word_data,
+  input  logic [3:0]   count_first,
+  input  logic [3:0]   count_second,
 
   // write stream
   output logic         wr_valid,
@@ -54,10 +67,13 @@ module rtx_outbuf #(
 
   // ------------------------------------------------------ descriptor pipeline
 
-  // The descriptor port alternates: line reads and APB accesses in even
-  // cycles, write-backs in odd cycles. A grant is made in an odd cycle, so a
-  // line's decision in stage D falls in an even cycle, the only cycle in
-  // which an APB write can land on its entry after the read.
+  // The descriptor port alternates: column line reads and APB accesses in
+  // even cycles, write-backs in odd cycles. A column line is looked up in an
+  // odd cycle, so its decision in stage D falls in an even cycle, the only
+  // cycle in which an APB write can land on its entry after the read. Status
+  // lines use their own registers and are looked up in any cycle. The two
+  // look-ups that a lane may have in flight are for different slots, so no
+  // look-up meets a pending update of its own entry.
   logic         apb_pending;
   logic         apb_slot;
   logic         apb_read_issued;
@@ -76,6 +92,8 @@ module rtx_outbuf #(
   logic [6:0]   m_bytes;
   logic         m_status;
   logic [7:0]   m_key;
+  logic [6:0]   m_place;
+  logic         m_second;
 
   logic         d_valid;
   logic [1:0]   d_lane;
@@ -86,31 +104,34 @@ module rtx_outbuf #(
   logic [63:0]  d_read;
   logic [63:0]  d_value;
   logic         d_held;
+  logic         d_empty;
+  logic [63:0]  m_read;
+  logic [6:0]   d_place;
+  logic         d_second;
+  logic         d_cancel;
 
   logic         w_valid;
   logic [1:0]   w_lane;
   logic [4:0]   w_slot;
   logic [6:0]   w_bytes;
   logic         w_status;
-  logic [7:0]   w_key;
+  logic [6:0]   w_key;
   logic         w_accept;
   logic [63:0]  w_value;
   logic [41:0]  w_next;
-
-  logic         forward_valid;
-  logic [7:0]   forward_key;
-  logic [63:0]  forward_value;
+  logic [6:0]   w_place;
+  logic         w_cancel;
+  logic         status_busy;
+  logic         column_update;
 
   logic [3:0]   held_flag;
   logic [3:0][4:0] held_slot;
 
-  logic [2:0]   pipeline_lines;
   logic         m_clk;
   logic         d_clk;
   logic         w_clk;
-  logic         forward_clk;
   logic         access_clk;
-  logic [IndexWidth:0] staged;
+  logic [IndexWidth:0] unread;
 
   assign flush = !lanes_live;
 
@@ -133,18 +154,25 @@ module rtx_outbuf #(
     end
   end
 
-  assign apb_slot      = apb_pending && !phase && !line_valid;
+  // An APB write to a status descriptor also waits while a status line reads
+  // or writes its register, so that the two never meet
+  assign status_busy   = (m_valid && m_status) || (w_valid && w_status);
+  assign apb_slot      = apb_pending && !phase && !(line_valid && !line_status) &&
+                         !(desc_write && desc_status && status_busy);
   assign apb_write_now = apb_slot && desc_write;
   assign apb_key       = desc_status ? {1'b1, 5'd0, desc_index[1:0]} : {1'b0, desc_index};
 
-  // Lines already in the top still leave when the lanes go down
-  assign pipeline_lines = 3'(line_valid) + 3'(m_valid) + 3'(d_valid) + 3'(w_valid);
-  assign grant_enable   = phase && !apb_pending && (32'(staged) + 32'(pipeline_lines) < StagingLines);
+  // Start a look-up only when its line will find a place among the accepted
+  // lines. Lines already in the top still leave when the lanes go down.
+  assign column_enable = phase && !apb_pending;
+  assign room          = 32'(unread) + 32'(line_valid) + 32'(m_valid) + 32'(d_valid) + 32'(w_valid) <
+                         StagingLines;
 
   // Read the entry of a granted line, or serve APB
+  assign column_update    = w_valid && w_accept && !w_status;
   assign table_read       = (line_valid && !line_status) || (apb_slot && !desc_write && !desc_status);
-  assign table_write      = (w_valid && w_accept && !w_status) || (apb_write_now && !desc_status);
-  assign table_address    = apb_slot ? desc_index : (w_valid ? w_key[6:0] : {line_lane, line_slot});
+  assign table_write      = column_update || (apb_write_now && !desc_status);
+  assign table_address    = apb_slot ? desc_index : (column_update ? w_key : {line_lane, line_slot});
   assign table_write_data = apb_slot ? desc_write_data : w_value;
 
   mem_descriptor u_table (
@@ -156,12 +184,11 @@ module rtx_outbuf #(
     .read_data  (table_read_data)
   );
 
-  // Write the status descriptors. APB and line updates never fall in the
-  // same cycle, so one value serves all four. They are core registers, so a
-  // core reset clears them.
+  // Write the status descriptors. They are core registers, so a core reset
+  // clears them.
   logic [63:0] status_write_data;
 
-  assign status_write_data = apb_write_now ? desc_write_data : w_value;
+  assign status_write_data = (apb_write_now && desc_status) ? desc_write_data : w_value;
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_status
     logic        apb_hit;
@@ -212,7 +239,11 @@ module rtx_outbuf #(
     m_bytes  <= line_bytes;
     m_status <= line_status;
     m_key    <= line_status ? {1'b1, 5'd0, line_lane} : {1'b0, line_lane, line_slot};
+    m_place  <= line_place;
+    m_second <= line_second;
   end
+
+  assign m_read = m_status ? status_desc[m_lane] : table_read_data;
 
   // Stage D: register the entry before using it
   always_ff @(posedge clk) begin
@@ -236,23 +267,26 @@ module rtx_outbuf #(
     d_bytes  <= m_bytes;
     d_status <= m_status;
     d_key    <= m_key;
-    d_read   <= m_status ? status_desc[m_lane] : table_read_data;
+    d_place  <= m_place;
+    d_second <= m_second;
+    d_read   <= m_read;
+    d_empty  <= (m_read[63:42] == 22'd0);
   end
 
-  // Decide with the latest value of the entry: an APB write landing in this
-  // cycle, else the write-back of the line before, since the table was read
-  // ahead of both
+  // Decide with an APB write landing in this cycle, since the entry was read
+  // ahead of it. A lane's second line in flight is cancelled when the first
+  // was held, and reads again after it.
   always_comb begin
     if (apb_write_now && apb_key == d_key) begin
       d_value = desc_write_data;
-    end else if (forward_valid && forward_key == d_key) begin
-      d_value = forward_value;
+      d_held  = (desc_write_data[63:42] == 22'd0);
     end else begin
       d_value = d_read;
+      d_held  = d_empty;
     end
   end
 
-  assign d_held = (d_value[63:42] == 22'd0);
+  assign d_cancel = d_second && lane_blocked[d_lane];
 
   // Stage W: write back, decide and hand the line to staging
   always_ff @(posedge clk) begin
@@ -275,55 +309,27 @@ module rtx_outbuf #(
     w_slot   <= d_slot;
     w_bytes  <= d_bytes;
     w_status <= d_status;
-    w_key    <= d_key;
-    w_accept <= !d_held;
+    w_key    <= d_key[6:0];
+    w_accept <= !d_held && !d_cancel;
+    w_cancel <= d_cancel;
     w_value  <= {d_value[63:42] - 22'd1, d_value[41:0] + 42'd1};
     w_next   <= d_value[41:0];
+    w_place  <= d_place;
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      forward_valid <= 1'b0;
-    end else begin
-      forward_valid <= w_valid && w_accept;
-    end
-  end
-
-  clock_gate u_forward_gate (
-    .clk         (clk),
-    .enable      (w_valid && w_accept),
-    .test_enable (scan_en),
-    .gclk        (forward_clk)
-  );
-
-  always_ff @(posedge forward_clk) begin
-    forward_key   <= w_key;
-    forward_value <= w_value;
-  end
-
-  // Select the accepted line's words in the merger, word 0 with the decision
-  // and word 1 in the next cycle. A status line takes only its beat from the
-  // merger, and its line counts from below.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      word_select <= '0;
-    end else begin
-      word_select[11:8] <= word_select[7:4];
-      word_select[7:4]  <= (d_valid && !d_held && !d_status) ? (4'b0001 << d_lane) : 4'b0000;
-      word_select[3:0]  <= (d_valid && !d_held) ? (4'b0001 << d_lane) : 4'b0000;
-    end
-  end
-
-  assign decision_valid  = w_valid;
-  assign decision_lane   = w_lane;
-  assign decision_accept = w_accept;
+  // Tell the merger in stage D, so that the lane's next line can be looked
+  // up in the next cycle
+  assign decision_valid  = d_valid;
+  assign decision_lane   = d_lane;
+  assign decision_accept = !d_held;
+  assign decision_second = d_second;
   assign retry_all       = apb_write_now;
 
   // Report held lines. HELD shows column lines only.
   always_comb begin
     line_held_event   = '0;
     status_held_event = '0;
-    if (w_valid && !w_accept) begin
+    if (w_valid && !w_accept && !w_cancel) begin
       if (w_status) begin
         status_held_event[w_lane] = 1'b1;
       end else begin
@@ -336,7 +342,7 @@ module rtx_outbuf #(
     if (!rst_n) begin
       held_flag <= '0;
       held_slot <= '0;
-    end else if (w_valid) begin
+    end else if (w_valid && !w_cancel) begin
       held_flag[w_lane] <= !w_accept && !w_status;
       if (!w_accept && !w_status) begin
         held_slot[w_lane] <= w_slot;
@@ -374,22 +380,22 @@ module rtx_outbuf #(
 
   // Count the lines of each lane and slot since the lane's last status line,
   // with one shared incrementer, since at most one line is decided a cycle.
-  // A status line reads its lane's counts into its two words and clears
-  // them after the second. Counts of lines written while the lanes are down
-  // belong to lost blocks and are not kept.
+  // A status line copies its lane's counts into its two words once every
+  // line before it has been accepted. Counts of lines written while the
+  // lanes are down belong to lost blocks and are not kept.
   logic [3:0][383:0]  lane_counts;
   logic [127:0]       count_select;
   logic [11:0]        count_read;
   logic [11:0]        count_write;
   logic               count_bump;
   logic               count_clear;
-  logic [1:0]         clear_lane;
-  logic [3:0]         first_word_lane;
-  logic [3:0]         second_word_lane;
   logic [255:0]       count_data;
   logic [255:0]       staging_data;
 
+  // A status line clears its lane's counts when it is accepted, which is
+  // never a cycle that counts a line
   assign count_bump   = w_valid && w_accept && !w_status;
+  assign count_clear  = w_valid && w_accept && w_status;
   assign count_select = count_bump ? (128'd1 << w_key[6:0]) : 128'd0;
 
   always_comb begin
@@ -407,7 +413,7 @@ module rtx_outbuf #(
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (count_select[e] || (count_clear && clear_lane == 2'(e / 32)) || flush || !rst_n),
+      .enable      (count_select[e] || (count_clear && w_lane == 2'(e / 32)) || flush || !rst_n),
       .test_enable (scan_en),
       .gclk        (count_clk)
     );
@@ -427,39 +433,30 @@ module rtx_outbuf #(
 
   // Place the counts in the status line's words: slots 0 to 10 in the upper
   // half of word 0, the rest in word 1
-  assign first_word_lane = word_select[3:0] & ~word_select[7:4];
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      second_word_lane <= '0;
-    end else begin
-      second_word_lane <= first_word_lane;
-    end
-  end
-
   always_comb begin
     count_data = '0;
     for (int lane = 0; lane < 4; lane++) begin
       count_data = count_data |
-                   ({256{first_word_lane[lane]}} & {lane_counts[lane][127:0], 128'd0}) |
-                   ({256{second_word_lane[lane]}} & lane_counts[lane][383:128]);
+                   ({256{count_first[lane]}} & {lane_counts[lane][127:0], 128'd0}) |
+                   ({256{count_second[lane]}} & lane_counts[lane][383:128]);
     end
   end
 
   assign staging_data = word_data | count_data;
-  assign count_clear  = |second_word_lane;
-  assign clear_lane   = {second_word_lane[3] || second_word_lane[2], second_word_lane[3] || second_word_lane[1]};
 
   // ------------------------------------------------------------------ staging
 
-  // Word 0 of every line lives in one memory and word 1 in the other, at the
-  // same index. Writes use the first memory in odd cycles and the second in
-  // even cycles, and reads the other way round, so the two never meet. A
-  // line of at most 32 bytes leaves as its first word alone.
+  // A line's two words sit at the same index in the two memories. Word 0
+  // goes to the memory that does not hold the next word to be read, word 1
+  // to the other one, and the line keeps a bit for word 0's memory. Reads go
+  // in order and give way only to a word 1 that needs their memory. A line
+  // of at most 32 bytes leaves as its first word alone.
   typedef struct packed {
     logic [41:0] next;
     logic [6:0]  bytes;
     logic        status;
+    logic        bank0;
+    logic [5:0]  index;
   } line_info_t;
 
   typedef struct packed {
@@ -471,13 +468,13 @@ module rtx_outbuf #(
   line_info_t              info [StagingLines];
   line_info_t              issue_info;
   logic [IndexWidth-1:0]   write_index;
-  logic [IndexWidth-1:0]   second_index;
-  logic                    second_write;
   logic [IndexWidth-1:0]   issue_index;
-  logic [IndexWidth:0]     unread;
   logic                    issue_word;
+  logic                    issue_bank;
   logic                    issue_single;
   logic                    issue;
+  logic                    issue_ready;
+  logic                    read_yield;
   logic                    issued_line;
   logic [31:0]             issue_strobes;
   beat_info_t              issue_beat;
@@ -485,11 +482,9 @@ module rtx_outbuf #(
   beat_info_t              spare_beat;
   beat_info_t              load_beat;
   logic                    in_flight;
-  logic                    in_flight_word;
-  logic                    word0_read;
-  logic                    word1_read;
-  logic [255:0]            word0_data;
-  logic [255:0]            word1_data;
+  logic                    in_flight_bank;
+  logic [255:0]            bank0_data;
+  logic [255:0]            bank1_data;
   logic [255:0]            arriving;
   logic                    head_valid;
   logic                    spare_valid;
@@ -508,42 +503,30 @@ module rtx_outbuf #(
 
   assign accept_line = w_valid && w_accept;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      second_write <= 1'b0;
-    end else begin
-      second_write <= accept_line;
-    end
-  end
+  // Choose the memories without the write stream's ready, which reaches only
+  // the read enables
+  assign read_yield = stage_write && stage_second && (stage_bank == issue_bank);
+  assign write_bank = stage_second ? stage_bank : !issue_bank;
 
-  always_ff @(posedge clk) begin
-    if (accept_line) begin
-      second_index <= write_index;
-    end
-  end
-
-  assign word0_read = issue && !issue_word;
-  assign word1_read = issue && issue_word;
-
-  mem_staging u_word0 (
+  mem_staging u_bank0 (
     .clk        (clk),
-    .read       (word0_read),
-    .write      (accept_line),
-    .address    (6'(accept_line ? write_index : issue_index)),
+    .read       (issue && !issue_bank),
+    .write      (stage_write && !write_bank),
+    .address    ((!issue_bank && !read_yield) ? issue_info.index : stage_index),
     .write_data (staging_data),
-    .read_data  (word0_data)
+    .read_data  (bank0_data)
   );
 
-  mem_staging u_word1 (
+  mem_staging u_bank1 (
     .clk        (clk),
-    .read       (word1_read),
-    .write      (second_write),
-    .address    (6'(second_write ? second_index : issue_index)),
+    .read       (issue && issue_bank),
+    .write      (stage_write && write_bank),
+    .address    ((issue_bank && !read_yield) ? issue_info.index : stage_index),
     .write_data (staging_data),
-    .read_data  (word1_data)
+    .read_data  (bank1_data)
   );
 
-  // Keep each staged line's address and size
+  // Keep each accepted line's address, size and staging place
   for (genvar i = 0; i < StagingLines; i++) begin : g_info
     logic       info_clk;
     line_info_t stored;
@@ -556,7 +539,7 @@ module rtx_outbuf #(
     );
 
     always_ff @(posedge info_clk) begin
-      stored <= {w_next, w_bytes, w_status};
+      stored <= {w_next, w_bytes, w_status, w_place};
     end
 
     assign info[i] = stored;
@@ -578,11 +561,13 @@ module rtx_outbuf #(
   assign issue_beat = {issue_info.next, issue_word, 5'd0, issue_strobes, issue_word || issue_single};
 
   // Read a word only when the head and the spare will have room for it
-  // however the write stream's ready falls in the next cycle. The line counts
-  // take a finished line off one cycle late, and the read check allows for
-  // it.
-  assign occupancy = 2'(head_valid) + 2'(spare_valid) + 2'(in_flight) - 2'(head_valid && wr_ready);
-  assign issue     = (unread != (IndexWidth+1)'(issued_line)) && (phase == issue_word) && (occupancy <= 2'd1);
+  // however the write stream's ready falls in the next cycle. The line
+  // counts take a finished line off one cycle late, and the read check
+  // allows for it.
+  assign occupancy  = 2'(head_valid) + 2'(spare_valid) + 2'(in_flight) - 2'(head_valid && wr_ready);
+  assign issue_ready = (unread != (IndexWidth+1)'(issued_line)) && (occupancy <= 2'd1);
+  assign issue_bank  = issue_info.bank0 ^ issue_word;
+  assign issue       = issue_ready && !read_yield;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -590,13 +575,12 @@ module rtx_outbuf #(
       issue_index    <= '0;
       issue_word     <= 1'b0;
       unread         <= '0;
-      staged         <= '0;
       issued_line    <= 1'b0;
       in_flight      <= 1'b0;
-      in_flight_word <= 1'b0;
+      in_flight_bank <= 1'b0;
     end else begin
       in_flight      <= issue;
-      in_flight_word <= issue_word;
+      in_flight_bank <= issue_bank;
       if (accept_line) begin
         write_index <= write_index + 1'b1;
       end
@@ -610,7 +594,6 @@ module rtx_outbuf #(
       end
       issued_line <= issue && (issue_word || issue_single);
       unread      <= unread + (IndexWidth+1)'(accept_line) - (IndexWidth+1)'(issued_line);
-      staged      <= staged + (IndexWidth+1)'(accept_line) - (IndexWidth+1)'(issued_line);
     end
   end
 
@@ -629,7 +612,7 @@ module rtx_outbuf #(
   // then the spare and the arriving word. Both keep their word inverted,
   // since the scan flops have only an inverted output, which then drives
   // the port and the select without an inverter for each bit.
-  assign arriving   = in_flight_word ? word1_data : word0_data;
+  assign arriving   = in_flight_bank ? bank1_data : bank0_data;
   assign head_free  = !head_valid || wr_ready;
   assign load       = head_free && (spare_valid || in_flight);
   assign load_beat  = spare_valid ? spare_beat : flight_beat;
@@ -688,7 +671,7 @@ module rtx_outbuf #(
 
   assign wr_valid = head_valid;
 
-  assign outbuf_empty = !line_valid && !m_valid && !d_valid && !w_valid && !second_write &&
-                        (staged == '0) && !head_valid && !spare_valid && !in_flight;
+  assign outbuf_empty = !line_valid && !m_valid && !d_valid && !w_valid && (unread == '0) &&
+                        !head_valid && !spare_valid && !in_flight;
 
 endmodule

@@ -90,7 +90,8 @@ module volute_rtx (
   logic [63:0]  schema_read_data;
 
   // merger to output buffer
-  logic         grant_enable;
+  logic         column_enable;
+  logic         room;
   logic         line_valid;
   logic [1:0]   line_lane;
   logic [4:0]   line_slot;
@@ -100,7 +101,17 @@ module volute_rtx (
   logic [1:0]   decision_lane;
   logic         decision_accept;
   logic         retry_all;
-  logic [11:0]  word_select;
+  logic [6:0]   line_place;
+  logic         line_second;
+  logic [3:0]   lane_blocked;
+  logic         decision_second;
+  logic         write_bank;
+  logic         stage_second;
+  logic         stage_bank;
+  logic         stage_write;
+  logic [5:0]   stage_index;
+  logic [3:0]   count_first;
+  logic [3:0]   count_second;
   logic [255:0] word_data;
 
   // lane links, top side of the clamps
@@ -430,17 +441,28 @@ module volute_rtx (
     .lane_reload_done  (lane_reload_done),
     .block_error_event (block_error_event),
     .status_arrived    (status_arrived),
-    .grant_enable      (grant_enable),
+    .column_enable     (column_enable),
+    .room              (room),
     .line_valid        (line_valid),
     .line_lane         (line_lane),
     .line_slot         (line_slot),
     .line_bytes        (line_bytes),
     .line_status       (line_status),
+    .line_place        (line_place),
+    .line_second       (line_second),
+    .lane_blocked      (lane_blocked),
     .decision_valid    (decision_valid),
     .decision_lane     (decision_lane),
     .decision_accept   (decision_accept),
+    .decision_second   (decision_second),
     .retry_all         (retry_all),
-    .word_select       (word_select),
+    .write_bank        (write_bank),
+    .stage_write       (stage_write),
+    .stage_second      (stage_second),
+    .stage_bank        (stage_bank),
+    .stage_index       (stage_index),
+    .count_first       (count_first),
+    .count_second      (count_second),
     .word_data         (word_data),
     .merge_empty       (merge_empty)
   );
@@ -451,17 +473,28 @@ module volute_rtx (
     .rst_n             (core_reset_n),
     .scan_en           (scan_en),
     .lanes_live        (lanes_live),
-    .grant_enable      (grant_enable),
+    .column_enable     (column_enable),
+    .room              (room),
     .line_valid        (line_valid),
     .line_lane         (line_lane),
     .line_slot         (line_slot),
     .line_bytes        (line_bytes),
     .line_status       (line_status),
+    .line_place        (line_place),
+    .line_second       (line_second),
+    .lane_blocked      (lane_blocked),
     .decision_valid    (decision_valid),
     .decision_lane     (decision_lane),
     .decision_accept   (decision_accept),
+    .decision_second   (decision_second),
     .retry_all         (retry_all),
-    .word_select       (word_select),
+    .write_bank        (write_bank),
+    .stage_write       (stage_write),
+    .stage_second      (stage_second),
+    .stage_bank        (stage_bank),
+    .stage_index       (stage_index),
+    .count_first       (count_first),
+    .count_second      (count_second),
     .word_data         (word_data),
     .wr_valid          (wr_valid),
     .wr_ready          (wr_ready),
