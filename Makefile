@@ -39,6 +39,7 @@ mutants:
 -include flow/lane/lane.mk
 -include flow/top/top.mk
 -include flow/signoff_sim.mk
+-include flow/signoff.mk
 
 ci:
 	scripts/ci.sh

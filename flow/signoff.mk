@@ -1,0 +1,72 @@
+# Volute-RTX sign-off
+
+CHECKS_WORK ?= $(CURDIR)/build/checks
+SIGNOFF_OUT ?= $(CURDIR)/build/signoff
+LANE_FINAL ?= $(CURDIR)/build/lane/results/asap7/volute_lane/base/6_final.odb
+TOP_FINAL ?= $(CURDIR)/build/top/results/asap7/volute_rtx/base/6_final.odb
+CHECKS_PYTHON ?= python3
+ODB_PYTHON = openroad -python -exit -no_splash
+SIGNOFF_MAKEFILE := $(firstword $(MAKEFILE_LIST))
+
+# The flat checks read the netlists and parasitics that signoff itself exported and extracted,
+# so they time exactly the layout that signoff judged.
+FLAT_INPUTS = --top-netlist $(SIGNOFF_OUT)/volute_rtx/layout/final.v \
+	--lane-netlist $(SIGNOFF_OUT)/volute_lane/layout/final.v \
+	--top-spef '$(SIGNOFF_OUT)/volute_rtx/parasitics/{corner}.spef' \
+	--lane-spef '$(SIGNOFF_OUT)/volute_lane/parasitics/{corner}.spef'
+
+# Each flow stage target restarts from the stage before it, so the whole chain is named.
+# Placement rebuilds synthesis and the floorplan when their inputs have changed.
+SIGNOFF_BUILD = lane-place lane-cts lane-route lane-final lane-abstract top-place top-cts top-route top-final
+SIGNOFF_RUNS = signoff-lane signoff-rtx
+SIGNOFF_CHECKS = check-flat-timing check-slvt-lane check-slvt-top check-utilization check-clock-skew \
+	check-clock-slew signoff-scan signoff-xreset signoff-powerdown
+
+.PHONY: signoff $(SIGNOFF_RUNS) check-flat-timing check-slvt-lane check-slvt-top check-utilization \
+	check-clock-skew check-clock-slew
+
+# Build both levels to GDS, run signoff on each, then every script of the project's own, and
+# fail at the end if any part failed. Each part's output is in $(CHECKS_WORK)/signoff/.
+signoff:
+	@mkdir -p $(CHECKS_WORK)/signoff; \
+	summary=$(CHECKS_WORK)/signoff/summary.txt; \
+	: > $$summary; \
+	failed=""; \
+	for part in $(SIGNOFF_BUILD) $(SIGNOFF_RUNS) $(SIGNOFF_CHECKS); do \
+		log=$(CHECKS_WORK)/signoff/$$part.log; \
+		echo "signoff: $$part, log $$log"; \
+		start=$$(date +%s); \
+		if $(MAKE) --no-print-directory -f $(SIGNOFF_MAKEFILE) $$part > $$log 2>&1; then status=PASS; else status=FAIL; failed="$$failed $$part"; fi; \
+		minutes=$$(( ($$(date +%s) - start + 30) / 60 )); \
+		last=$$(grep -E '^(PASS|FAIL|SIGNOFF) ' $$log | tail -1); \
+		[ -n "$$last" ] || last=$$(tail -1 $$log); \
+		printf '%-20s %s %4d min  %s\n' $$part $$status $$minutes "$$last" | tee -a $$summary; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
+	echo "signoff: PASS, every part"
+
+# signoff on each level, the lane first, since the top's levels check reads its run
+signoff-lane:
+	signoff run signoff/volute_lane.toml
+
+signoff-rtx:
+	signoff run signoff/volute_rtx.toml
+
+# the project's own checks
+check-flat-timing:
+	$(CHECKS_PYTHON) scripts/signoff/flat_timing.py $(FLAT_INPUTS) --out $(CHECKS_WORK)/flat_timing
+
+check-slvt-lane:
+	$(ODB_PYTHON) scripts/signoff/slvt_share.py $(LANE_FINAL) --level volute_lane
+
+check-slvt-top:
+	$(ODB_PYTHON) scripts/signoff/slvt_share.py $(TOP_FINAL) --level volute_rtx
+
+check-utilization:
+	$(ODB_PYTHON) scripts/signoff/utilization.py --lane $(LANE_FINAL) --top $(TOP_FINAL)
+
+check-clock-skew:
+	$(CHECKS_PYTHON) scripts/signoff/clock_skew.py $(FLAT_INPUTS) --out $(CHECKS_WORK)/clock_skew
+
+check-clock-slew:
+	$(CHECKS_PYTHON) scripts/signoff/clock_slew.py $(FLAT_INPUTS) --out $(CHECKS_WORK)/clock_slew
