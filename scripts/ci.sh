@@ -33,6 +33,13 @@ signoff run signoff/volute_rtx.toml --only lock,design,bench --out build/ci/rtx-
 step "signoff lock, design, bench: volute_lane"
 signoff run signoff/volute_lane.toml --only lock,design,bench --out build/ci/lane-function
 
+# Mutants take about 11 minutes, so they run beside the lane flow. Their log is printed
+# when they end.
+step "signoff mutants: volute_rtx (in the background)"
+mkdir -p build/ci
+signoff run signoff/volute_rtx.toml --only mutants --out build/ci/rtx-mutants > build/ci/rtx-mutants.log 2>&1 &
+mutants_pid=$!
+
 # Lane flow through global placement, with its constraint, macro, supply and floorplan checks
 step "lane flow through global placement and its checks"
 make lane-ci
@@ -49,6 +56,15 @@ make top-synth TOP_WORK="$PWD/build/top-ci" TOP_LANE_VIEWS="$PWD/build/lane/view
 
 step "signoff early: volute_rtx on its synthesized netlist"
 signoff run signoff/volute_rtx.toml --early build/top-ci/results/asap7/volute_rtx/base/1_2_yosys.v
+
+step "signoff mutants: volute_rtx (waiting)"
+mutants_status=0
+wait "$mutants_pid" || mutants_status=$?
+cat build/ci/rtx-mutants.log
+if [ "$mutants_status" -ne 0 ]; then
+    echo "mutants failed with status $mutants_status"
+    exit 1
+fi
 
 echo
 echo "CI PASS ($(( $(date +%s) - start )) s)"
