@@ -54,23 +54,31 @@ register keeping its value from one high-word write to the next.
    * - starvation
      - a lane with an accepted block still open writes something at least every 4,000 cycles while other
        lanes are writing
+   * - lane order
+     - in the column hold of the `descriptors` run, no line of the held lane leaves while its line is held,
+       and every line that the lane sent after the held line leaves `wr_*` after it (see below)
 
 Other checks run beside the traffic. While `core_rst_n` is low (from the second clock edge on), the bench
 requires `s_axis_tready` and `wr_valid` at 0 and `pm_ack` at 1. While `apb_rst_n` is low (from the second
 edge on), it requires `apb_pready`, `apb_pslverr` and `irq` at 0. `pm_ack` at 1 never comes with
-`s_axis_tready` or `wr_valid` at 1, except after `pm_pgood` falls, while the rest of the packet in
-progress is taken and the whole lines in the top leave. `irq` at 1 is an error whenever the run expects
-no held line and no block error. Every APB access must end within 16 wait states, and a read that gets
-`apb_pslverr` must return 0. At the end of a case the bench reads `STATE` (all lanes idle, lanes up,
-`pm_ack` 0), `BLOCKS`, `IRQ_STATUS` and `HELD`.
+`s_axis_tready` at 1, except after `pm_pgood` falls while the rest of the packet in progress is taken. It
+never comes with `wr_valid` at 1 either, except after `pm_pgood` falls while the whole lines in the top
+leave. The bench takes the top as empty once 300 cycles have passed after the fall without a write,
+because a staged line that is not held is looked up within four look-ups. `irq` at 1 is an error whenever
+the run expects no held line and no block error. Every APB access must end within 16 wait states, and a
+read that gets `apb_pslverr` must return 0. At the end of a case the bench reads `STATE` (all lanes idle,
+lanes up, `pm_ack` 0), `BLOCKS`, `IRQ_STATUS` and `HELD`.
 
 Every run starts with the same register checks: `ID`, `apb_pslverr` for writes to `ID`, `STATE`,
 `BLOCKS` and `HELD` and for accesses to unlisted addresses, a write and read-back of `IRQ_ENABLE`, and
 `BLOCKS` at 0. Two descriptor entries (126 and 127) then test the holding registers. One low-word write
 is followed by the high words of both entries, and both must read back that low word. A read of the high
-word of entry 126 after the low word of entry 127 must return the high word of entry 127. The APB master
-issues back-to-back transfers (`apb_psel` stays high between them) wherever the bench makes one access
-after another, and an idle cycle elsewhere.
+word of entry 126 after the low word of entry 127 must return the high word of entry 127. Schema word 126
+of page 0 (instructions 252 and 253, which no program reaches) is then written with 0x55555555 and
+0xAAAAAAAA in its two words and read back, then with the two patterns swapped, and left at 0, so that
+every data bit of the schema store is seen at 0 and at 1. The APB master issues back-to-back transfers
+(`apb_psel` stays high between them) wherever the bench makes one access after another, and an idle cycle
+elsewhere.
 
 Each reload by `CTRL.RELOAD` is followed through `STATE`. `CTRL.RELOAD` must read 1 right after it is
 written, since a reload takes at least 256 cycles. The lanes' reload-done bits must then fall and rise
@@ -83,12 +91,39 @@ with or without ``--assert``, and a failed one ends the run. At the ports the be
 check above, and in the hold tests it requires the lanes that are not held to finish every block that
 was accepted.
 
+The column hold of the `descriptors` run is set up so that a held line has a line of another slot of its
+lane right behind it. The bench lets every lane go idle, gives slot 0 of lane 0 (the record's first field)
+room for exactly the lines ahead of the first full line of one block, and sends that block alone, with
+`wr_ready` held at 0 until the lane has had time to send it. It takes the block with the most lines of lane
+0 ahead of that line, to fill the write path in front of it. While the line is held, the bench writes its
+entry four times with `LEFT` at 0. A held line reads its entry again after every descriptor write, so each
+write makes it look up again with the next line staged behind it and no other lane requesting, and no line
+of lane 0 may leave. Then the other lanes get blocks and must finish them, and the entry is given room by
+two writes. A full line of the first field fills before the rest of its record is decoded, and a lane sends
+a full line as soon as it is full and its partial lines when the block ends. Every line that the case files
+put after the held line in lane 0 was therefore sent after it, and it must leave `wr_*` after it. The
+address check requires the held line at the `NEXT` written after the hold and every other line at its own
+entry. The bench cannot see at the ports whether a look-up was in flight when the line was held.
+
 Two cases are chained behind others in one run without a core reset (`edges` behind `mixed`, `faults`
 behind `errors`). The bench then renumbers the second case's blocks by the number of blocks before it,
 and moves each block to lane (*n* + offset) mod 4, as the design does. It writes the second case's program
 to the other page of the schema store while the first case runs, and writes `CTRL.RELOAD` for that page
 as soon as the first case's last beat has been accepted, so the reload must wait for the blocks that are
 still in the lanes.
+
+The `errors` run also replays each of its two cases behind itself, without a core reset. A replay sends
+every block of the case again four times, except the blocks with an error of `rtx_ingest`, and each pass
+moves every block to the next lane, so that every error class reaches every lane. The bench rebuilds each
+packet with its record count and payload size as padded varints of 1 to 10 bytes, chosen anew for every
+block and pass, so that the payload starts at many offsets of the first beats. It expects the block's lines
+and status line of the case files, with the new block number and lane. Between the passes and after the
+last one it sends 73 header-only blocks that `rtx_ingest` must refuse: a count or a size of 2\ :sup:`k`
+for every *k* from 31 to 62 (zigzag-encoded), a count or a size of -1, a count or a size of 11 bytes, and
+five packets that end inside their count or their size. Each of these must get a status line with
+`HEADER`, 0 records, 0 bytes and no line. The interface document does not say what a packet that ends
+inside its header gives. The bench takes `HEADER` from the reference model, which reads a cut count or size
+as an invalid one.
 
 Case files
 ----------
@@ -151,32 +186,40 @@ the bench runs `apb_clk` at 10 ns.
        section)
    * - ``+test=errors``
      - one block of each error class, each followed by a good block, then the `faults` case chained
-       behind it. `irq` after the first error, `IRQ_STATUS` bits 11:8, masking by `IRQ_ENABLE`, clearing
-       lane by lane
+       behind it. Each case is replayed behind itself in four passes with re-encoded headers and with
+       header-only blocks (see above). `irq` after the first error, `IRQ_STATUS` bits 11:8, masking by
+       `IRQ_ENABLE`, clearing lane by lane
      - R7, `errors`, `faults`
      - all checks (error code, records written, bytes decoded and line counts in each status line), `irq`
-       and `IRQ_STATUS` as above
+       and `IRQ_STATUS` as above, and `HEADER` for every header-only block
    * - ``+test=power``
      - the lanes first load the other page; a `RELOAD` written while the lanes are down; `pm_req` raised
        while the first beats of a block are accepted; `pm_pgood` falling at the second beat of a block
-       with the lanes up; `pm_req` raised right after a block that leaves every slot partly written. The
-       lanes come up on a page whose first instruction differs from the page they held
+       with the lanes up, with `wr_ready` held at 0 for the 200 cycles before it, so that whole lines wait
+       in the top; `pm_pgood` falling while the lanes load their program after a `RELOAD`; `pm_req`
+       raised right after a block that leaves every slot partly written. The lanes come up on a page whose
+       first instruction differs from the page they held
      - R1, R6, `power`
      - ingest stops at the end of the packet in progress, every accepted block is written before `pm_ack`,
        no beat is accepted while the lanes are down, `RELOAD` reads 1 until the power-up and 0 after it,
        `STATE` follows, and all checks. After `pm_pgood` falls, `pm_ack` rises within 200 cycles, the
-       rest of the packet is accepted, the block in progress gets no status line, every other block
-       either arrives whole or is lost with a prefix of its lines in each slot, and the next blocks keep
-       their numbers
+       rest of the packet is accepted, at least one whole line leaves with `pm_ack` at 1, the block in
+       progress gets no status line, every other block either arrives whole or is lost with a prefix of
+       its lines in each slot, and the next blocks keep their numbers. After the fall in a reload, no
+       beat is accepted, `RELOAD` reads 0 after the power-up, and the rest of the case runs
    * - ``+test=descriptors``
-     - descriptors rewritten under full traffic and read back; a low-word write alone changes nothing; 12
-       races in which an entry gets one line of room and the rest a random moment later; a status line of
-       lane 1 held and moved by two writes; a slot of lane 0 filled (`LEFT` 0), its line held with
-       `irq`, `IRQ_STATUS` bit 0 and `HELD`, and moved by two writes
-     - R8, `mixed`
+     - a low-word write alone changes nothing; a full line of lane 0 held with a line of another slot
+       right behind it (see above), shown by `irq`, `IRQ_STATUS` bit 0 and `HELD`, written four times
+       with `LEFT` 0 and moved by two writes; the status line of a block of lane 1 held, written twice with
+       `LEFT` 0 and moved by two writes; descriptors rewritten under full traffic and read back; 12 races
+       in which an entry gets one line of room and the rest a random moment later. Both holds start from
+       idle lanes at a block chosen from the case files
+     - R8, D3, `mixed`
      - all checks, no line at a half-written address, no line left held after its entry was given room,
-       a held line leaves only after the high word, a held status line shows in `IRQ_STATUS` bit 5 and
-       not in `HELD`, and the lanes that are not held finish every accepted block
+       a held line leaves only after the high word, no line of a held lane leaves while it is held, the
+       lines sent after the held column line leave after it, a held status line shows in `IRQ_STATUS`
+       bit 5 and not in `HELD`, the lanes that are not held finish every accepted block, and at least 6
+       rewrites under traffic
    * - ``+test=reset_core``
      - `core_rst_n` alone (200 ns) in mid-traffic with an APB read inside the reset; an APB access and an
        `s_axis` beat offered in the first cycle after it
@@ -195,10 +238,12 @@ the bench runs `apb_clk` at 10 ns.
      - as for the two runs above; the swept entry holds the old or the new value; a write completes with
        `apb_pslverr` when it ends more than 3 `apb_clk` cycles (30 ns) after `core_rst_n` was asserted
    * - ``+test=stress +seed=N``
-     - gap and stall rates drawn from the seed, on `small`, then a core reset and `mixed`, with
-       `CTRL.ENABLE` cleared at the first beat of a block of eight beats or more and set again
+     - gap and stall rates drawn from the seed, on `small`, then a core reset while the lanes load their
+       program after a `RELOAD`, and `mixed`, with `CTRL.ENABLE` cleared at the first beat of a block of
+       eight beats or more and set again
      - `small`, `mixed`
-     - all checks. With `ENABLE` at 0, the packet in progress is accepted whole, no other beat is
+     - all checks. After the core reset in a reload, `CTRL` reads 0 and `STATE` shows the lanes down
+       with `pm_ack` 1. With `ENABLE` at 0, the packet in progress is accepted whole, no other beat is
        accepted for 300 cycles while the source offers one, every accepted block is written, and the
        lanes stay up
 
@@ -293,8 +338,10 @@ run at a fixed simulated time, about twice its normal length.
      - 50
    * - ``nullable``
      - 40
-   * - ``errors``, ``power``, ``reset_apb``
+   * - ``power``, ``reset_apb``
      - 60
+   * - ``errors``
+     - 90
    * - ``reset_min``
      - 180
    * - ``stress``
@@ -313,9 +360,36 @@ that holds `wr_ready` at 0 from cycle 20,000 on (15,000 for `power` and `strings
 every run end with ``BENCH FAIL`` within 2.4 s of wall time. Copies of the bench that clear the write
 holding register between the two high-word writes, or read the low word of entry 126 again before its high
 word, fail on the holding-register checks. The reload check failed on earlier RTL of this design (reload
-done never fell), and the `nullable` bound fails on the RTL of this checkout. The checks after `pm_pgood`
-falls, the descriptor races, the drain check of the hold tests and the checks with `ENABLE` cleared have
-not been seen to fail.
+done never fell), and the `nullable` bound failed on the RTL before the write path was reworked.
+
+The checks on the lane order, the power windows and the replay were seen to fail on copies of the bench,
+each with one change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change in the copy
+     - run
+     - first error
+   * - the `wr_valid` window closed as soon as `pm_ack` rises after `pm_pgood` falls
+     - ``power``
+     - ``pm_ack is 1 with wr_valid 1 and no line left in the top``
+   * - no `s_axis_tready` window after `pm_pgood` falls
+     - ``power``
+     - ``pm_ack is 1 with s_axis_tready 1 and no packet left to drop``
+   * - the three lines of lane 0 ahead of the held line counted as sent after it
+     - ``descriptors``
+     - ``lane 0 slot 17 line 5 (block 16) left ahead of the held line of lane 0 slot 0, sent before it``
+   * - one of the four writes during the column hold given one line of room
+     - ``descriptors``
+     - ``a line of lane 0 left after a descriptor write that left its held line held``
+   * - one header-only block expected with `LENGTH`
+     - ``errors``
+     - ``lane 1 status: got ...10..., expected ...11... (block 133)``
+
+Four mutants of the sign-off draw are caught by the replay, the header-only blocks and the schema word
+read-back (see Mutants below), which shows those checks failing on the design. The descriptor races, the
+drain check of the hold tests and the checks with `ENABLE` cleared have not been seen to fail.
 
 The bench's steps sit in three classes (`Verdict`, `ApbMaster` and `Tests`). Verilator copies a task into
 every place that calls it, and as class methods they are compiled once, so the bench builds in about a
@@ -324,11 +398,10 @@ minute with two threads instead of many.
 Results
 -------
 
-The table gives the runs made by ``signoff run signoff/volute_rtx.toml --only design,bench`` against
-the RTL of this checkout, with the wall time of each on the shared build machine under load. Together
-the eleven runs took 35.4 s of wall time (34.7 s of CPU), within the 40 s that sign-off allows. The design
-check passed, and the bench check passed 10 of the 11 runs. The `nullable` run fails and stands on the
-pending list.
+The table gives the runs made by ``signoff run signoff/volute_rtx.toml --only lock,design,bench`` against
+the RTL of this checkout, with the wall time of each on the shared build machine. The lock, design and
+bench checks passed, the bench check with all 15 of its items. Together the eleven runs took 35.7 s of
+wall time, within the 40 s that sign-off allows.
 
 .. list-table::
    :header-rows: 1
@@ -337,78 +410,157 @@ pending list.
      - result
      - cycles
      - wall time (s)
-     - figures, first error
+     - figures
    * - ``+test=workload``
      - pass
-     - 36,251
-     - 4.2
-     - `fields_per_cycle` 3.9561 (the rate table allows 4.0), `power_start_ns` 35,910, `power_end_ns` 39,499
+     - 36,242
+     - 3.5
+     - `fields_per_cycle` 3.9647 (the rate table allows 4.0), `power_start_ns` 36,470, `power_end_ns` 39,595
    * - ``+test=mixed``
      - pass
-     - 33,920
-     - 3.2
+     - 33,020
+     - 2.8
      -
    * - ``+test=strings``
      - pass
-     - 19,896
-     - 1.8
-     - `string_bytes_per_cycle` 2.703 against 2.727 by the rate table; widest wander 11 cycles
-   * - ``+test=nullable``
-     - fail
-     - 16,323
+     - 20,203
      - 1.9
-     - `nullable_fields_per_cycle` 2.9341; 2,792 cycles against a least time of 2,168 (limit 2,295). The
-       column lines left `wr_*` 2.56 cycles apart, against 2 for the descriptor port
+     - `string_bytes_per_cycle` 2.727 against 2.727 by the rate table; widest wander 4 cycles
+   * - ``+test=nullable``
+     - pass
+     - 16,359
+     - 1.5
+     - `nullable_fields_per_cycle` 3.5867; 2,284 cycles against a least time of 2,168 (limit 2,295). The
+       column lines left `wr_*` 2.06 cycles apart
    * - ``+test=errors``
      - pass
-     - 24,163
-     - 2.4
-     -
+     - 41,256
+     - 4.5
+     - replays of 145 and 149 blocks, each with 73 header-only blocks
    * - ``+test=power``
      - pass
-     - 19,338
-     - 1.8
-     - 6 blocks lost after `pm_pgood` fell, with 119 of their lines not written
+     - 20,644
+     - 1.5
+     - 21 lines left `wr_*` after `pm_pgood` fell, the last 37 cycles after it; 6 blocks lost with 98 of
+       their lines not written
    * - ``+test=descriptors``
      - pass
-     - 26,413
-     - 2.5
-     -
+     - 27,403
+     - 2.8
+     - column hold in block 16 with 18 lines of the block behind the held line; 8 rewrites under traffic
    * - ``+test=reset_core``
      - pass
-     - 35,477
-     - 3.9
+     - 34,316
+     - 2.7
      -
    * - ``+test=reset_apb``
      - pass
-     - 21,751
-     - 3.0
+     - 21,103
+     - 1.8
      -
    * - ``+test=reset_min``
      - pass
-     - 78,258
-     - 7.7
+     - 78,537
+     - 9.9
      -
    * - ``+test=stress +seed=1``
      - pass
-     - 30,311
-     - 2.9
+     - 30,860
+     - 3.0
      - `ENABLE` cleared with a packet in progress
+
+The `power`, `descriptors`, `errors` and `stress` runs were also made with seeds 1 to 8, from a plain
+Verilator build of the same sources. In every `power` run 21 lines left `wr_*` after `pm_pgood` fell, the
+last 36 to 44 cycles after it, and every `descriptors` run made 8 or 9 rewrites under traffic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - seeds that pass
+     - seeds that fail
+   * - ``+test=power``
+     - 1 to 8
+     - none
+   * - ``+test=descriptors``
+     - 1 to 8
+     - none
+   * - ``+test=errors``
+     - 1 to 8
+     - none
+   * - ``+test=stress``
+     - 1 to 8
+     - none
 
 Mutants
 ~~~~~~~
 
-``signoff run signoff/volute_rtx.toml --only mutants`` did not draw any mutant. Before it draws, it runs
-every run on the RTL as Yosys reads it, with no mutant on, and there all eleven runs fail at the first
-register checks: ``write to ID: write of 000 completes without apb_pslverr``, then `ID` reads 0 with
-`apb_pslverr` and `IRQ_ENABLE` reads 0 after a write. The same runs pass on the RTL as Verilator reads
-it. The difference lies in `rtx_apb`. A build with only `rtx_apb` taken from Yosys (through
-``read_slang`` or ``read_verilog``) fails in the same way, and beside the RTL instance, fed the same
-inputs, the Yosys reading raises `apb_pready` for the first read of `ID` one `apb_clk` cycle later.
-Neither the clock gate model nor the bench's sampling of the APB outputs changes this. The check took
-6 minutes with two threads to reach this point, so the catch rates and the survivors are not known.
-Note that the merger's grant assertions are not part of the RTL as Yosys reads it, so a mutant in
-`rtx_merge` is caught only at the ports.
+``signoff run signoff/volute_rtx.toml --only mutants -j 3`` draws 30 mutants over all modules and 20
+more in control logic. The bars are 85% and 70%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bench
+     - all modules
+     - control logic
+     - wall time
+   * - the bench before the replay, the header-only blocks and the schema read-back, with the command's
+       default cores
+     - 22 of 30 (73.3%), fail
+     - 16 of 20 (80%), pass
+     - 669 s
+   * - this bench, ``-j 3``
+     - 26 of 30 (86.7%), pass
+     - 16 of 20 (80%), pass
+     - 1,172 s
+
+The replay, the header-only blocks and the schema read-back caught these survivors of the first run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - caught by
+   * - `u_lane0.u_window` beat-last flag stuck in a window transition
+     - the replay, whose payloads start at other offsets
+   * - bit 54 of the record count varint in `rtx_ingest` stuck at 0
+     - the header-only block with a count of 2\ :sup:`53`, which must give `HEADER`
+   * - a constant of the size varint's available bytes in `rtx_ingest` changed from 0 to 2
+     - the header-only packets that end inside their size, which must give `HEADER`
+   * - bit 0 of the write holding register stuck at 0 at the schema store
+     - the schema word read-back of the register checks
+
+The mutants that still survive are listed below, with the reason the bench does not catch them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - why it survives
+   * - `u_lane1` stack, frame 14 (the 15th level), bit 3 of the items left inverted
+     - no case nests 15 arrays deep with items in lane 1. The `faults` case nests 17 levels only to
+       reach `STACK`, and its good blocks leave `deep` empty. A case with a good block whose list nests
+       15 levels, with 8 items or more at that depth, would catch it
+   * - `u_lane1` `sts_idle` with a beat moving in forced low in its expression
+     - no check sees a lane that reads idle in the one cycle in which a beat enters it. The top also
+       waits for every accepted block's status line before a reload or a power-down, so the bench
+       expects no port to show it, but no proof was run
+   * - the reset and flush condition of `reload_busy` in `rtx_ingest` stuck at 0
+     - a core reset in a reload (the `stress` run) and a `pm_pgood` fall in a reload (the `power` run)
+       are both followed by the power-up reload, and after it no port shows a difference
+   * - the clamp of one bit of lane 1's outputs held open
+     - the simulated lane is never unpowered, so an open clamp passes the lane's reset value. No proof
+       was run
+   * - `u_lane3` varint `found` with `range_error` inverted (control)
+     - cause not known. The replay sends every error class of `errors` and `faults` through lane 3
+   * - `u_apb` core side, the `core_ack` value in core reset inverted (control)
+     - cause not known. The resets of `reset_min` at every `core_clk` cycle of a write do not show it
+   * - `u_lane3` offset count of a slot matched to every slot (control)
+     - cause not known
+   * - `u_lane2` end of a block seen in the window's second beat forced off (control)
+     - cause not known. The replay moves the payload of every block of `errors` and `faults` to other
+       offsets in every lane
 
 Running the bench
 -----------------

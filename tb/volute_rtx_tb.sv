@@ -277,6 +277,7 @@ module volute_rtx_tb;
   bit axis_one_block = 1'b0;
 
   int wr_stall_percent = 0;
+  bit wr_hold = 1'b0;
   bit first_half_held = 1'b0;
   logic [47:0] first_half_addr;
   logic [255:0] first_half_data;
@@ -304,6 +305,11 @@ module volute_rtx_tb;
   longint lane_write_cycle [4];
   longint any_write_cycle = 0;
   longint last_write_cycle = 0;
+
+  // a held line, and the lines of its lane that were sent after it and must leave wr_* after it
+  int order_line = -1;
+  bit order_line_left = 1'b0;
+  bit follows_order_line [0:MAX_LINES];
 
   // descriptor versions written by the bench
   logic [41:0] version_unit [ENTRIES][MAX_VERSIONS];
@@ -411,6 +417,11 @@ module volute_rtx_tb;
     if (longint'(line_block(index)) <= lane_status_block[lane])
       fail($sformatf("%s: line of block %0d after the status line of block %0d", entry_name(e),
                      line_block(index), lane_status_block[lane]));
+    if (index == order_line)
+      order_line_left = 1'b1;
+    else if (order_line >= 0 && follows_order_line[index] && !order_line_left)
+      fail($sformatf("%s line %0d (block %0d) left ahead of the held line of lane %0d slot %0d, sent before it",
+                     entry_name(e), received[e], line_block(index), line_lane(order_line), line_slot(order_line)));
     line_cycle[index] = cycle;
     expect_index[e] = line_next[index];
     received[e]++;
@@ -580,7 +591,7 @@ module volute_rtx_tb;
     end
     if (starve_check && core_rst_n && cycle % 64 == 0)
       check_starvation();
-    wr_ready <= !chance(wr_stall_percent);
+    wr_ready <= !chance(wr_stall_percent) && !wr_hold;
   end
 
   // ---------------------------------------------------------------------------
@@ -647,7 +658,8 @@ module volute_rtx_tb;
   int core_reset_edges = 0;
   int apb_reset_edges = 0;
   bit irq_allowed = 1'b0;
-  bit pgood_window = 1'b0;
+  bit pgood_input_window = 1'b0;
+  bit pgood_write_window = 1'b0;
 
   always @(posedge core_clk) begin
     if (!core_rst_n)
@@ -663,8 +675,10 @@ module volute_rtx_tb;
       if (!pm_ack)
         fail("pm_ack is 0 in core reset");
     end
-    if (reset_applied && core_rst_n && pm_ack && (s_axis_tready || wr_valid) && !pgood_window)
-      fail($sformatf("pm_ack is 1 with s_axis_tready %0d and wr_valid %0d", s_axis_tready, wr_valid));
+    if (reset_applied && core_rst_n && pm_ack && s_axis_tready && !pgood_input_window)
+      fail("pm_ack is 1 with s_axis_tready 1 and no packet left to drop");
+    if (reset_applied && core_rst_n && pm_ack && wr_valid && !pgood_write_window)
+      fail("pm_ack is 1 with wr_valid 1 and no line left in the top");
   end
 
   always @(posedge apb_clk) begin
@@ -834,7 +848,6 @@ module volute_rtx_tb;
     // and goes to lane (n + offset) mod 4.
     task automatic load_case(string name, bit with_phase, int offset);
       string folder;
-      int tail [ENTRIES];
       folder = {case_root, "/", name, "/"};
       case_name = name;
 
@@ -886,6 +899,15 @@ module volute_rtx_tb;
         phase1_blocks = int'(phase_mem[2]);
         phase1_fields = int'(phase_mem[3]);
       end
+      index_case(name);
+    endtask
+
+    // Renumber the loaded case's blocks by block_offset, chain its lines by lane and slot, and find where each
+    // block starts
+    task automatic index_case(string name);
+      int tail [ENTRIES];
+      int offset;
+      offset = block_offset;
 
       // count each block's lines by slot for its status line, modulo 4096
       for (int b = 0; b <= MAX_STATUS; b++) begin
@@ -1124,6 +1146,19 @@ module volute_rtx_tb;
       apb_expect(entry_address(126), 32'h1234_5678, '1, "low word of entry 126 after one low-word write");
       apb_expect(entry_address(127), 32'h1234_5678, '1, "low word of entry 127 after a second high-word write");
       apb_expect(entry_address(126) + 12'd4, 32'h0000_00B2, '1, "high word after the low word of entry 127 was read");
+
+      // every data bit of a schema word, both ways, in a word that no program reaches (instructions 252 and 253
+      // of page 0); it is left at 0
+      for (int i = 0; i < 2; i++) begin
+        logic [31:0] pattern;
+        pattern = i == 0 ? 32'h5555_5555 : 32'hAAAA_AAAA;
+        apb_write(REG_SCHEMA + 12'(8 * 126), pattern);
+        apb_write(REG_SCHEMA + 12'(8 * 126) + 12'd4, ~pattern);
+        apb_expect(REG_SCHEMA + 12'(8 * 126), pattern, '1, "low schema word after a write");
+        apb_expect(REG_SCHEMA + 12'(8 * 126) + 12'd4, ~pattern, '1, "high schema word after a write");
+      end
+      apb_write(REG_SCHEMA + 12'(8 * 126), 32'h0);
+      apb_write(REG_SCHEMA + 12'(8 * 126) + 12'd4, 32'h0);
     endtask
 
     // Program a case and bring the lanes up
@@ -1315,6 +1350,238 @@ module volute_rtx_tb;
       reload_page(page, 1'b0);
       wait_all(case_name);
       load_case(name, 1'b0, block_offset + block_count);
+      scoreboard_restart();
+      write_descriptors(1'b0);
+      source_restart();
+      start_traffic(beat_count, gap_percent, stall_percent);
+    endtask
+
+    // Encode `raw` as a varint of `length` bytes, padded with continuation bytes
+    function automatic void put_varint(inout byte unsigned bytes [$], input longint unsigned raw, input int length);
+      for (int i = 0; i < length; i++) begin
+        byte unsigned value;
+        value = i < 10 ? byte'((raw >> (7 * i)) & 64'h7F) : 8'h00;
+        if (i < length - 1)
+          value |= 8'h80;
+        bytes.push_back(value);
+      end
+    endfunction
+
+    function automatic int varint_length(longint unsigned raw);
+      int length;
+      length = 1;
+      while (length < 10 && (raw >> (7 * length)) != 0)
+        length++;
+      return length;
+    endfunction
+
+    // Read a varint at `position`; returns its length, or 0 when it does not end within 10 bytes
+    function automatic int get_varint(const ref byte unsigned bytes [$], input int position,
+                                      output longint unsigned raw);
+      raw = 0;
+      for (int i = 0; i < 10 && position + i < bytes.size(); i++) begin
+        raw |= longint'(bytes[position + i] & 8'h7F) << (7 * i);
+        if (bytes[position + i] < 8'h80)
+          return i + 1;
+      end
+      return 0;
+    endfunction
+
+    // Append one packet of bytes to input_mem from beat `position` on; returns the next free beat
+    function automatic int put_packet(const ref byte unsigned bytes [$], input int position);
+      for (int i = 0; i < bytes.size(); i += 32) begin
+        logic [255:0] data;
+        logic [31:0] keep;
+        data = '0;
+        keep = '0;
+        for (int k = 0; k < 32 && i + k < bytes.size(); k++) begin
+          data[8 * k +: 8] = bytes[i + k];
+          keep[k] = 1'b1;
+        end
+        input_mem[position] = {i + 32 >= bytes.size(), keep, data};
+        position++;
+      end
+      return position;
+    endfunction
+
+    // Send the blocks of the loaded case again, behind it, `passes` times. Each block gets its record count and
+    // payload size as padded varints of other lengths (1 to 10 bytes), so that its payload starts at other
+    // offsets of the first beats, and each pass moves every block to the next lane. Blocks with an error of
+    // rtx_ingest are left out. Header-only blocks whose count or size is negative, above 2^31-1, longer than
+    // 10 bytes or cut by the packet's end fill the gaps between passes and follow the last, each with a HEADER
+    // status and no line.
+    task automatic replay_case(int passes, int gap_percent, int stall_percent);
+      byte unsigned bytes [$];
+      byte unsigned packet [$];
+      int packet_start [$];
+      int payload_start [$];
+      longint unsigned count_raw [$];
+      longint unsigned size_raw [$];
+      int kept [$];
+      logic [LINE_BITS-1:0] old_lines [$];
+      int old_line_block [$];
+      logic [STATUS_BITS-1:0] old_status [$];
+      longint unsigned header_count [$];
+      int header_count_length [$];
+      longint unsigned header_size [$];
+      int header_size_length [$];
+      int header_keep [$];
+      int lane_total [4];
+      int next_header;
+      int beat;
+      int line;
+      int block;
+      string name;
+      wait_beats(axis_limit);
+      wait_all(case_name);
+
+      // take the packets, lines and status lines of the loaded case
+      for (int b = 0; b < block_count; b++) begin
+        int count_length;
+        int size_length;
+        int error;
+        longint unsigned raw;
+        packet_start.push_back(bytes.size());
+        for (int i = block_first_beat[b]; i < block_first_beat[b + 1]; i++)
+          for (int k = 0; k < 32; k++)
+            if (input_mem[i][256 + k])
+              bytes.push_back(input_mem[i][8 * k +: 8]);
+        old_status.push_back(status_mem[block_status[b]]);
+        error = int'(status_mem[block_status[b]][103:96]);
+        count_length = get_varint(bytes, packet_start[b], raw);
+        count_raw.push_back(raw);
+        size_length = count_length > 0 ? get_varint(bytes, packet_start[b] + count_length, raw) : 0;
+        size_raw.push_back(raw);
+        payload_start.push_back(packet_start[b] + count_length + size_length);
+        if (error < 16 && count_length > 0 && size_length > 0)
+          kept.push_back(b);
+      end
+      packet_start.push_back(bytes.size());
+      for (int i = 1; i <= line_count; i++) begin
+        old_lines.push_back(line_mem[i]);
+        old_line_block.push_back(line_block(i) - block_offset);
+      end
+      if (kept.size() == 0)
+        give_up($sformatf("case %s has no block to replay", case_name));
+
+      // header-only blocks that rtx_ingest must refuse
+      for (int k = 32; k < 64; k++) begin
+        header_count.push_back(longint'(1) << k);
+        header_count_length.push_back(varint_length(longint'(1) << k));
+        header_size.push_back(0);
+        header_size_length.push_back(1);
+        header_count.push_back(0);
+        header_count_length.push_back(1);
+        header_size.push_back(longint'(1) << k);
+        header_size_length.push_back(varint_length(longint'(1) << k));
+      end
+      header_count.push_back(1);
+      header_count_length.push_back(1);
+      header_size.push_back(0);
+      header_size_length.push_back(1);
+      header_count.push_back(0);
+      header_count_length.push_back(1);
+      header_size.push_back(1);
+      header_size_length.push_back(1);
+      header_count.push_back(0);
+      header_count_length.push_back(11);
+      header_size.push_back(0);
+      header_size_length.push_back(1);
+      header_count.push_back(0);
+      header_count_length.push_back(1);
+      header_size.push_back(0);
+      header_size_length.push_back(11);
+      for (int i = 0; i < header_count.size(); i++)
+        header_keep.push_back(0);
+
+      // packets that end inside their count or size, with no marker
+      for (int i = 0; i < 5; i++) begin
+        header_count.push_back(0);
+        header_count_length.push_back(i == 0 ? 2 : (i == 3 ? 10 : 1));
+        header_size.push_back(0);
+        header_size_length.push_back(i == 2 ? 2 : (i == 4 ? 10 : 1));
+        header_keep.push_back(i < 2 ? 1 : (i == 2 ? 2 : 10));
+      end
+
+      // build the new case: pass p starts at a block number of p modulo 4
+      for (int i = 0; i < 4; i++)
+        lane_total[i] = 0;
+      next_header = 0;
+      beat = 1;
+      line = 1;
+      block = 0;
+      for (int p = 0; p <= passes; p++) begin
+        while (p < passes ? block % 4 != p % 4 : next_header < header_count.size()) begin
+          logic [STATUS_BITS-1:0] status;
+          if (next_header >= header_count.size())
+            give_up("the replay ran out of header-only blocks");
+          packet.delete();
+          put_varint(packet, header_count[next_header], header_count_length[next_header]);
+          put_varint(packet, header_size[next_header], header_size_length[next_header]);
+          if (header_keep[next_header] > 0)
+            while (packet.size() > header_keep[next_header])
+              void'(packet.pop_back());
+          else
+            for (int i = 0; i < 4; i++)
+              for (int k = 0; k < 4; k++)
+                packet.push_back(sync_mem[1 + i][8 * k +: 8]);
+          beat = put_packet(packet, beat);
+          status = '0;
+          status[31:0] = 32'(block);
+          status[103:96] = 8'd16;
+          status[105:104] = 2'(block);
+          status[143:128] = 16'(lane_total[block % 4]);
+          status[145:144] = 2'(block);
+          status_mem[block + 1] = status;
+          next_header++;
+          block++;
+        end
+        if (p == passes)
+          break;
+        for (int k = 0; k < kept.size(); k++) begin
+          int b;
+          logic [STATUS_BITS-1:0] status;
+          b = kept[k];
+          packet.delete();
+          put_varint(packet, count_raw[b], varint_length(count_raw[b]) > 1 + (3 * k + 7 * p) % 10
+                                           ? varint_length(count_raw[b]) : 1 + (3 * k + 7 * p) % 10);
+          put_varint(packet, size_raw[b], varint_length(size_raw[b]) > 1 + (7 * k + 3 * p + 5) % 10
+                                          ? varint_length(size_raw[b]) : 1 + (7 * k + 3 * p + 5) % 10);
+          for (int i = payload_start[b]; i < packet_start[b + 1]; i++)
+            packet.push_back(bytes[i]);
+          beat = put_packet(packet, beat);
+          for (int i = 0; i < old_lines.size(); i++)
+            if (old_line_block[i] == b) begin
+              line_mem[line] = old_lines[i];
+              line_mem[line][557:556] = 2'(block);
+              line_mem[line][543:512] = 32'(block);
+              lane_total[block % 4]++;
+              line++;
+            end
+          status = old_status[b];
+          status[31:0] = 32'(block);
+          status[105:104] = 2'(block);
+          status[143:128] = 16'(lane_total[block % 4]);
+          status[145:144] = 2'(block);
+          status_mem[block + 1] = status;
+          block++;
+        end
+      end
+
+      name = {case_name, " replayed"};
+      block_offset = block_offset + block_count;
+      beat_count = beat - 1;
+      line_count = line - 1;
+      status_count = block;
+      block_count = block;
+      case_name = name;
+      index_case(name);
+      if (block_count > MAX_STATUS || beat_count > MAX_BEATS || line_count > MAX_LINES)
+        give_up("the replay is larger than the bench's arrays");
+      note($sformatf("%0d blocks of the case in %0d passes, with %0d header-only blocks", kept.size(), passes,
+                     header_count.size()));
+
+      // send it behind the last case, on the same program
       scoreboard_restart();
       write_descriptors(1'b0);
       source_restart();
@@ -1561,8 +1828,12 @@ module volute_rtx_tb;
       bring_up(case_page, 1'b0, 1'b1);
       start_traffic(beat_count, 10, 10);
       error_case_checks("errors");
+      replay_case(4, 10, 10);
+      error_case_checks("errors replayed");
       chain_case("faults", 10, 10);
       error_case_checks("faults");
+      replay_case(4, 10, 10);
+      error_case_checks("faults replayed");
       irq_allowed = 1'b0;
     endtask
 
@@ -1668,6 +1939,7 @@ module volute_rtx_tb;
         start_traffic(beat_count, 10, 20);
         power_cycle_in_block(block_count / 4);
         pgood_fall_in_block(block_count / 2);
+        pgood_fall_in_reload();
 
         // every block of the case leaves each of its slots partly written
         wait_beats(block_first_beat[(3 * block_count) / 4] - 1);
@@ -1742,6 +2014,9 @@ module volute_rtx_tb;
       int accepted;
       int beats;
       int lost;
+      int written;
+      int limit;
+      longint fall_cycle;
       for (int b = block; b < block_count - 1; b++)
         if (block_first_beat[b + 1] - block_first_beat[b] >= 4) begin
           block = b;
@@ -1749,25 +2024,52 @@ module volute_rtx_tb;
         end
       if (block_first_beat[block + 1] - block_first_beat[block] < 4)
         fail($sformatf("the %s case has no block of four beats from block %0d on", case_name, block));
-      wait_blocks_started(block + 1);
+      // Pause the source after the block's first beat and hold wr_ready at 0 from then until pm_ack, so that whole
+      // lines wait in the top when pm_pgood falls at the second beat
+      if (beats_accepted >= block_first_beat[block])
+        give_up($sformatf("the source is past block %0d before pm_pgood falls", block));
+      limit = axis_limit;
+      axis_limit = block_first_beat[block];
+      wait_beats(block_first_beat[block]);
+      wr_hold = 1'b1;
+      wait_core_cycles(200);
+      axis_limit = limit;
       wait_beats(block_first_beat[block] + 1);
-      pgood_window = 1'b1;
+      pgood_input_window = 1'b1;
+      pgood_write_window = 1'b1;
       pm_pgood = 1'b0;
+      fall_cycle = cycle;
+      written = lines_received + statuses_received;
       dropped = blocks_started - 1;
       note($sformatf("pm_pgood falls with beat %0d of block %0d accepted", beats_accepted + 1 - block_first_beat[block],
                      dropped));
       wait_pm_ack(1'b1, 200, "pm_pgood fall");
+      wr_hold = 1'b0;
 
-      // the packet in progress is accepted whole, and whole lines in the top still leave
+      // the rest of the packet in progress is accepted and dropped
       last_progress_cycle = cycle;
-      while (in_packet || cycle - last_write_cycle < 300) begin
+      while (in_packet) begin
         @(posedge core_clk);
         if (cycle - last_progress_cycle > longint'(IDLE_LIMIT))
           give_up($sformatf("after pm_pgood fell, block %0d stays accepted in part", dropped));
       end
+      pgood_input_window = 1'b0;
       accepted = blocks_accepted;
       beats = beats_accepted;
-      pgood_window = 1'b0;
+
+      // Whole lines in the top still leave, with pm_ack at 1. A staged line that is not held is looked up within
+      // four look-ups, so once 300 cycles have passed after the fall without a write, the top holds none.
+      while (cycle - (last_write_cycle > fall_cycle ? last_write_cycle : fall_cycle) < 300) begin
+        @(posedge core_clk);
+        if (cycle - fall_cycle > longint'(IDLE_LIMIT))
+          give_up($sformatf("lines still leave wr_* %0d cycles after pm_pgood fell", IDLE_LIMIT));
+      end
+      pgood_write_window = 1'b0;
+      note($sformatf("lines written after pm_pgood fell: %0d, the last %0d cycles after the fall",
+                     lines_received + statuses_received - written,
+                     last_write_cycle > fall_cycle ? last_write_cycle - fall_cycle : 0));
+      if (lines_received + statuses_received == written)
+        fail("no whole line was left in the top when pm_pgood fell, so the lines that still leave were not tested");
       wait_core_cycles(300);
       if (beats_accepted != beats)
         fail("a beat was accepted with the lanes down after pm_pgood fell");
@@ -1785,6 +2087,34 @@ module volute_rtx_tb;
       note("lanes up again");
     endtask
 
+    // Let pm_pgood fall while the lanes load their program after a RELOAD, and rise again 20 cycles after
+    // pm_ack, before the 256 beats of the reload could have ended. Every accepted block is written before a
+    // reload starts, so nothing is lost. The power-up loads PAGE again, RELOAD then reads 0, and the rest of
+    // the case runs on that page.
+    task automatic pgood_fall_in_reload();
+      int accepted;
+      logic [31:0] control;
+      control = CTRL_ENABLE | (active_page != 0 ? CTRL_PAGE : 32'h0);
+      apb_write(REG_CTRL, control | CTRL_RELOAD);
+      wait_reload_start("pm_pgood fall in a reload");
+      accepted = blocks_accepted;
+      if (in_packet || statuses_received + lost_statuses != accepted)
+        fail($sformatf("a reload is under way with %0d of %0d accepted blocks written%s",
+                       statuses_received + lost_statuses, accepted, in_packet ? " and a packet in progress" : ""));
+      pm_pgood = 1'b0;
+      note($sformatf("pm_pgood falls in a reload, after %0d blocks", accepted));
+      wait_pm_ack(1'b1, 200, "pm_pgood fall in a reload");
+      wait_core_cycles(20);
+      if (blocks_accepted != accepted || in_packet)
+        fail("a beat was accepted with the lanes down after pm_pgood fell in a reload");
+      pm_pgood = 1'b1;
+      wait_pm_ack(1'b0, 4000, "power up after pm_pgood fell in a reload");
+      wait_reload_bit("RELOAD written before pm_pgood fell");
+      apb_expect(REG_CTRL, control, 32'h7, "CTRL after the power-up that followed a reload");
+      apb_expect(REG_STATE, 32'h1F0, 32'h1F0, "STATE after power up");
+      note("lanes up again");
+    endtask
+
     task automatic power_up();
       pm_pgood = 1'b1;
       wait_core_cycles(40);
@@ -1796,7 +2126,13 @@ module volute_rtx_tb;
 
     task automatic test_descriptors();
       int rewrites;
+      int start_beats;
       int e;
+      int hold_block;
+      int hold_line;
+      int most_ahead;
+      int status_block;
+      logic [31:0] word;
       logic [63:0] value;
       logic [63:0] readback;
       load_case("mixed", 1'b0, 0);
@@ -1815,10 +2151,47 @@ module volute_rtx_tb;
         fail($sformatf("%s reads %h after a low-word write, expected %h", entry_name(e), value, readback));
       entry_write(e, add_version(e, 0));
 
+      // The column hold takes a full line of the record's first field. It fills before the rest of its record
+      // is decoded, so the lane sends it ahead of every later line of the block. The block with the most lines
+      // ahead of it is taken, to fill the write path in front of it.
+      word = schema_mem[1 + 256 * case_page];
+      if (!(word[31:28] inside {4'd2, 4'd3, 4'd4, 4'd5, 4'd7}) || word[27] || word[13:12] != 2'd0)
+        give_up("the mixed program does not start with a plain fixed-width field, so the column hold has no line");
+      hold_block = -1;
+      hold_line = -1;
+      most_ahead = -1;
+      for (int b = 8; b + 8 < block_count && b < block_count / 2; b++)
+        if ((b + block_offset) % 4 == 0) begin
+          int line;
+          int ahead;
+          line = next_behind(b, int'(word[25:22]));
+          ahead = 0;
+          for (int i = line - 1; line >= 0 && i >= 1 && line_block(i) == b + block_offset; i--)
+            ahead++;
+          if (line >= 0 && ahead > most_ahead) begin
+            hold_block = b;
+            hold_line = line;
+            most_ahead = ahead;
+          end
+        end
+      if (hold_block < 0)
+        give_up("no block of lane 0 has a full line of the first field with another slot's line behind it");
+      status_block = hold_block + 8;
+      while (status_block + 8 < block_count && (status_block + block_offset) % 4 != 1)
+        status_block++;
+      if (status_block + 8 >= block_count)
+        give_up("no block of lane 1 is left for the status hold");
+
+      // both holds start from an idle write path, at full rate
+      start_traffic(block_first_beat[hold_block] - 1, 0, 0);
+      hold_column_line(hold_block, hold_line);
+      hold_status_line(status_block);
+
       // rewrite descriptors under full traffic
-      start_traffic(beat_count, 0, 0);
+      axis_limit = beat_count;
+      start_beats = beats_accepted;
       rewrites = 0;
-      while (beats_accepted < beat_count / 2 && rewrites < 32) begin
+      while (beats_accepted < (start_beats + beat_count) / 2 && rewrites < 16) begin
         e = random_below(ENTRIES);
         if (entry_used(e) && received[e] < entry_total[e]) begin
           value = add_version(e, entry_total[e] - received[e]);
@@ -1830,14 +2203,39 @@ module volute_rtx_tb;
         wait_apb_cycles(random_below(4) + 1);
       end
       note($sformatf("%0d descriptors rewritten under traffic", rewrites));
+      if (rewrites < 6)
+        fail($sformatf("only %0d descriptors rewritten under traffic, expected 6 or more", rewrites));
 
-      // slow the source, so that the races and holds below find lines still to come
+      // slow the source, so that the races find lines still to come
       axis_gap_percent = 85;
       descriptor_races(12);
-      hold_status_line();
-      hold_column_line();
       wait_all("descriptors");
       check_end(block_offset + block_count, 32'h0);
+    endtask
+
+    // A full line of `slot` of lane 0 in block `block` whose next line in the lane, by the case files, is of
+    // another slot of the same block; -1 if there is none
+    function automatic int next_behind(int block, int slot);
+      for (int i = entry_first[slot]; i >= 0; i = line_next[i])
+        if (line_block(i) == block + block_offset && line_bytes(i) == 64) begin
+          for (int j = i + 1; j <= line_count && line_block(j) == block + block_offset; j++)
+            if (line_lane(j) == 0)
+              return line_slot(j) != slot ? i : -1;
+          return -1;
+        end
+      return -1;
+    endfunction
+
+    // Send every block ahead of `block`, and wait until each has its status line and every lane is idle
+    task automatic run_to_block(int block, string what);
+      int limit;
+      limit = block_first_beat[block] - 1;
+      if (beats_accepted > limit)
+        give_up($sformatf("%s: the source is past block %0d already", what, block));
+      axis_limit = limit;
+      wait_beats(limit);
+      wait_accepted(what);
+      wait_state(32'hF, 32'hF, 60, what);
     endtask
 
     // Give an entry one line of room, and the rest a moment later, so that a line's look-up meets the second
@@ -1898,7 +2296,7 @@ module volute_rtx_tb;
     endtask
 
     // With one lane held, the other lanes finish every block accepted so far, until ingest stops at the held
-    // lane's next block or the case ends
+    // lane's next block or the source's limit
     task automatic wait_others_drained(int held, string what);
       longint start;
       bit drained;
@@ -1915,28 +2313,65 @@ module volute_rtx_tb;
       end
     endtask
 
-    // Let a slot of lane 0 fill, check that it holds only lane 0, then move it with two writes
-    task automatic hold_column_line();
+    // Hold line `line` of lane 0, a full line with a line of another slot right behind it, and move it with two
+    // writes. wr_ready stays 0 while the lane sends the block, so that both lines are staged when it rises and
+    // no other lane has a line to look up. Every line that the lane sent after the held one must leave after it.
+    task automatic hold_column_line(int block, int line);
       int hold_entry;
+      int left;
       int lane0_lines;
+      int behind;
       logic [63:0] value;
-      hold_entry = -1;
-      for (int s = 0; s < 32 && hold_entry < 0; s++)
-        if (entry_used(s) && entry_total[s] - received[s] >= 3)
-          hold_entry = s;
-      if (hold_entry < 0)
-        give_up("no slot of lane 0 has lines left for the hold test");
+      hold_entry = line_slot(line);
+      run_to_block(block, "idle before the column hold");
+      left = 0;
+      for (int i = expect_index[hold_entry]; i >= 0 && i != line; i = line_next[i])
+        left++;
+
+      // the lines that the lane sends after the held one: the rest of the block and every later block
+      for (int i = 0; i <= MAX_LINES; i++)
+        follows_order_line[i] = 1'b0;
+      behind = 0;
+      for (int i = line + 1; i <= line_count; i++)
+        if (line_lane(i) == 0) begin
+          follows_order_line[i] = 1'b1;
+          if (line_block(i) == line_block(line))
+            behind++;
+        end
+      order_line = line;
+      order_line_left = 1'b0;
+
       irq_allowed = 1'b1;
       starve_check = 1'b0;
-      entry_write(hold_entry, add_version(hold_entry, 1));
+      entry_write(hold_entry, add_version(hold_entry, left));
+      wr_hold = 1'b1;
+      axis_limit = block_first_beat[block + 1] - 1;
+      wait_beats(axis_limit);
+      wait_core_cycles(int'(rate_mem[block + 1]) + 200);
+      wr_hold = 1'b0;
+      note($sformatf("block %0d alone in lane 0 with wr_ready at 0; line %0d of %s to be held, %0d lines of the block behind it",
+                     block + block_offset, left, entry_name(hold_entry), behind));
       wait_irq_status(0, $sformatf("hold at %s", entry_name(hold_entry)));
       wait_apb_cycles(4);
       if (!irq)
         fail("irq is 0 with a line held");
       apb_expect(REG_HELD, 32'h80 | 32'(hold_entry), 32'h9F, "HELD with a line of lane 0 held");
+
+      // The held line reads its entry again after each write, now with the next line staged behind it and no
+      // other lane requesting. Each write leaves it held, so no line of lane 0 may leave.
       lane0_lines = lane_lines[0];
+      for (int i = 0; i < 4; i++) begin
+        entry_write(hold_entry, add_version(hold_entry, 0));
+        wait_core_cycles(random_below(16) + 40);
+      end
+      if (lane_lines[0] != lane0_lines || order_line_left)
+        fail("a line of lane 0 left after a descriptor write that left its held line held");
+
+      // the other lanes take their next blocks and finish them
+      axis_limit = block_first_beat[block + 8] - 1;
+      wait_beats(block_first_beat[block + 4] - 1);
       wait_others_drained(0, "line of lane 0 held");
-      if (lane_lines[0] != lane0_lines)
+      if (lane_lines[0] != lane0_lines || order_line_left)
         fail("lane 0 wrote a line while one of its lines was held");
       note($sformatf("lane 0 held at %s; the other lanes have written %0d status lines", entry_name(hold_entry),
                      statuses_received));
@@ -1948,9 +2383,9 @@ module volute_rtx_tb;
       if (lane_lines[0] != lane0_lines)
         fail("a held line left after only the low word of its descriptor was written");
       apb_write(entry_address(hold_entry) + 12'd4, value[63:32]);
-      for (int i = 0; i < 2000 && lane_lines[0] == lane0_lines; i++)
+      for (int i = 0; i < 2000 && !order_line_left; i++)
         @(posedge core_clk);
-      if (lane_lines[0] == lane0_lines)
+      if (!order_line_left)
         fail("the held line stays held after its descriptor was written");
       apb_write(REG_IRQ_STATUS, 32'h1);
       apb_expect(REG_IRQ_STATUS, 32'h0, 32'h1, "IRQ_STATUS after clearing the held bit");
@@ -1962,24 +2397,37 @@ module volute_rtx_tb;
       starve_check = 1'b1;
     endtask
 
-    // Hold a status line of lane 1: it shows in IRQ_STATUS bit 5 alone, not in HELD
-    task automatic hold_status_line();
+    // Hold the status line of block `block`, of lane 1: it shows in IRQ_STATUS bit 5 alone, not in HELD
+    task automatic hold_status_line(int block);
       int e;
       int seen;
+      int lane1_lines;
       logic [63:0] value;
       e = COLUMN_ENTRIES + 1;
-      if (entry_total[e] - received[e] < 2)
-        give_up("lane 1 has no status lines left for the status hold test");
+      run_to_block(block, "idle before the status hold");
       irq_allowed = 1'b1;
       starve_check = 1'b0;
       entry_write(e, add_version(e, 0));
+      axis_limit = block_first_beat[block + 8] - 1;
       wait_irq_status(5, "status line of lane 1 held");
+      wait_beats(block_first_beat[block + 4] - 1);
       seen = received[e];
       apb_expect(REG_IRQ_STATUS, 32'h20, 32'h22, "IRQ_STATUS with a status line of lane 1 held");
       apb_expect(REG_HELD, 32'h0, 32'h8000, "HELD with a status line of lane 1 held");
       wait_others_drained(1, "status line of lane 1 held");
       if (received[e] != seen)
         fail("a status line left with LEFT = 0");
+
+      // writes that leave it held let no line of lane 1 pass it
+      lane1_lines = lane_lines[1];
+      for (int i = 0; i < 2; i++) begin
+        entry_write(e, add_version(e, 0));
+        wait_core_cycles(random_below(16) + 40);
+      end
+      if (received[e] != seen || lane_lines[1] != lane1_lines)
+        fail("a line of lane 1 left after a write that left its held status line held");
+      note($sformatf("status line of block %0d held; the other lanes have written %0d status lines",
+                     block + block_offset, statuses_received));
       value = add_version(e, entry_total[e] - received[e]);
       apb_write(entry_address(e), value[31:0]);
       wait_apb_cycles(10);
@@ -2213,6 +2661,11 @@ module volute_rtx_tb;
       check_end(block_offset + block_count, 32'h0);
     endtask
 
+    // Read STATE until the lanes show reload done low, so that a reload is under way
+    task automatic wait_reload_start(string what);
+      wait_state(32'hF0, 32'h00, 60, what);
+    endtask
+
     task automatic test_stress(int seed);
       int gaps;
       int stalls;
@@ -2225,10 +2678,15 @@ module volute_rtx_tb;
       wait_all("small");
       check_end(block_offset + block_count, 32'h0);
 
-      // core reset, then the mixed case from block 0
+      // core reset while the lanes reload, then the mixed case from block 0
+      apb_write(REG_CTRL, CTRL_ENABLE | (case_page != 0 ? CTRL_PAGE : 32'h0) | CTRL_RELOAD);
+      wait_reload_start("core reset in a reload");
+      note("core reset with a reload under way");
       wait_async_point(50.0);
       axis_enable = 1'b0;
       pulse_reset(1'b1, 1'b0, 50.0);
+      apb_expect(REG_CTRL, 32'h0, 32'h7, "CTRL after a core reset in a reload");
+      apb_expect(REG_STATE, 32'h400, 32'h5F0, "STATE after a core reset in a reload");
       load_case("mixed", 1'b0, 0);
       source_restart();
       write_schema_page(case_page, case_page);
@@ -2475,7 +2933,7 @@ module volute_rtx_tb;
       "mixed": watchdog_ns = 80000;
       "strings": watchdog_ns = 50000;
       "nullable": watchdog_ns = 40000;
-      "errors": watchdog_ns = 60000;
+      "errors": watchdog_ns = 90000;
       "power": watchdog_ns = 60000;
       "descriptors": watchdog_ns = 80000;
       "reset_core": watchdog_ns = 80000;
