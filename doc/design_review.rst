@@ -312,8 +312,9 @@ interface*.
        the lane leave first.
      - high
      - The second look-up is cancelled and done again after the held line has left.
-     - no run reaches it yet: it needs a held line with another slot's line right behind it
-     - in the RTL; untested
+     - ``descriptors`` holds a line of lane 0 with the lane's later lines behind it and checks their order
+       and addresses; the bench cannot see whether a second look-up was in flight at the hold
+     - in the RTL and bench
    * - D4
      - A status line whose counts are taken while earlier lines of its lane are still in staging reports too
        few lines.

@@ -158,7 +158,8 @@ The container file's header is not sent. A beat is accepted in a cycle in which 
 packets, so a packet once begun is always accepted whole.
 
 `rtx_ingest` checks the header and trailer and passes what it finds to the lane in the block's
-trailer. A count or size that is negative, longer than 10 bytes or above 2^31-1 gives `HEADER`. A
+trailer. A count or size that is negative, longer than 10 bytes or above 2^31-1 gives `HEADER`, and so does a
+packet that ends inside its count or size. A
 packet whose length differs from header, payload and marker together gives `LENGTH`. A marker that
 differs from the sync registers gives `SYNC`. Only the first of these, in that order, is reported. A
 block with such an error still goes to its lane and gets its status line, so that status lines stay in
@@ -294,8 +295,8 @@ has `out_status`, `out_last` and `out_beat` 0, and its `out_slot` and `out_bytes
    * - 127:106
      - zero
 
-Every line of a block leaves ahead of the block's status beat. Lines of one slot leave in order. Lines
-of different slots of one block may leave in any order.
+Every line of a block leaves ahead of the block's status beat. A lane sends a full line as soon as it is
+full, in the order in which lines fill, and a block's partial lines after all of its full lines.
 
 Other lane ports
 ----------------
@@ -840,8 +841,10 @@ own, no partly written line is left in a lane when it goes down.
 If `pm_pgood` falls while the lanes are up, the clamps close and `lane_rst_n` is asserted at once. The
 rest of a packet in progress is accepted and dropped, and it and the blocks in the lanes are lost and get
 no status line. A line that was only partly in the top is dropped, and whole lines already in the top
-still leave. Lost blocks keep their block numbers, so the next status line shows the gap. `pm_ack`
-rises once the lanes are clamped and in reset.
+still leave, at the write path's rates, with `pm_ack` at 1. `s_axis_tready` is 0 once the packet in
+progress has ended. Lost blocks keep their block numbers, so the next status line shows the gap. `pm_ack`
+rises once the lanes are clamped and in reset. A reload under way when `pm_pgood` falls or the core is
+reset is replaced by the reload of the next power-up, and `RELOAD` reads 0 after it.
 
 A `pm_req` that rises during the power-up sequence takes effect when the sequence ends. A `pm_req` that
 falls before `pm_ack` rises does not stop the power-down, and the lanes come up again afterwards.
