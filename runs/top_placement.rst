@@ -103,3 +103,42 @@ The top's share is 2.1%, so VSS has almost no margin before the clock tree adds 
 
 Not checked: clock tree, routing, extracted parasitics, the lanes' real timing views, and
 sign-off's own timing.
+
+Run f8ae468f
+------------
+
+The top RTL had changed in between: the write path copies lines into staging word by word
+and keeps two staged lines a lane (commit a183da6), and the sync-marker check, status
+descriptors and APB registers were cut (commit 7721552). The lane views came from the
+placement of lane run 861336ff (the lane RTL of commit 640e418), whose outline grew to
+107.46 x 165.51 um, so the L grew with it. Runs are named from here on by the first digits of
+the synthesized database's checksum, as the lane's are. The placement was timed again
+outside the flow (``estimate_parasitics -placement``, SS, ideal clocks, the flow's SDC).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 5
+     - run f8ae468f
+   * - cells after synthesis
+     - 42,079
+     - 35,866 (with the four lanes and four SRAMs)
+   * - placed cells without taps and macros
+     - 42,374
+     - 36,967
+   * - L bounding box (um)
+     - 347.5 x 402.3
+     - 349.1 x 404.5
+   * - channels (um)
+     - 11.61, 11.88
+     - 11.77, 11.88
+   * - setup worst slack at placement
+     - +49.4 ps
+     - +82.0 ps, TNS 0
+   * - design area, utilization
+     -
+     - 82,017 um2, 59% (the flow's figure over the bounding box)
+
+The committed bump map was drawn for the outline of run 5 and was not redrawn for this
+run. The layout picture runs/volute_rtx_place.png is this run's placement.

@@ -1,10 +1,11 @@
 # Runs
 
-Each row is a run that decided something. Lane runs are named by the first digits of the synthesized
-database's checksum, top runs by their number in runs/top_placement.rst. Timing is at the SS corner with
-scan flops, clock gates, OCV derates and 35 ps setup uncertainty, at placement with ideal clocks and
-estimated parasitics. Every figure rests on typical-only SRAM views and is an estimate. No run has been
-routed, so DRC is not counted yet.
+Each row is a run that decided something. Runs are named by the first digits of the synthesized database's
+checksum, and the first top runs by their number in runs/top_placement.rst. Timing is at the SS corner with
+scan flops, clock gates, OCV derates and 35 ps setup uncertainty. Placement rows use ideal clocks and
+parasitics estimated from placement, and routing rows the built tree and parasitics estimated from global
+routing. Every figure rests on typical-only SRAM views and is an estimate. No run has finished detailed
+routing, so DRC is not counted yet.
 
 | level | run | stage reached | WNS (ps) | TNS (ps) | hold (ps) | overflow | DRC | cells | area (um2) | record |
 |---|---|---|---|---|---|---|---|---|---|---|
@@ -16,6 +17,9 @@ routed, so DRC is not counted yet.
 | top | 3 | placement | +44.2 | 0 | 21 misses | not routed | not run | 38,049 | | top_placement.rst |
 | top | 4 | placement, early IR | +19.6 | 0 | 27 misses | not routed | not run | 38,686 | IR VSS 2.07% | top_placement.rst |
 | top | 5 | placement | +49.4 | 0 | 34 misses | not routed | not run | 42,374 | L 347.5 x 402.3 um bounding box | top_placement.rst |
+| lane | 8fcc6deb | placement | -23.5 | -414 | -2.9 | not routed | not run | 50,196 placed (no taps) | 9,589 um2 design, 56% | lane_placement.rst |
+| lane | 861336ff | global routing, detailed routing under way | -56.4 | -5,725 | -4.4 | 0 | not run | not kept | core 107.46 x 165.51 um outline | lane_routing.rst |
+| top | f8ae468f | placement | +82.0 | 0 | not kept | not routed | not run | 36,967 | L 349.1 x 404.5 um bounding box | top_placement.rst |
 
 Top runs 3 to 5 read a lane LEF written from the lane's placed database and a Liberty view of the lane's
 port budgets, both in the build folder, so their slack leaves out paths inside the lanes.
