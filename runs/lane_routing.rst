@@ -11,7 +11,11 @@ moved up that branch until the SRAM is clocked near the flops' mean early arriva
 Global routing ended without overflow::
 
     Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
-    M2              ...                          ...           0 /  0 /  0
+    M2              252829        133432           52.78%             0 /  0 /  0
+    M3              468416        269832           57.61%             0 /  0 /  0
+    M4              429967        129642           30.15%             0 /  0 /  0
+    M5              432067        126355           29.24%             0 /  0 /  0
+    M6              287461          5055            1.76%             0 /  0 /  0
     Total          1870740        664316           35.51%             0 /  0 /  0
     [INFO GRT-0018] Total wirelength: 495401 um
 
