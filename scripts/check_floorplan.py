@@ -16,6 +16,9 @@ UTILIZATION_TOLERANCE = 1.0
 MAX_ASPECT = 1.6
 TOP_LAYER = "M6"
 PIN_LAYERS = {"M3", "M5"}
+# logic room in front of a macro's pin edge, and the largest gap to the north or west core edge (um)
+FACE_DEPTH = 10.0
+EDGE_GAP = 2.16
 SETTINGS = ["LANE_UTILIZATION", "LANE_ASPECT", "MACRO_HALO", "MIN_ROUTING_LAYER",
             "MAX_ROUTING_LAYER", "SCAN_ENABLE", "SCAN_CHAINS", "PDN_TCL"]
 PASS_THROUGH = re.compile(r"^(BUF|INV|HB)")
@@ -118,16 +121,19 @@ def check_outline(block, settings):
         fail(f"utilization at the floorplan is {utilization:.2f}%, target {target}% within {UTILIZATION_TOLERANCE}")
 
 
-def macro_pin_side(block, inst):
-    """Returns the side of the macro on which its signal pins lie."""
+def macro_pins(block, inst):
+    """Returns the side of the macro on which its signal pins lie, and the pins' layers."""
     box = inst.getBBox()
-    xs, ys = [], []
+    xs, ys, layers = [], [], set()
     for iterm in inst.getITerms():
         if iterm.getSigType() in ("POWER", "GROUND"):
             continue
         pin_box = iterm.getBBox()
         xs.append((pin_box.xMin() + pin_box.xMax()) / 2)
         ys.append((pin_box.yMin() + pin_box.yMax()) / 2)
+        for mpin in iterm.getMTerm().getMPins():
+            for shape in mpin.getGeometry():
+                layers.add(shape.getTechLayer())
     if not xs:
         raise RuntimeError(f"{inst.getName()} has no signal pins")
     distances = {
@@ -139,35 +145,62 @@ def macro_pin_side(block, inst):
     side = min(distances, key=distances.get)
     if distances[side] > 0.05 * block.getDbUnitsPerMicron():
         raise RuntimeError(f"{inst.getName()} has pins off its edges")
-    return side
+    span = (min(ys), max(ys)) if side in ("west", "east") else (min(xs), max(xs))
+    return side, span, layers
+
+
+def overlaps(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
 
 
 def check_macros(block, settings, stage):
     note("macros, keep-outs and orientation")
     core = block.getCoreArea()
-    halo = int(round(float(settings.get("MACRO_HALO", "nan")) * block.getDbUnitsPerMicron()))
+    units = block.getDbUnitsPerMicron()
+    halo = int(round(float(settings.get("MACRO_HALO", "nan")) * units))
+    depth = int(round(FACE_DEPTH * units))
     macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
     if len(macros) != 5:
         fail(f"{len(macros)} macros, 5 expected")
-    opposite = {"west": "east", "east": "west", "south": "north", "north": "south"}
+    boxes = {macro.getName(): macro.getBBox() for macro in macros}
     for macro in macros:
-        box = macro.getBBox()
-        side = macro_pin_side(block, macro)
-        room = {
-            "west": box.xMin() - core.xMin(),
-            "east": core.xMax() - box.xMax(),
-            "south": box.yMin() - core.yMin(),
-            "north": core.yMax() - box.yMax(),
-        }
-        note(f"{macro.getName()} {macro.getOrient()} pins {side}, "
-             f"{microns(block, room[side]):.1f} um of core beyond them, "
-             f"{microns(block, room[opposite[side]]):.1f} um behind")
-        if room[side] <= room[opposite[side]]:
-            fail(f"{macro.getName()} faces its pins to the {side}, towards the near edge of the core")
+        box = boxes[macro.getName()]
+        side, (low, high), layers = macro_pins(block, macro)
+        note(f"{macro.getName()} {macro.getOrient()} pins {side} on {' '.join(sorted(l.getName() for l in layers))}")
+
+        # A pin stub reaches the router along its layer, so the layer must run across the
+        # pin edge: horizontal layers on the west and east edges, vertical on the others.
+        across = "HORIZONTAL" if side in ("west", "east") else "VERTICAL"
+        for layer in sorted(layers, key=lambda item: item.getName()):
+            if layer.getDirection() != across:
+                fail(f"{macro.getName()} {macro.getOrient()} puts its {layer.getName()} pins on its "
+                     f"{side} edge, along the layer's {layer.getDirection().lower()} tracks")
+
+        # The strip in front of the pins must be core that no other macro takes.
+        front = {
+            "west": (box.xMin() - depth, low, box.xMin(), high),
+            "east": (box.xMax(), low, box.xMax() + depth, high),
+            "south": (low, box.yMin() - depth, high, box.yMin()),
+            "north": (low, box.yMax(), high, box.yMax() + depth),
+        }[side]
+
+        # Macros stand along the north and west edges, away from the south edge and its pins.
+        gap = int(round(EDGE_GAP * units))
+        if box.yMax() < core.yMax() - gap and box.xMin() > core.xMin() + gap:
+            fail(f"{macro.getName()} lies against neither the north nor the west edge of the core")
+        if box.yMin() - core.yMin() < (core.yMax() - core.yMin()) / 10:
+            fail(f"{macro.getName()} comes within a tenth of the core height of the south edge")
+        if (front[0] < core.xMin() or front[1] < core.yMin() or
+                front[2] > core.xMax() or front[3] > core.yMax()):
+            fail(f"{macro.getName()} faces its pins to the {side}, less than {FACE_DEPTH} um from the core's edge")
         for other in macros:
-            if other is macro or other.getName() <= macro.getName():
+            if other is macro:
                 continue
-            other_box = other.getBBox()
+            other_box = boxes[other.getName()]
+            if overlaps(front, (other_box.xMin(), other_box.yMin(), other_box.xMax(), other_box.yMax())):
+                fail(f"{macro.getName()} faces its pins to {other.getName()} within {FACE_DEPTH} um")
+            if other.getName() <= macro.getName():
+                continue
             if (box.xMin() < other_box.xMax() + halo and other_box.xMin() < box.xMax() + halo and
                     box.yMin() < other_box.yMax() + halo and other_box.yMin() < box.yMax() + halo):
                 fail(f"{macro.getName()} and {other.getName()} are closer than the halo")

@@ -69,11 +69,26 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export PRE_CTS_TCL = $(LANE_FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(LANE_FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN = 15
+
+# Flat timing at the top read hold inside a block 4 to 6 ps worse than the block alone, so
+# the lane keeps that much hold slack.
+export HOLD_SLACK_MARGIN = 6
 
 # Repair the worst tenth of the failing endpoints: on the whole set the tree step's repair
 # spent over half an hour on the last picoseconds of total slack.
 export TNS_END_PERCENT = 10
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(LANE_FLOW_DIR)/route_pre.tcl
+
+# The repair after global routing stayed at -34 ps for 40 minutes on the clock gate enables
+# of the frame stack, which only the RTL can shorten, so the tree's repair is the last one.
+export SKIP_INCREMENTAL_REPAIR = 1
+
+# final report and GDS
+# The fakeram and fakeregfile views have no layout, so the GDS merge must allow them empty.
+export POST_FINAL_REPORT_TCL = $(LANE_FLOW_DIR)/final_report.tcl
+export GDS_ALLOW_EMPTY = fake.*
 
 # abstract, one corner a session
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)

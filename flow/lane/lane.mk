@@ -50,16 +50,17 @@ lane-ci:
 lane-check: lane-place
 	$(call lane_checks,$(LANE_ORFS),$(LANE_RESULTS),3_place.odb,detailed)
 
+# Each stage below restarts from the database that the stage before saved, without
+# rebuilding that stage, so a later stage can be run again on its own.
 lane-cts:
-	$(LANE_ORFS) cts
+	$(LANE_ORFS) do-cts
 
 lane-route:
-	$(LANE_ORFS) route
+	$(LANE_ORFS) do-route
 
 lane-final:
-	$(LANE_ORFS) finish
+	$(LANE_ORFS) do-finish do-gds
 
-# LEF and one Liberty view a corner, each corner in a session of its own
 # Early views of the CI placement, so that CI can synthesize the top against the real lane
 # ports and outline. Their timing rests on estimated parasitics and ideal clocks.
 LANE_CI_VIEWS ?= $(LANE_WORK)/views-ci
@@ -70,8 +71,13 @@ lane-views-ci:
 			RUN_LOG_NAME_STEM=7_abstract_$$corner || exit 1; \
 	done
 
-lane-abstract: lane-final
+# Views for the top: LEF and Liberty from the routed lane, each corner in a session of its
+# own, then its netlist and SPEF.
+LANE_VIEWS ?= $(LANE_WORK)/views
+lane-abstract:
 	for corner in slow fast typical; do \
-		env LANE_ABSTRACT_CORNER=$$corner $(LANE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lane/abstract.tcl \
-			RUN_LOG_NAME_STEM=7_abstract_$$corner || exit 1; \
+		env LANE_ABSTRACT_CORNER=$$corner LANE_VIEWS_DIR=$(LANE_VIEWS) $(LANE_ORFS) run \
+			RUN_SCRIPT=$(CURDIR)/flow/lane/abstract.tcl RUN_LOG_NAME_STEM=7_abstract_$$corner || exit 1; \
 	done
+	cp $(LANE_RESULTS)/6_final.v $(LANE_VIEWS)/volute_lane.v
+	cp $(LANE_RESULTS)/6_final.spef $(LANE_VIEWS)/volute_lane.spef
