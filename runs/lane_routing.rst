@@ -48,6 +48,40 @@ from a register that the tree clocks late, is the next RTL fix. The flow's own e
 report read -161.6 ps at the tree, on an output port path whose budget it counted from the
 ideal clock edge, so its figure is not the design's.
 
+Run b130d041 on the new floorplan
+---------------------------------
+
+The netlist of run b130d041 (before commit e222e74) was taken through the same tree and
+routing hooks first, to try them. Its first tree had inserted 3,541 hold buffers by the
+tool's own line, but the database held 11,317 cells named ``hold*``: 10,374 fed scan inputs,
+826 logic, 175 SRAM pins and 65 flop data pins. A scan link from QN to SI has about -3 ps of
+hold slack even with no skew at FF and 8 ps of uncertainty, and the stitch by location had put
+neighbours on leaves up to 30 ps apart. The SRAMs, hung on a leaf net, were clocked 40 to 80 ps
+after their flops. Re-chaining each scan chain leaf by leaf after the tree and giving each
+SRAM a buffer fed from the branch level nearest the flops' mean arrival gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoints with hold slack below 6 ps
+     - stock tree
+     - with the post-tree script
+   * - scan inputs
+     - 4,949
+     - 184
+   * - SRAM inputs (worst)
+     - 211 (-55.4 ps)
+     - 106 (-28.0 ps)
+
+The re-chained scan wire is 36.7k um against 11.4k um after the stitch. The tree step then
+inserted 884 hold buffers (``Inserted 884 hold buffers``), and the lane had 51,674 cells
+after the tree against 62,109 before. The first global routing was stopped after 40 minutes
+of repair held at -34 ps on the clock gate enable of ``u_program.u_stack.g_frame[3]``, so the
+repair after global routing is now skipped. The second ended without overflow at -45.1 ps.
+Detailed routing left 20,793 violations after its first iteration (58 minutes on 4
+threads), two thirds on M2 (end-of-line keep-out 6,468, recheck 3,998, short 1,259), and was
+stopped in its second, since this netlist is no longer the RTL.
+
 Not yet done: detailed routing (started 14:52), fill, GDS, the views for the top and the
 lane's whole sign-off run. The picture runs/volute_lane_route.png is this run at global
 routing (grey: SRAMs, blue: logic, orange: flops).
