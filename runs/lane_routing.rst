@@ -82,6 +82,11 @@ Detailed routing left 20,793 violations after its first iteration (58 minutes on
 threads), two thirds on M2 (end-of-line keep-out 6,468, recheck 3,998, short 1,259), and was
 stopped in its second, since this netlist is no longer the RTL.
 
-Not yet done: detailed routing (started 14:52), fill, GDS, the views for the top and the
-lane's whole sign-off run. The picture runs/volute_lane_route.png is this run at global
-routing (grey: SRAMs, blue: logic, orange: flops).
+Open
+----
+
+Run 861336ff had not finished detailed routing when this record was written, so fill, GDS,
+the views for the top and the lane's whole sign-off run are still to come. Judged by the
+first run, detailed routing needs more room on M2 (a higher M2 adjustment or a lower
+placement density) and eight threads. The picture runs/volute_lane_route.png is run
+861336ff at global routing (grey: SRAMs, blue: logic, orange: flops).
