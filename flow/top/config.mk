@@ -85,14 +85,33 @@ export POST_GLOBAL_PLACE_TCL = $(VOLUTE_ROOT)/flow/common/scan_stitch.tcl
 
 # clock tree: the flow's own repair follows the tree, after the port budgets have moved to
 # the registers' mean clock arrival
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL = $(TOP_FLOW)/cts_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_SDC = $(SDC_FILE)
 export POST_CTS_TCL = $(TOP_FLOW)/cts.tcl
 export HOLD_SLACK_MARGIN = 10
 
+# The lanes' registers follow their clock pin by 249 ps at the slow corner, the mean over
+# the lane's registers in its clock tree database before routing. Measure it again on the
+# routed lane, whose tree is expected to be faster.
+export TOP_LANE_CLOCK_LATENCY ?= 249
+
 # routing layers: M8 and M9 carry power only
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/route.tcl
+
+# final: the lane's GDS is merged into the top's, and the final report gets resistance
+# for M8 and M9
+LANE_GDS ?= $(VOLUTE_ROOT)/build/lane/results/asap7/volute_lane/base/6_final.gds
+export ADDITIONAL_GDS = $(LANE_GDS)
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final.tcl
+export PWR_NETS_VOLTAGES = VDD 0.63 VDD_LANE 0.63
+
+# The stock metrics report took four minutes a stage at the top; the run records take their
+# figures from the hooks' own reports and from sign-off.
+export SKIP_REPORT_METRICS = 1
 
 # threads
 export NUM_CORES ?= 4

@@ -1,10 +1,170 @@
-# Timing repair after the clock tree
+# Clock tree completion and timing repair
+
+# Return 1 when the net is reached from root_net through buffers alone.
+proc top_ungated {net root_net} {
+    while {$net ne $root_net} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return 0
+        }
+        set inst [$driver getInst]
+        if {![string match {BUF*} [[$inst getMaster] getName]]} {
+            return 0
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return 1
+}
+
+# Return the mean arrival of core_clk at the top's registers and the latest arrival at the
+# lanes' registers, in ps at the slow corner. A lane's registers follow its pin by the
+# lane's own mean latency.
+proc top_clock_arrivals {lane_latency} {
+    estimate_parasitics -placement
+    lassign [::clock_arrival::measure core_clk] name pins means
+    set registers [expr {[dict get $means slow] * 1e12}]
+    set lanes 0.0
+    foreach pin [get_pins u_lane*/core_clk] {
+        set arrival [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] core_clk slow]
+        set lanes [expr {max($lanes, $arrival * 1e12 + $lane_latency)}]
+    }
+    return [list $registers $lanes]
+}
+
+# Return the name of the net that a new buffer drives, marked as a clock net.
+proc top_output_net {buffer} {
+    set net [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]
+    [[ord::get_db_block] findNet [get_full_name $net]] setSigType CLOCK
+    return [get_full_name $net]
+}
+
+set block [ord::get_db_block]
+set clock_buffer $::env(CTS_BUF_LIST)
+source /opt/signoff/sdc.tcl
+set_propagated_clock [all_clocks]
+
+# Hang each SRAM clock pin on the leaf net of the nearest scan flop whose clock comes
+# from the pin's own root net through buffers alone, never through a clock gate.
+foreach entry $::top_sram_clock_pins {
+    lassign $entry iterm root_name
+    set root_net [$block findNet $root_name]
+    lassign [$iterm getAvgXY] found x y
+    set best ""
+    set best_distance Inf
+    set leaves {}
+    foreach inst [$block getInsts] {
+        if {![string match SDFH* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set clock_pin [$inst findITerm CLK]
+        set leaf [$clock_pin getNet]
+        set leaf_name [$leaf getName]
+        if {![dict exists $leaves $leaf_name]} {
+            dict set leaves $leaf_name [top_ungated $leaf $root_net]
+        }
+        if {![dict get $leaves $leaf_name]} {
+            continue
+        }
+        lassign [$clock_pin getAvgXY] found flop_x flop_y
+        set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+        if {$distance < $best_distance} {
+            set best $clock_pin
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        utl::error FLW 953 "clock: no flop on an ungated leaf of $root_name"
+    }
+    $iterm connect [$best getNet]
+    puts [format "clock: %s/clk on %s, %.1f um from %s" [[$iterm getInst] getName] \
+        [[$best getNet] getName] [ord::dbu_to_microns $best_distance] [[$best getInst] getName]]
+}
+
+# Give the lanes a trunk of their own from the clock port: a buffer at the port, one in
+# the column channel halfway between the lane rows, and one under each row's pins. The
+# four pins are then reached alike.
+set root_net [$block findNet [lindex [lindex $::top_lane_clock_pins 0] 1]]
+foreach entry $::top_lane_clock_pins {
+    [lindex $entry 0] connect $root_net
+}
+estimate_parasitics -placement
+set lane_pins [get_pins {u_lane0/core_clk u_lane1/core_clk u_lane2/core_clk u_lane3/core_clk}]
+set port_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+set port_x [ord::dbu_to_microns [$port_box xMin]]
+set port_y [ord::dbu_to_microns [$port_box yMin]]
+set pin_xy {}
+foreach lane {0 1 2 3} {
+    lassign [[[$block findInst u_lane$lane] findITerm core_clk] getAvgXY] found x y
+    dict set pin_xy $lane [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+set middle_x [expr {([lindex [dict get $pin_xy 0] 0] + [lindex [dict get $pin_xy 1] 0]) / 2.0}]
+set upper_y [lindex [dict get $pin_xy 0] 1]
+set lower_y [lindex [dict get $pin_xy 2] 1]
+set root [insert_buffer -buffer_cell $clock_buffer -net [$root_net getName] -load_pins $lane_pins \
+    -location [list [expr {$port_x - 2.0}] [expr {$port_y - 2.0}]] \
+    -buffer_name lane_clock_root -net_name lane_clock_trunk]
+set middle [insert_buffer -buffer_cell $clock_buffer -net [top_output_net $root] -load_pins $lane_pins \
+    -location [list $middle_x [expr {($upper_y + $lower_y) / 2.0}]] \
+    -buffer_name lane_clock_middle -net_name lane_clock_middle]
+set middle_net [top_output_net $middle]
+top_output_net [insert_buffer -buffer_cell $clock_buffer -net $middle_net \
+    -load_pins [get_pins {u_lane0/core_clk u_lane1/core_clk}] \
+    -location [list $middle_x [expr {$upper_y - 3.0}]] \
+    -buffer_name lane_clock_upper -net_name lane_clock_upper]
+top_output_net [insert_buffer -buffer_cell $clock_buffer -net $middle_net \
+    -load_pins [get_pins {u_lane2/core_clk u_lane3/core_clk}] \
+    -location [list $middle_x [expr {$lower_y - 3.0}]] \
+    -buffer_name lane_clock_lower -net_name lane_clock_lower]
+detailed_placement
+
+# Balance the two trees at the slow corner. The top's tree gets a root buffer of its own
+# beside the lanes' trunk. Whichever of the top's registers and the lanes' registers is
+# clocked earlier then gets buffers at its root, one at a time, until the two are within
+# half a buffer. The lanes' own mean latency comes from their views' run.
+set lane_latency $::env(TOP_LANE_CLOCK_LATENCY)
+set register_loads {}
+foreach iterm [$root_net getITerms] {
+    set name [[$iterm getInst] getName]
+    if {[$iterm isInputSignal] && $name ne [get_full_name $root]} {
+        lappend register_loads [get_pins $name/[[$iterm getMTerm] getName]]
+    }
+}
+set register_root [insert_buffer -buffer_cell $clock_buffer -net [$root_net getName] \
+    -load_pins $register_loads -location [list [expr {$port_x - 4.0}] [expr {$port_y - 4.0}]] \
+    -buffer_name clock_register_root -net_name clock_register_root]
+top_output_net $register_root
+set register_root [get_pins -of_objects $register_root -filter "direction == input"]
+for {set step 0} {$step < 24} {incr step} {
+    lassign [top_clock_arrivals $lane_latency] registers lanes
+    puts [format "clock: registers %.1f ps, lanes %.1f ps at the slow corner" $registers $lanes]
+    set difference [expr {$registers - $lanes}]
+    if {abs($difference) < 10.0} {
+        break
+    }
+    set load [expr {$difference > 0 ? [get_pins -of_objects $root -filter "direction == input"] : $register_root}]
+    top_output_net [insert_buffer -buffer_cell $clock_buffer \
+        -net [get_full_name [get_nets -of_objects $load]] -load_pins $load \
+        -location [list [expr {$port_x - 4.0}] [expr {$port_y - 4.0}]] \
+        -buffer_name clock_balance -net_name clock_balance]
+}
+if {abs($difference) >= 10.0} {
+    utl::error FLW 954 "clock: the trees stay [format %.1f $difference] ps apart"
+}
+detailed_placement
+
+# Chain the scan flops again in the order of their leaves.
+estimate_parasitics -placement
+source $::env(VOLUTE_ROOT)/flow/top/scan_order.tcl
 
 # Read the constraints again with the tree built, so that the port budgets count from the
 # registers' mean clock arrival, then repair setup and hold and legalize.
 set ::clock_tree_built 1
 source $::env(TOP_SDC)
 estimate_parasitics -placement
+report_clock_latency -include_internal_latency
 repair_timing_helper -setup
 repair_timing_helper -hold
 detailed_placement
+check_placement -verbose
+report_worst_slack -max
+report_worst_slack -min

@@ -4,6 +4,7 @@ FLOW_HOME ?= /opt/orfs/flow
 TOP_WORK ?= $(CURDIR)/build/top
 TOP_RESULTS = $(TOP_WORK)/results/asap7/volute_rtx/base
 TOP_LANE_VIEWS ?= $(CURDIR)/build/lane/views
+TOP_LANE_GDS ?= $(CURDIR)/build/lane/results/asap7/volute_lane/base/6_final.gds
 
 # DONT_USE_CELLS goes on the command line, since the platform overwrites it. DFFHQx4 is
 # barred because it has no scan twin.
@@ -60,11 +61,24 @@ top-ir: top-place
 top-sources: $(TOP_RESULTS)/2_floorplan.odb
 	cp $(TOP_RESULTS)/bump_sources.toml flow/top/bump_sources.toml
 
-top-cts: $(TOP_WORK)/outline.mk
-	$(TOP_ORFS) cts
+# Later stages restart from the database that the stage before saved, and build it only
+# when it is missing, so that an edit to a clock tree or routing hook reruns that stage
+# alone. The lane's GDS is merged into the top's and must exist.
+$(TOP_RESULTS)/3_place.odb: | $(TOP_WORK)/outline.mk
+	$(TOP_ORFS) place
 
-top-route: $(TOP_WORK)/outline.mk
-	$(TOP_ORFS) route
+$(TOP_RESULTS)/4_cts.odb: | $(TOP_RESULTS)/3_place.odb
+	$(TOP_ORFS) do-cts
 
-top-final: $(TOP_WORK)/outline.mk
-	$(TOP_ORFS) finish
+$(TOP_RESULTS)/5_route.odb: | $(TOP_RESULTS)/4_cts.odb
+	$(TOP_ORFS) do-route
+
+top-cts: | $(TOP_RESULTS)/3_place.odb
+	$(TOP_ORFS) do-cts
+
+top-route: | $(TOP_RESULTS)/4_cts.odb
+	$(TOP_ORFS) do-route
+
+top-final: | $(TOP_RESULTS)/5_route.odb
+	test -f $(TOP_LANE_GDS) || { echo "top-final: no lane GDS at $(TOP_LANE_GDS)"; exit 1; }
+	$(TOP_ORFS) LANE_GDS=$(TOP_LANE_GDS) do-finish do-gds

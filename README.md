@@ -6,37 +6,46 @@ partitions (`volute_lane`, instances `u_lane0` to `u_lane3`, on the switchable r
 lanes' 64-byte Arrow column lines onto a 256-bit write stream. Every block becomes one Arrow record batch.
 The host sets the block up over APB. The design has 24 SRAM macros (ASAP7 FakeRAM views).
 
-![placed top level: four lanes in the long arm, the top's logic and SRAMs in the band](runs/volute_rtx_place.png)
+![placed top level (run f8ae468f): four lanes in the long arm, the top's logic and SRAMs in the band](runs/volute_rtx_place.png)
 
 ## Status
 
-This is the trial netlist: full-size RTL, reference model, testbench, constraints by mode, and both levels
-placed on the designed floorplan. The design is not signed off and is not closed at placement. Nothing has
-been routed, so no whole `signoff run` exists yet. signoff/pending lists every open item with its figure.
+The RTL, the testbench and both flows are at full size. The bench passes every run at both levels, and
+signoff's mutants check passes. Both levels are placed on the designed floorplan and meet timing there. The
+lane routes globally without overflow. Neither level has finished detailed routing, so no GDS and no whole
+`signoff run` exists yet, and the design is not signed off. signoff/pending lists every open item with its
+figure.
 
-Closed so far: the specification (doc/interface.rst, doc/plan.rst), the review table with three rounds of
-findings (doc/design_review.rst), the reference model and its self-test, the testbench with 11 runs, the
-lane and top RTL at full size, both flows through placement with their checks, and `signoff run --early`
-passing on the placed lane and on the top's synthesized netlist.
+Closed: the specification (doc/interface.rst, doc/plan.rst), the review table with four rounds of findings
+(doc/design_review.rst), the reference model and its self-test, the testbench with 11 runs, the lane and top
+RTL, both flows through placement with their checks, the clock tree and routing hooks, `signoff run --early`
+on the lane's CI placement and the top's synthesized netlist, and `make signoff` with the project's own
+scripts (doc/signoff.rst).
 
-Open: the nullable run misses the write-path rate, the lane misses timing at placement and is twice its planned size, the top is over its cell ceiling,
-the lane does not yet route (pin access on the turned string SRAMs), and mutants and coverage are not in CI,
-since the bench does not pass yet.
+Open: detailed routing, GDS and views of both levels and their whole sign-off runs; the lane's timing after
+the clock tree (-56.4 ps at global routing, on the clock gates' enables); the lane's size, twice the planned
+24,000 instances; the power-down simulation on final netlists; coverage, which joins CI at RTL freeze. RTL
+freeze is not declared.
 
-| target | specification | measured | run (commit) |
+Figures from commit 27d8084 unless the run column names another.
+
+| target | specification | measured | run |
 |---|---|---|---|
-| fields per cycle, workload (`bench_fields_per_cycle`) | at least 3.95 | 3.9561 (`bench_fields_per_cycle`) | bench at the commit of this README |
-| bench runs passing, top | all 11 | 10 of 11 runs; nullable open (2,792 cycles against 2,170) | bench at the commit of this README |
-| lane instances | about 24,000 (ceiling 48,000) | 48,564 placed, 48,124 synthesized | lane b130d041 (before 844a64f) |
-| top instances, own logic | about 13,000 (ceiling 26,000) | 42,374 placed, 42,079 synthesized | top run 5 (before 844a64f) |
-| lane WNS at placement, SS | no worse than -55 ps | -120.9 ps | lane b130d041 |
-| top WNS at placement, SS | no worse than -55 ps | +49.4 ps, against the lane's budget views | top run 5 |
-| lane utilization and aspect | 54%, at most 1.6:1 | 53.91%, 1.55:1 (102.5 x 159.0 um core) | lane b130d041 |
-| channels between lanes | at most 12 um | 11.61 and 11.88 um | top run 5 |
-| SLVT share | at most 25% a level | lane 13.6%, top 10.6% (flow's count, no own script yet) | lane b130d041, top run 5 |
+| fields per cycle, workload (`bench_fields_per_cycle`) | at least 3.95 | 3.9647 | bench, commit 763d33f |
+| bench runs passing | all 11, both levels | 11 of 11 (signoff bench 15 of 15 items) | bench, commit 763d33f |
+| nullable records, cycles | at most 1.04 x least + 40 = 2,295 | 2,284 | bench, commit 763d33f |
+| mutants caught, all modules and control logic | 85% and 70% | 86.7% (26 of 30) and 80% (16 of 20) | mutants, commit 763d33f |
+| lane instances | about 24,000 (ceiling 48,000, synthesis up to 72,000) | 50,196 placed, 52,691 synthesized | lane 8fcc6deb |
+| top instances, own logic | about 13,000 (ceiling 26,000, synthesis up to 39,000) | 36,967 placed, 35,866 synthesized | top f8ae468f |
+| lane WNS at placement, SS | no worse than -55 ps | -23.5 ps | lane 8fcc6deb |
+| lane WNS and hold at global routing, SS | 0 at sign-off | -56.4 ps, hold -4.4 ps | lane 861336ff |
+| top WNS at placement, SS | no worse than -55 ps | +82.0 ps, on the lane's placed views | top f8ae468f |
+| lane utilization and aspect | 54%, at most 1.6:1 | 107.46 x 165.51 um outline (1.54:1) | lane 861336ff |
+| channels between lanes | at most 12 um | 11.77 and 11.88 um | top f8ae468f |
+| global routing overflow, lane | 0 | 0 | lane 861336ff |
+| SLVT share | at most 25% a level | lane 13.94%, top 12.83% (scripts/signoff/slvt_share.py) | lane and top databases of commit a198d5b |
 | static IR drop at the workload's power | 2.1% top, 0.3% lane | early estimate on VSS 2.07%, before the clock tree | top run 4 |
 
-The RTL changed after the placement runs, so their figures describe the RTL just before commit 844a64f.
 Runs and their records are in runs/, with runs/README.md as the table. All timing rests on typical-only
 SRAM views and is an estimate.
 
@@ -50,7 +59,7 @@ SRAM views and is an estimate.
 | tests/ | tests/gen_cases.py and the cases it writes in tests/cases/ |
 | constraints/ | SDC by level and mode |
 | flow/ | OpenROAD-flow-scripts settings and hooks: lane/, top/, common/ |
-| scripts/ | the floorplan and scan checks |
+| scripts/ | the floorplan checks, the layout picture, and signoff/ with the project's own sign-off scripts |
 | signoff/ | sign-off configurations, locked limits and pending items |
 | doc/ | the plan, the interface, the design review, the model and verification guides |
 | runs/ | the run table and a record of each run that decided something |
@@ -58,13 +67,15 @@ SRAM views and is an estimate.
 ## Tools
 
 The project needs the machine's `signoff` command (the sign-off), OpenROAD-flow-scripts in `$FLOW_HOME` with
-the asap7 platform, OpenROAD, Yosys with `read_slang`, Verilator, and Python 3.11. Nothing else is installed.
+the asap7 platform, OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog (`make signoff` only) and
+Python 3.11. Nothing else is installed.
 
 ## Running
 
 The test command is `make ci` (scripts/ci.sh): the model's self-test, the check that tests/cases equal their
-generator's output, `signoff run --only lock,design,bench` at both levels, the lane flow through global placement
-with its checks, and `signoff run --early` on each level.
+generator's output, `signoff run --only lock,design,bench` at both levels, signoff's mutants on the top
+(beside the lane flow), the lane flow through global placement with its checks, and `signoff run --early` on
+each level. It takes about 30 minutes.
 
 | command | what it does |
 |---|---|
@@ -72,5 +83,8 @@ with its checks, and `signoff run --early` on each level.
 | `make bench-rtx` | signoff lock, design and bench of the top |
 | `make lane-place`, `make lane-check` | lane flow through placement, and its checks |
 | `make top-place`, `make top-check` | top flow through placement on the lane's abstract, and its checks |
+| `make lane-cts`, `make lane-route`, `make lane-final`, `make lane-abstract` | lane clock tree, routing, GDS and views, each from the stage before |
+| `make top-cts`, `make top-route`, `make top-final` | the same for the top |
+| `make signoff` | every level to GDS, `signoff run` on each, then the project's own scripts (doc/signoff.rst) |
 
 Build results go to build/. Keep build/ out of the repository.

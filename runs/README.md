@@ -17,6 +17,10 @@ routing, so DRC is not counted yet.
 | top | 3 | placement | +44.2 | 0 | 21 misses | not routed | not run | 38,049 | | top_placement.rst |
 | top | 4 | placement, early IR | +19.6 | 0 | 27 misses | not routed | not run | 38,686 | IR VSS 2.07% | top_placement.rst |
 | top | 5 | placement | +49.4 | 0 | 34 misses | not routed | not run | 42,374 | L 347.5 x 402.3 um bounding box | top_placement.rst |
+| top | 6 | placement; clock tree with the lanes on the macro tree, stopped | +35.1, +3.3 after the tree | not kept | stopped | not routed | not run | 37,882 | 6,687 um2 cells | top_cts.rst |
+| top | 7 | clock tree on an own lane trunk; global routing stopped | +2.2 | not kept | -92.6 | 13,170 to 17,011 gcells over | not run | | | top_cts.rst |
+| top | 8 | clock tree with chains by leaf; global routing stopped | +2.8 | 0 | +9.8 | 12,980 gcells over | not run | 44,678 | 7,480 um2 cells | top_cts.rst |
+| top | 9, 10 | placement with channels blocked, DPL-0036 | | | | | | | | top_cts.rst |
 | lane | 8fcc6deb | placement | -23.5 | -414 | -2.9 | not routed | not run | 50,196 placed (no taps) | 9,589 um2 design, 56% | lane_placement.rst |
 | lane | 861336ff | global routing, detailed routing under way | -56.4 | -5,725 | -4.4 | 0 | not run | not kept | core 107.46 x 165.51 um outline | lane_routing.rst |
 | top | f8ae468f | placement | +82.0 | 0 | not kept | not routed | not run | 36,967 | L 349.1 x 404.5 um bounding box | top_placement.rst |
