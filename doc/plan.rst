@@ -416,28 +416,32 @@ bounding box's area.
      - measured (run)
    * - lane cell area (um2)
      - 3,525
-     -
+     - 8,815 at synthesis (lane 861336ff)
    * - lane instances
      - 24,000
-     -
+     - 50,196 placed (lane 8fcc6deb)
    * - lane outline (um)
      - 77 x 120
-     -
+     - 107.46 x 165.51 (lane 861336ff)
    * - lane utilization
      - 54%
-     -
+     - 54% at the floorplan, held by the CI check
    * - lane aspect
      - 1.56:1
-     -
+     - 1.54:1 (lane 861336ff)
    * - channels (um)
      - 12.0 and 11.8
-     -
+     - 11.77 and 11.88 (top f8ae468f)
    * - top instances, own logic
      - 13,000
-     -
+     - 36,967 placed with repair buffers (top f8ae468f)
    * - bounding box (um)
      - 288.4 x 314.3
-     -
+     - 349.1 x 404.5 (top f8ae468f)
+
+The lane is more than twice its estimate, so the L is 21% wider and 29% taller than planned. The outline
+is drawn again from each lane synthesis by the top flow (``flow/top/outline.py``), and the bump map from the
+outline (``flow/top/bump_map.py``).
 
 The top can cross a lane only on M7, which is vertical. The upper lanes' links run south over the lower lanes
 on M7, about 300 wires in the 1,200 M7 tracks over a lane, and every horizontal run stays in the band or the
