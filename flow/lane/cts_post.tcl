@@ -75,7 +75,8 @@ dict for {name clock_pins} $macros {
         lappend branch $net
     }
 
-    set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] lane_sram_clock_$index]
+    # Name the buffer apart from its net: Icarus rejects an instance and a net of one name.
+    set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] lane_sram_clock_buffer_$index]
     set output [odb::dbNet_create $block lane_sram_clock_$index]
     $output setSigType CLOCK
     [$buffer findITerm A] connect [lindex $branch 0]
