@@ -263,3 +263,22 @@ scripts read, time and report it.
      - ``PASS clock_slew: N/A, no mode's SDC sets set_max_transition -clock_path``, in 9.8 minutes for
        `func`. The worst slew is 213 ps, at the clock pin of each lane's program SRAM in the lane tree of
        run b130d041. The lane's newer tree, read alone at TT, gives at most 32 ps at its SRAM clock pins
+
+.. list-table:: simulations on the current netlists (lane 861336ff after its tree, top f8ae468f placed)
+   :header-rows: 1
+
+   * - part
+     - figure
+   * - `signoff-scan`
+     - ``SCAN SHIFT PASS lane: 2 of 2 chains, 10985 flops`` and ``SCAN SHIFT PASS top: 11 of 11 chains,
+       55296 flops, 4 passes``
+   * - `signoff-xreset`
+     - ``XRESET PASS: 39 control outputs known after reset in 3 of 3 orders``
+   * - `signoff-powerdown`
+     - ``POWERDOWN FAIL: 1931 misses``. After the reload, when traffic starts (cycle 2130), the merger's
+       lane capture registers go unknown, then `wr_valid` and `wr_last`, and no line arrives. The lanes'
+       outputs carry unknowns from registers that are not reset
+
+The lane netlist was written by an earlier version of the tree script, whose SRAM clock buffers shared
+their nets' names. Icarus rejects that, so the five buffers were renamed in the written netlist before
+these runs. The script now names them apart.
