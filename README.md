@@ -20,12 +20,15 @@ Closed: the specification (doc/interface.rst, doc/plan.rst), the review table wi
 (doc/design_review.rst), the reference model and its self-test, the testbench with 11 runs, the lane and top
 RTL, both flows through placement with their checks, the clock tree and routing hooks, `signoff run --early`
 on the lane's CI placement and the top's synthesized netlist, and `make signoff` with the project's own
-scripts (doc/signoff.rst).
+scripts (doc/signoff.rst). The scan shift and four-state reset simulations pass on the current lane and top
+netlists (lane 861336ff after its tree, top f8ae468f placed).
 
-Open: detailed routing, GDS and views of both levels and their whole sign-off runs; the lane's timing after
-the clock tree (-56.4 ps at global routing, on the clock gates' enables); the lane's size, twice the planned
-24,000 instances; the power-down simulation on final netlists; coverage, which joins CI at RTL freeze. RTL
-freeze is not declared.
+Open: detailed routing, GDS and views of both levels and their whole sign-off runs, so `make signoff` has
+not yet run end to end; the top's global routing, which overflows where merger and APB logic fill the lower
+column channel; the lane's timing after the clock tree (-56.4 ps at global routing, on the clock gates'
+enables); the lane's size, twice the planned 24,000 instances; the power-down simulation, where unknowns
+from the lanes' unreset registers reach `wr_valid` after the reload; coverage, which joins CI at RTL
+freeze. RTL freeze is not declared.
 
 Figures from commit 27d8084 unless the run column names another.
 
@@ -75,7 +78,7 @@ Python 3.11. Nothing else is installed.
 The test command is `make ci` (scripts/ci.sh): the model's self-test, the check that tests/cases equal their
 generator's output, `signoff run --only lock,design,bench` at both levels, signoff's mutants on the top
 (beside the lane flow), the lane flow through global placement with its checks, and `signoff run --early` on
-each level. It takes about 30 minutes.
+each level. It took 23.5 minutes on a clean clone at commit d25468a.
 
 | command | what it does |
 |---|---|
