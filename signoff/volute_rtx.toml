@@ -14,9 +14,13 @@ model = ["rtl/models/fakeram7_256x32.sv"]
 name = "fakeregfile_128x64"
 model = ["rtl/models/fakeregfile_128x64.sv"]
 
-# the hardened lane; its views join once the lane is routed
+# the hardened lane: views written by make lane-abstract from the routed lane, each corner
+# in a session of its own
 [[macro]]
 name = "volute_lane"
+lef = "build/lane/views/volute_lane.lef"
+gds = "build/lane/results/asap7/volute_lane/base/6_final.gds"
+lib = { slow = "build/lane/views/volute_lane_slow.lib", typical = "build/lane/views/volute_lane_typical.lib", fast = "build/lane/views/volute_lane_fast.lib" }
 
 [[macro]]
 name = "fakeram7_64x256"

@@ -37,6 +37,9 @@ read_sdc $view_sdc
 if {[string match *6_final* $database]} {
     read_spef $::env(RESULTS_DIR)/6_final.spef
     set_propagated_clock [all_clocks]
+} elseif {[string match *5_1_grt* $database]} {
+    estimate_parasitics -global_routing
+    set_propagated_clock [all_clocks]
 } elseif {[string match *4_cts* $database]} {
     estimate_parasitics -placement
     set_propagated_clock [all_clocks]
@@ -48,5 +51,33 @@ set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name volute_lane_$corner $views/volute_lane_$corner.lib
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $views/volute_lane.lef
+}
+
+# The registers' clock arrival from the lane's clock pin, which the top's tree balances
+# its own registers against (TOP_LANE_CLOCK_LATENCY). SRAM clock pins are left out.
+if {$corner eq "slow" && [llength [all_clocks]] > 0} {
+    set sum 0.0
+    set count 0
+    set low 1e9
+    set high 0.0
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        if {[get_property [get_cells -of_objects $pin] is_memory]} { continue }
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival eq "" || $arrival eq "INF"} { continue }
+        set sum [expr {$sum + $arrival}]
+        incr count
+        set low [expr {min($low, $arrival)}]
+        set high [expr {max($high, $arrival)}]
+    }
+    if {$count == 0} {
+        utl::error FLW 931 "abstract: no register clock pin has an arrival"
+    }
+    set mean [expr {$sum / $count}]
+    set latency [open $views/latency.txt w]
+    puts $latency [format "%.0f" $mean]
+    puts $latency [format "# register clock arrival at slow from the lane's clock pin, %s: mean %.1f ps over %d registers, %.1f to %.1f ps" \
+        [file tail $database] $mean $count $low $high]
+    close $latency
+    puts [format "Lane abstract: register clock arrival mean %.1f ps over %d, %.1f to %.1f ps" $mean $count $low $high]
 }
 puts "Lane abstract: $corner view written"

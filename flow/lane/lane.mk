@@ -31,7 +31,8 @@ define lane_checks
 endef
 
 .PHONY: lane-synth lane-floorplan lane-global-place lane-place lane-ci lane-check
-.PHONY: lane-cts lane-grt lane-route lane-droute lane-final lane-abstract lane-abstract-cts lane-views-ci
+.PHONY: lane-cts lane-grt lane-route lane-droute lane-eco lane-fill lane-final lane-abstract lane-abstract-cts lane-abstract-grt
+.PHONY: lane-views-ci
 
 lane-synth:
 	$(LANE_ORFS) synth
@@ -62,12 +63,31 @@ lane-cts:
 lane-grt:
 	$(LANE_ORFS) NUM_CORES=$(LANE_ROUTE_THREADS) do-5_1_grt
 
-lane-route:
-	$(LANE_ORFS) NUM_CORES=$(LANE_ROUTE_THREADS) do-route
-
-# detailed routing and fill on the saved global routes
+# Detailed routing on the saved global routes, stopped after LANE_DROUTE_ITERATIONS
+# iterations: run cf80a464 reached 14 violations after iteration 4, and its later iterations,
+# up to 18 minutes each, left them at 14. Its database is kept as 5_2_route_drt.odb, and the
+# violations left go to the repair below.
+LANE_DROUTE_ITERATIONS ?= 5
 lane-droute:
-	$(LANE_ORFS) NUM_CORES=$(LANE_ROUTE_THREADS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(LANE_ORFS) NUM_CORES=$(LANE_ROUTE_THREADS) DETAILED_ROUTE_END_ITERATION=$(LANE_DROUTE_ITERATIONS) \
+		do-5_2_route
+	mv $(LANE_RESULTS)/5_2_route.odb $(LANE_RESULTS)/5_2_route_drt.odb
+
+# Scripted repair of the last routing violations on the routed database (eco_route.tcl),
+# which saves 5_2_route.odb; it restarts from 5_2_route_drt.odb each time.
+lane-eco:
+	$(LANE_ORFS) NUM_CORES=$(LANE_ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_route.tcl \
+		RUN_LOG_NAME_STEM=5_2_route_eco
+
+# fill and the routed database's copy for the final stage
+lane-fill:
+	$(LANE_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+
+lane-route:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) lane-grt
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) lane-droute
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) lane-eco
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) lane-fill
 
 lane-final:
 	$(LANE_ORFS) do-finish do-gds
@@ -91,6 +111,16 @@ lane-abstract-cts:
 		env LANE_ABSTRACT_CORNER=$$corner LANE_ABSTRACT_DB=$(LANE_RESULTS)/4_cts.odb \
 			LANE_VIEWS_DIR=$(LANE_CTS_VIEWS) $(LANE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lane/abstract.tcl \
 			RUN_LOG_NAME_STEM=7_abstract_cts_$$corner || exit 1; \
+	done
+
+# Views of the lane at global routing, with parasitics estimated from its global routes, so
+# that the top's tree can be balanced while the lane is in detailed routing.
+LANE_GRT_VIEWS ?= $(LANE_WORK)/views-grt
+lane-abstract-grt:
+	for corner in slow fast; do \
+		env LANE_ABSTRACT_CORNER=$$corner LANE_ABSTRACT_DB=$(LANE_RESULTS)/5_1_grt.odb \
+			LANE_VIEWS_DIR=$(LANE_GRT_VIEWS) $(LANE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lane/abstract.tcl \
+			RUN_LOG_NAME_STEM=7_abstract_grt_$$corner || exit 1; \
 	done
 
 # Views for the top: LEF and Liberty from the routed lane, each corner in a session of its

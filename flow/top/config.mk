@@ -76,6 +76,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.60
 export PRE_RESIZE_TCL = $(TOP_FLOW)/clamps.tcl
 export POST_RESIZE_TCL = $(TOP_FLOW)/repair.tcl
+export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW)/unblock.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/connect.tcl
 
 # Stitch the top's own chains after global placement: two on core_clk, one on apb_clk.
@@ -93,10 +94,10 @@ export TOP_SDC = $(SDC_FILE)
 export POST_CTS_TCL = $(TOP_FLOW)/cts.tcl
 export HOLD_SLACK_MARGIN = 10
 
-# The lanes' registers follow their clock pin by 324 ps at the slow corner, the mean over
-# the lane's 11,001 registers in its clock tree database (lane run 4cbd0928, estimated
-# parasitics). Measure it again on the routed lane, whose tree is expected to be faster.
-export TOP_LANE_CLOCK_LATENCY ?= 324
+# The lanes' registers follow their clock pin by the mean latency at the slow corner that
+# the lane's abstract measured with its views (first line of latency.txt, ps). The tree
+# step stops when it is missing.
+export TOP_LANE_CLOCK_LATENCY ?= $(shell sed -n 1p $(LANE_VIEWS)/latency.txt 2>/dev/null)
 
 # routing layers: M8 and M9 carry power only
 export MIN_ROUTING_LAYER = M2

@@ -121,7 +121,10 @@ detailed_placement
 # beside the lanes' trunk. Whichever of the top's registers and the lanes' registers is
 # clocked earlier then gets buffers at its root, one at a time, until the two are within
 # half a buffer. The lanes' own mean latency comes from their views' run.
-set lane_latency $::env(TOP_LANE_CLOCK_LATENCY)
+set lane_latency [expr {[info exists ::env(TOP_LANE_CLOCK_LATENCY)] ? $::env(TOP_LANE_CLOCK_LATENCY) : ""}]
+if {![string is double -strict $lane_latency] || $lane_latency <= 0} {
+    utl::error FLW 955 "clock: no lane register latency (TOP_LANE_CLOCK_LATENCY '$lane_latency'), see latency.txt in the lane views"
+}
 set register_loads {}
 foreach iterm [$root_net getITerms] {
     set name [[$iterm getInst] getName]
