@@ -105,12 +105,12 @@ put after the held line in lane 0 was therefore sent after it, and it must leave
 address check requires the held line at the `NEXT` written after the hold and every other line at its own
 entry. The bench cannot see at the ports whether a look-up was in flight when the line was held.
 
-Two cases are chained behind others in one run without a core reset (`edges` behind `mixed`, `faults`
-behind `errors`). The bench then renumbers the second case's blocks by the number of blocks before it,
-and moves each block to lane (*n* + offset) mod 4, as the design does. It writes the second case's program
-to the other page of the schema store while the first case runs, and writes `CTRL.RELOAD` for that page
-as soon as the first case's last beat has been accepted, so the reload must wait for the blocks that are
-still in the lanes.
+Three cases are chained behind others in one run without a core reset (`edges` and then `deep` behind
+`mixed`, `faults` behind `errors`). The bench then renumbers the chained case's blocks by the number of
+blocks before it, and moves each block to lane (*n* + offset) mod 4, as the design does. It writes the
+chained case's program to the other page of the schema store while the case before it runs, and writes
+`CTRL.RELOAD` for that page as soon as that case's last beat has been accepted, so the reload must wait
+for the blocks that are still in the lanes.
 
 The `errors` run also replays each of its two cases behind itself, without a core reset. A replay sends
 every block of the case again four times, except the blocks with an error of `rtx_ingest`, and each pass
@@ -144,7 +144,8 @@ Test plan
 ---------
 
 Every run is one entry of the bench's plusargs. The sign-off command appends ``+period_ns=1.111``, and
-the bench runs `apb_clk` at 10 ns.
+the bench runs `apb_clk` at 10 ns. The eleven runs below are the sign-off runs. A twelfth test,
+``+test=short``, is described under Short packets, since it fails on this RTL and is not among them.
 
 .. list-table::
    :header-rows: 1
@@ -166,8 +167,10 @@ the bench runs `apb_clk` at 10 ns.
    * - ``+test=mixed``
      - nullable strings, nullable ints, a nullable nested record, a list and a map, with 30% gaps on
        `s_axis` and 30% stalls on `wr_ready`; then the `edges` case (sparse unions, nested maps, empty
-       blocks) behind it, with the reload written while the last `mixed` blocks are in the lanes
-     - R2, `mixed`, `edges`
+       blocks) behind it, with the reload written while the last `mixed` blocks are in the lanes, and the
+       `deep` case behind that. Every `deep` block holds lists nested 16 deep, with 8 to 40 items in each
+       of the two innermost lists and Avro blocks of random size, some with negative counts
+     - R2, `mixed`, `edges`, `deep`
      - all checks, and the reload starts only after every accepted block has its status line
    * - ``+test=strings``
      - strings of every length 0 to 40 at every alignment, one block in flight at a time. For every full
@@ -186,9 +189,11 @@ the bench runs `apb_clk` at 10 ns.
        section)
    * - ``+test=errors``
      - one block of each error class, each followed by a good block, then the `faults` case chained
-       behind it. Each case is replayed behind itself in four passes with re-encoded headers and with
-       header-only blocks (see above). `irq` after the first error, `IRQ_STATUS` bits 11:8, masking by
-       `IRQ_ENABLE`, clearing lane by lane
+       behind it. `faults` also holds a string length, a block count and a branch index of
+       2\ :sup:`31` + 3, 2\ :sup:`47` - 1 and 2\ :sup:`63` - 1, which give `PAST_END` or `BRANCH`. Each
+       case is replayed behind itself in four passes with re-encoded headers and with header-only blocks
+       (see above). `irq` after the first error, `IRQ_STATUS` bits 11:8, masking by `IRQ_ENABLE`, clearing
+       lane by lane
      - R7, `errors`, `faults`
      - all checks (error code, records written, bytes decoded and line counts in each status line), `irq`
        and `IRQ_STATUS` as above, and `HEADER` for every header-only block
@@ -196,9 +201,10 @@ the bench runs `apb_clk` at 10 ns.
      - the lanes first load the other page; a `RELOAD` written while the lanes are down; `pm_req` raised
        while the first beats of a block are accepted; `pm_pgood` falling at the second beat of a block
        with the lanes up, with `wr_ready` held at 0 for the 200 cycles before it, so that whole lines wait
-       in the top; `pm_pgood` falling while the lanes load their program after a `RELOAD`; `pm_req`
-       raised right after a block that leaves every slot partly written. The lanes come up on a page whose
-       first instruction differs from the page they held
+       in the top; `pm_pgood` falling while the lanes load the other page after a `RELOAD`, with `PAGE`
+       set back and `RELOAD` written again while the lanes are down; `pm_req` raised right after a block
+       that leaves every slot partly written. The lanes come up on a page whose first instruction differs
+       from the page they held
      - R1, R6, `power`
      - ingest stops at the end of the packet in progress, every accepted block is written before `pm_ack`,
        no beat is accepted while the lanes are down, `RELOAD` reads 1 until the power-up and 0 after it,
@@ -206,7 +212,8 @@ the bench runs `apb_clk` at 10 ns.
        rest of the packet is accepted, at least one whole line leaves with `pm_ack` at 1, the block in
        progress gets no status line, every other block either arrives whole or is lost with a prefix of
        its lines in each slot, and the next blocks keep their numbers. After the fall in a reload, no
-       beat is accepted, `RELOAD` reads 0 after the power-up, and the rest of the case runs
+       beat is accepted, the schema store reads back as written, `RELOAD` reads 1 until the power-up and 0
+       after it, and the rest of the case runs on the page set while the lanes were down
    * - ``+test=descriptors``
      - a low-word write alone changes nothing; a full line of lane 0 held with a line of another slot
        right behind it (see above), shown by `irq`, `IRQ_STATUS` bit 0 and `HELD`, written four times
@@ -238,14 +245,14 @@ the bench runs `apb_clk` at 10 ns.
      - as for the two runs above; the swept entry holds the old or the new value; a write completes with
        `apb_pslverr` when it ends more than 3 `apb_clk` cycles (30 ns) after `core_rst_n` was asserted
    * - ``+test=stress +seed=N``
-     - gap and stall rates drawn from the seed, on `small`, then a core reset while the lanes load their
-       program after a `RELOAD`, and `mixed`, with `CTRL.ENABLE` cleared at the first beat of a block of
-       eight beats or more and set again
+     - gap and stall rates drawn from the seed, on `small`, then a core reset while the lanes load the
+       `small` program from the other page after a `RELOAD`, and `mixed` on the first page, with
+       `CTRL.ENABLE` cleared at the first beat of a block of eight beats or more and set again
      - `small`, `mixed`
-     - all checks. After the core reset in a reload, `CTRL` reads 0 and `STATE` shows the lanes down
-       with `pm_ack` 1. With `ENABLE` at 0, the packet in progress is accepted whole, no other beat is
-       accepted for 300 cycles while the source offers one, every accepted block is written, and the
-       lanes stay up
+     - all checks. After the core reset in a reload, `CTRL` reads 0, `STATE` shows the lanes down with
+       `pm_ack` 1, and both pages of the schema store read back as written. With `ENABLE` at 0, the
+       packet in progress is accepted whole, no other beat is accepted for 300 cycles while the source
+       offers one, every accepted block is written, and the lanes stay up
 
 Least time of the nullable run
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -346,6 +353,8 @@ run at a fixed simulated time, about twice its normal length.
      - 180
    * - ``stress``
      - 120
+   * - ``short``
+     - 30
 
 A run prints ``BENCH PASS`` only at its end, after every check of its test, and only with no error
 counted. A test that cannot make one of its checks, because the case offers no block, slot or entry that
@@ -387,9 +396,14 @@ each with one change:
      - ``errors``
      - ``lane 1 status: got ...10..., expected ...11... (block 133)``
 
-Four mutants of the sign-off draw are caught by the replay, the header-only blocks and the schema word
-read-back (see Mutants below), which shows those checks failing on the design. The descriptor races, the
-drain check of the hold tests and the checks with `ENABLE` cleared have not been seen to fail.
+Six mutants of the sign-off draws are caught by the replay, the header-only blocks, the schema word
+read-back, the `deep` case and the wide control varints of `faults` (see Mutants below), which shows those
+checks failing on the design, and the short packets fail on the RTL itself. A copy of the bench
+that sets `PAGE` to the page of the cut reload, while the lanes are down after `pm_pgood` fell in it, fails
+in the `power` run at the next block, which the lanes decode with that page (``lane 0 status: got
+00000004000000000000000000000014, expected 00000000000001d90000000500000014 (block 20)``). The descriptor
+races, the drain check of the hold tests, the checks with `ENABLE` cleared and the schema store read-backs
+after a cut reload have not been seen to fail.
 
 The bench's steps sit in three classes (`Verdict`, `ApbMaster` and `Tests`). Verilator copies a task into
 every place that calls it, and as class methods they are compiled once, so the bench builds in about a
@@ -398,10 +412,13 @@ minute with two threads instead of many.
 Results
 -------
 
-The table gives the runs made by ``signoff run signoff/volute_rtx.toml --only lock,design,bench`` against
-the RTL of this checkout, with the wall time of each on the shared build machine. The lock, design and
-bench checks passed, the bench check with all 15 of its items. Together the eleven runs took 35.7 s of
-wall time, within the 40 s that sign-off allows.
+The table gives the runs made by ``signoff run signoff/volute_rtx.toml --only lock,design,bench -j 3``
+against the RTL of this checkout, with the wall time of each on the shared build machine. The lock, design
+and bench checks passed, the bench check with all 15 of its items. Together the eleven runs took 34.0 s of
+wall time, within the 40 s that sign-off allows. An earlier run of the same bench took 37.7 s, since the
+wall time follows the load of the machine. The same command on ``signoff/volute_lane.toml``, which
+runs this bench with the lane as the design under test, passed its lock, design and bench checks (14 of 14
+bench items), with the same figures and 36.8 s for the eleven runs.
 
 .. list-table::
    :header-rows: 1
@@ -414,17 +431,17 @@ wall time, within the 40 s that sign-off allows.
    * - ``+test=workload``
      - pass
      - 36,242
-     - 3.5
+     - 4.0
      - `fields_per_cycle` 3.9647 (the rate table allows 4.0), `power_start_ns` 36,470, `power_end_ns` 39,595
    * - ``+test=mixed``
      - pass
-     - 33,020
-     - 2.8
+     - 45,207
+     - 4.4
      -
    * - ``+test=strings``
      - pass
      - 20,203
-     - 1.9
+     - 1.6
      - `string_bytes_per_cycle` 2.727 against 2.727 by the rate table; widest wander 4 cycles
    * - ``+test=nullable``
      - pass
@@ -434,19 +451,19 @@ wall time, within the 40 s that sign-off allows.
        column lines left `wr_*` 2.06 cycles apart
    * - ``+test=errors``
      - pass
-     - 41,256
-     - 4.5
-     - replays of 145 and 149 blocks, each with 73 header-only blocks
+     - 42,372
+     - 2.8
+     - replays of 145 and 189 blocks, each with 73 header-only blocks
    * - ``+test=power``
      - pass
-     - 20,644
-     - 1.5
+     - 21,265
+     - 1.4
      - 21 lines left `wr_*` after `pm_pgood` fell, the last 37 cycles after it; 6 blocks lost with 98 of
        their lines not written
    * - ``+test=descriptors``
      - pass
      - 27,403
-     - 2.8
+     - 2.4
      - column hold in block 16 with 18 lines of the block behind the held line; 8 rewrites under traffic
    * - ``+test=reset_core``
      - pass
@@ -456,17 +473,17 @@ wall time, within the 40 s that sign-off allows.
    * - ``+test=reset_apb``
      - pass
      - 21,103
-     - 1.8
+     - 2.1
      -
    * - ``+test=reset_min``
      - pass
      - 78,537
-     - 9.9
+     - 7.5
      -
    * - ``+test=stress +seed=1``
      - pass
-     - 30,860
-     - 3.0
+     - 30,968
+     - 3.5
      - `ENABLE` cleared with a packet in progress
 
 The `power`, `descriptors`, `errors` and `stress` runs were also made with seeds 1 to 8, from a plain
@@ -492,11 +509,35 @@ last 36 to 44 cycles after it, and every `descriptors` run made 8 or 9 rewrites 
      - 1 to 8
      - none
 
+Short packets
+~~~~~~~~~~~~~
+
+``+test=short`` sends the `short` case: 24 packets that end before their payload and marker are complete,
+each cut at another byte of the payload or the marker and each followed by a good block. The interface
+document gives the outcome (section Input stream): the lane gets the bytes that the packet holds and ends
+the block at its TRAILER with `LENGTH`. The run fails on the RTL of this checkout (``BENCH FAIL`` at its
+100th error). Its first packet is 4 bytes long, with `s_axis_tkeep` 0x0000000F on its only beat and 1 of
+its 99 payload bytes, and its status line reads 2 records and 13 bytes decoded where the model gives 0 and
+0:
+
+.. code-block:: text
+
+   lane 0 status: got 000000110000000d0000000200000000, expected 00000011000000000000000000000000 (block 0)
+
+The 13 bytes are the rest of the beat's lower 16-byte half past the header, where `s_axis_tkeep` is 0,
+so the lane decodes bytes that the packet does not hold. With ``+errors=400`` the run shows the whole
+pattern: the status lines of 9 of the 16 packets cut inside their payload differ from the model's, 5
+status lines never arrive (``458 of 475 lines and 43 of 48 status lines after 4000 idle cycles``), and
+the 8 packets cut inside the marker get the status lines that the model gives. The run is not among the
+runs of the sign-off bench check, so that check does not show this miss. It stays in the bench as a
+failing run.
+
 Mutants
 ~~~~~~~
 
 ``signoff run signoff/volute_rtx.toml --only mutants -j 3`` draws 30 mutants over all modules and 20
-more in control logic. The bars are 85% and 70%.
+more in control logic. The bars are 85% and 70%. Each survivor below was run again from a Verilator build
+of the command's mutated sources with this bench, to see whether a new case or check catches it.
 
 .. list-table::
    :header-rows: 1
@@ -510,12 +551,20 @@ more in control logic. The bars are 85% and 70%.
      - 22 of 30 (73.3%), fail
      - 16 of 20 (80%), pass
      - 669 s
-   * - this bench, ``-j 3``
+   * - the bench before the `deep` case and the wide control varints of `faults`, ``-j 3``
      - 26 of 30 (86.7%), pass
      - 16 of 20 (80%), pass
-     - 1,172 s
+     - 1,207 s
+   * - this bench, ``-j 3``
+     - 26 of 30 (86.7%), pass
+     - 18 of 20 (90%), pass
+     - 1,072 s
 
-The replay, the header-only blocks and the schema read-back caught these survivors of the first run:
+The draw of the second row differs from the one that the replay was written against in one mutant: the
+survivor in the items left of frame 14 of `u_lane1` is no longer drawn, and mutant 10 (below) is drawn
+in its place.
+
+These checks caught survivors of earlier runs:
 
 .. list-table::
    :header-rows: 1
@@ -530,37 +579,52 @@ The replay, the header-only blocks and the schema read-back caught these survivo
      - the header-only packets that end inside their size, which must give `HEADER`
    * - bit 0 of the write holding register stuck at 0 at the schema store
      - the schema word read-back of the register checks
+   * - `u_lane3` offset count of a slot matched to every slot (control)
+     - the `deep` case, whose 16 nested lists each keep their end offsets in their own slot
+       (``lane 3 slot 6 line 2 (block 183): byte 8 is 03, expected 02``)
+   * - `u_lane3` varint `found` with `range_error` inverted (control)
+     - the string lengths, block counts and branch indices past 32 bits in `faults`, which the replay sends
+       through lane 3 (``lane 3 slot 16 line 4 (block 187): strobes 000000000001ffff, expected
+       00000000000000ff (8 bytes)``)
 
-The mutants that still survive are listed below, with the reason the bench does not catch them.
+The mutants that still survive are listed below, with what was tried and the reason the bench does not
+catch them. The trial cases and checks named here were run against the mutants and then left out of the
+bench, since they caught nothing and cost run time.
 
 .. list-table::
    :header-rows: 1
 
    * - mutant
      - why it survives
-   * - `u_lane1` stack, frame 14 (the 15th level), bit 3 of the items left inverted
-     - no case nests 15 arrays deep with items in lane 1. The `faults` case nests 17 levels only to
-       reach `STACK`, and its good blocks leave `deep` empty. A case with a good block whose list nests
-       15 levels, with 8 items or more at that depth, would catch it
-   * - `u_lane1` `sts_idle` with a beat moving in forced low in its expression
-     - no check sees a lane that reads idle in the one cycle in which a beat enters it. The top also
-       waits for every accepted block's status line before a reload or a power-down, so the bench
-       expects no port to show it, but no proof was run
-   * - the reset and flush condition of `reload_busy` in `rtx_ingest` stuck at 0
-     - a core reset in a reload (the `stress` run) and a `pm_pgood` fall in a reload (the `power` run)
-       are both followed by the power-up reload, and after it no port shows a difference
-   * - the clamp of one bit of lane 1's outputs held open
-     - the simulated lane is never unpowered, so an open clamp passes the lane's reset value. No proof
+   * - 8: `u_lane1` `sts_idle` with a beat moving in forced low in its expression
+     - the lane reads idle one cycle longer when a beat enters it empty. Only `STATE` shows `sts_idle`, and
+       the interface document gives no latency from an accepted beat to a lane, so no read of `STATE` can be
+       judged wrong by it. A reload and a power-down also wait for every accepted block's status line,
+       which covers the block in that cycle. The bench takes this mutant as invisible at the ports. No proof
        was run
-   * - `u_lane3` varint `found` with `range_error` inverted (control)
-     - cause not known. The replay sends every error class of `errors` and `faults` through lane 3
-   * - `u_apb` core side, the `core_ack` value in core reset inverted (control)
-     - cause not known. The resets of `reset_min` at every `core_clk` cycle of a write do not show it
-   * - `u_lane3` offset count of a slot matched to every slot (control)
-     - cause not known
-   * - `u_lane2` end of a block seen in the window's second beat forced off (control)
-     - cause not known. The replay moves the payload of every block of `errors` and `faults` to other
-       offsets in every lane
+   * - 9: the reset and flush condition of `reload_busy` in `rtx_ingest` stuck at 0
+     - a core reset in a reload (`stress`) and a `pm_pgood` fall in a reload (`power`) now cut a reload of
+       the other page, and the lanes must come up on the page set afterwards. `RELOAD` written while the
+       lanes are down must read 1, and the schema store must read back as written. None of these shows the
+       mutant. Every way from such a reset to a running lane passes the power-up reload, so the bench takes
+       it as invisible at the ports. No proof was run
+   * - 10: `u_lane0` stack, bit 0 of the next pointer stuck at 0 in the one-hot top register
+     - cause not known. The `deep` case pops through every depth of lists nested 16 deep. Trial cases of
+       nullable records, unions and lists nested 11 frames deep, of lists with up to 5 items at every
+       level of 2 to 5 levels, and of null records whose filled unions and records pop back to an odd
+       depth, did not catch it either
+   * - 14: the clamp of one bit of lane 1's outputs held open
+     - only a powered-down lane shows it. The simulated lane is never unpowered and its outputs are 0 in
+       reset, so an open clamp passes 0. The four-state power-down simulation drives the lane outputs
+       unknown, but it is not part of the mutant check
+   * - 96: `u_apb` core side, the `core_ack` value in core reset inverted (control)
+     - cause not known. A read of `ID` as the first access after each reset of the `reset_min` sweep, and
+       a read of `ID` with the end of a core reset at each core cycle of it, did not catch it
+   * - 103: `u_lane2` end of a block seen in the window's second beat forced off (control)
+     - cause not known. Trial cases of blocks with 1 to 31 trailing bytes and of payloads cut 1 to 16 bytes
+       short of their record count, replayed through every lane, did not catch it. The mutant leaves the
+       cycle counts of the `workload`, `mixed`, `strings` and `errors` runs and `fields_per_cycle` as they
+       are
 
 Running the bench
 -----------------

@@ -1702,7 +1702,8 @@ module volute_rtx_tb;
       bring_up(case_page, 1'b0, 1'b1);
       start_traffic(beat_count, 30, 30);
       chain_case("edges", 30, 30);
-      wait_all("edges");
+      chain_case("deep", 30, 30);
+      wait_all("deep");
       check_end(block_offset + block_count, 32'h0);
     endtask
 
@@ -1834,6 +1835,16 @@ module volute_rtx_tb;
       error_case_checks("faults");
       replay_case(4, 10, 10);
       error_case_checks("faults replayed");
+      irq_allowed = 1'b0;
+    endtask
+
+    // Packets shorter than their header says, cut inside the payload or the marker, each behind a good block
+    task automatic test_short();
+      load_case("short", 1'b0, 0);
+      irq_allowed = 1'b1;
+      bring_up(case_page, 1'b0, 1'b1);
+      start_traffic(beat_count, 10, 10);
+      error_case_checks("short");
       irq_allowed = 1'b0;
     endtask
 
@@ -2087,24 +2098,34 @@ module volute_rtx_tb;
       note("lanes up again");
     endtask
 
-    // Let pm_pgood fall while the lanes load their program after a RELOAD, and rise again 20 cycles after
-    // pm_ack, before the 256 beats of the reload could have ended. Every accepted block is written before a
-    // reload starts, so nothing is lost. The power-up loads PAGE again, RELOAD then reads 0, and the rest of
-    // the case runs on that page.
+    // Let pm_pgood fall while the lanes load the other page after a RELOAD. Every accepted block is written
+    // before a reload starts, so nothing is lost. While the lanes are down, PAGE is set back and RELOAD written
+    // again, so the power-up must load that page and not finish the reload that was cut. RELOAD then reads 0,
+    // and the rest of the case runs on that page.
     task automatic pgood_fall_in_reload();
       int accepted;
       logic [31:0] control;
+      logic [31:0] other;
       control = CTRL_ENABLE | (active_page != 0 ? CTRL_PAGE : 32'h0);
-      apb_write(REG_CTRL, control | CTRL_RELOAD);
+      other = CTRL_ENABLE | (active_page != 0 ? 32'h0 : CTRL_PAGE);
+      if (schema_mem[1 + 256 * active_page] == schema_mem[1 + 256 * (1 - active_page)])
+        fail("the power case's pages start with the same instruction");
+      apb_write(REG_CTRL, other | CTRL_RELOAD);
       wait_reload_start("pm_pgood fall in a reload");
       accepted = blocks_accepted;
       if (in_packet || statuses_received + lost_statuses != accepted)
         fail($sformatf("a reload is under way with %0d of %0d accepted blocks written%s",
                        statuses_received + lost_statuses, accepted, in_packet ? " and a packet in progress" : ""));
       pm_pgood = 1'b0;
-      note($sformatf("pm_pgood falls in a reload, after %0d blocks", accepted));
+      note($sformatf("pm_pgood falls in a reload of page %0d, after %0d blocks", 1 - active_page, accepted));
       wait_pm_ack(1'b1, 200, "pm_pgood fall in a reload");
-      wait_core_cycles(20);
+      for (int w = 0; w < 4; w++)
+        apb_expect(REG_SCHEMA + 12'(8 * (128 * active_page + w)), schema_mem[1 + 256 * active_page + 2 * w], '1,
+                   $sformatf("schema word %0d of page %0d after pm_pgood fell in a reload", w, active_page));
+      apb_write(REG_CTRL, control | CTRL_RELOAD);
+      wait_core_cycles(300);
+      apb_expect(REG_CTRL, control | CTRL_RELOAD, 32'h7,
+                 "CTRL with RELOAD written after pm_pgood fell in a reload");
       if (blocks_accepted != accepted || in_packet)
         fail("a beat was accepted with the lanes down after pm_pgood fell in a reload");
       pm_pgood = 1'b1;
@@ -2112,7 +2133,7 @@ module volute_rtx_tb;
       wait_reload_bit("RELOAD written before pm_pgood fell");
       apb_expect(REG_CTRL, control, 32'h7, "CTRL after the power-up that followed a reload");
       apb_expect(REG_STATE, 32'h1F0, 32'h1F0, "STATE after power up");
-      note("lanes up again");
+      note($sformatf("lanes up again on page %0d", active_page));
     endtask
 
     task automatic power_up();
@@ -2678,15 +2699,23 @@ module volute_rtx_tb;
       wait_all("small");
       check_end(block_offset + block_count, 32'h0);
 
-      // core reset while the lanes reload, then the mixed case from block 0
-      apb_write(REG_CTRL, CTRL_ENABLE | (case_page != 0 ? CTRL_PAGE : 32'h0) | CTRL_RELOAD);
+      // core reset while the lanes reload the small program from the other page, then the mixed case from block
+      // 0 on the case's page; the power-up must load that page and not finish the reload that was cut
+      write_schema_page(case_page, 1 - case_page);
+      apb_write(REG_CTRL, CTRL_ENABLE | (case_page != 0 ? 32'h0 : CTRL_PAGE) | CTRL_RELOAD);
       wait_reload_start("core reset in a reload");
-      note("core reset with a reload under way");
+      note($sformatf("core reset with a reload of page %0d under way", 1 - case_page));
       wait_async_point(50.0);
       axis_enable = 1'b0;
       pulse_reset(1'b1, 1'b0, 50.0);
       apb_expect(REG_CTRL, 32'h0, 32'h7, "CTRL after a core reset in a reload");
       apb_expect(REG_STATE, 32'h400, 32'h5F0, "STATE after a core reset in a reload");
+
+      // the schema store serves APB again, with both pages as written
+      for (int page = 0; page < 2; page++)
+        for (int w = 0; w < 4; w++)
+          apb_expect(REG_SCHEMA + 12'(8 * (128 * page + w)), schema_mem[1 + 256 * case_page + 2 * w], '1,
+                     $sformatf("schema word %0d of page %0d after a core reset in a reload", w, page));
       load_case("mixed", 1'b0, 0);
       source_restart();
       write_schema_page(case_page, case_page);
@@ -2940,6 +2969,7 @@ module volute_rtx_tb;
       "reset_apb": watchdog_ns = 60000;
       "reset_min": watchdog_ns = 180000;
       "stress": watchdog_ns = 120000;
+      "short": watchdog_ns = 30000;
       default: watchdog_ns = 10000;
     endcase
     fork
@@ -2964,6 +2994,7 @@ module volute_rtx_tb;
       "reset_apb": tests.test_reset_apb();
       "reset_min": tests.test_reset_min();
       "stress": tests.test_stress(seed);
+      "short": tests.test_short();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -409,6 +409,15 @@ def case_faults():
         ("HEADER", long_bytes(4) + long_bytes(1 << 31) + payload + SYNC),
         ("HEADER", b"\x88" + b"\x80" * 9 + b"\x00" + long_bytes(len(payload)) + payload + SYNC),
     ]
+
+    # control varints with values past 32 bits: a string length and a block count run past the payload, and
+    # a branch index is out of range
+    for big in ((1 << 31) + 3, (1 << 47) - 1, (1 << 63) - 1):
+        variants.append(("PAST_END", container_block(5, before + spoiled(victim, "text", long_bytes(big) + b"abc")
+                                                     + after, SYNC)))
+        variants.append(("BRANCH", container_block(5, before + spoiled(victim, "tag", long_bytes(big)) + after, SYNC)))
+        variants.append(("PAST_END", container_block(5, before + spoiled(victim, "deep", long_bytes(-big) + b"\x06"
+                                                                         + b"\x00" * 4) + after, SYNC)))
     for index, (name, packet) in enumerate(variants):
         if index == 5:
             builder.records_block(encoder, [probe_record(rng) for _ in range(3)])
@@ -416,7 +425,8 @@ def case_faults():
         found = ERROR_NAMES[result.status.error]
         if found != name:
             raise SystemExit(f"faults: block {result.status.block} meant {name}, model gives {found}")
-        builder.records_block(encoder, [probe_record(rng) for _ in range(rng.randint(1, 5))])
+        if index < 10 or index == len(variants) - 1:
+            builder.records_block(encoder, [probe_record(rng) for _ in range(rng.randint(1, 5))])
     return builder.finish("faults")
 
 
@@ -468,6 +478,69 @@ def case_edges():
     return builder.finish("edges")
 
 
+DEEP_LEVELS = 16
+
+
+def deep_schema():
+    """A record whose only field is a list nested 16 deep, with null items, so that every frame holds a list."""
+    items = "null"
+    for _ in range(DEEP_LEVELS):
+        items = {"type": "array", "items": items}
+    return {"type": "record", "name": "Deep", "fields": [{"name": "deep", "type": items}]}
+
+
+def deep_list(rng, level, wide, width):
+    """A list at `level` (0 outermost). The list at `wide` holds `width` items, the lists above it one item
+    each, and the lists below it hold 0 to 2 items."""
+    if level == wide:
+        count = width
+    elif level < wide:
+        count = 1
+    else:
+        count = rng.choice([0, 1, 1, 2])
+    if level == DEEP_LEVELS - 1:
+        return [None] * count
+    return [deep_list(rng, level + 1, wide, width) for _ in range(count)]
+
+
+def case_deep():
+    rng = random.Random(10)
+    schema = deep_schema()
+    builder = Builder([assemble(schema, LANE_COLUMNS), None], 0)
+    encoder = Encoder(schema, Blocking(rng, negative_share=0.4, split_share=0.4))
+
+    # every block holds a record with 8 to 40 items in each of the two innermost lists, so that the last
+    # frames count through bit 3 and beyond in every lane
+    for _ in range(16):
+        records = [{"deep": deep_list(rng, 0, DEEP_LEVELS - 2, rng.randint(8, 40))},
+                   {"deep": deep_list(rng, 0, DEEP_LEVELS - 1, rng.randint(8, 40))}]
+        for _ in range(rng.randint(0, 3)):
+            records.append({"deep": deep_list(rng, 0, rng.randrange(DEEP_LEVELS), rng.randint(1, 20))})
+        rng.shuffle(records)
+        builder.records_block(encoder, records)
+    return builder.finish("deep")
+
+
+def case_short():
+    rng = random.Random(13)
+    builder = Builder([probe_program(), None], 0)
+    encoder = Encoder(PROBE_SCHEMA)
+
+    # packets cut inside the payload at spread offsets, at its end and inside the marker, each followed by a
+    # good block; every cut packet must end in LENGTH with the fields that its bytes hold
+    for index in range(24):
+        records = [probe_record(rng) for _ in range(rng.randint(2, 5))]
+        payload = encoder.records(records)
+        packet = container_block(len(records), payload, SYNC)
+        header = len(packet) - len(payload) - 16
+        cut = header + 1 + (index * 37) % (len(payload) + 15)
+        result = builder.block(packet[:cut])
+        if ERROR_NAMES[result.status.error] != "LENGTH":
+            raise SystemExit(f"short: block {result.status.block} gives {ERROR_NAMES[result.status.error]}")
+        builder.records_block(encoder, [probe_record(rng) for _ in range(rng.randint(1, 4))])
+    return builder.finish("short")
+
+
 def main():
     global CASES
     arguments = [argument for argument in sys.argv[1:] if argument != "--check"]
@@ -512,6 +585,8 @@ GENERATORS = {
     "errors": case_errors,
     "faults": case_faults,
     "edges": case_edges,
+    "deep": case_deep,
+    "short": case_short,
 }
 
 if __name__ == "__main__":
