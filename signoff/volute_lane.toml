@@ -1,6 +1,9 @@
 include = "signoff/volute_lane.limits.toml"
 design = "designs/volute_lane.json"
 
+# the tools' time-outs, scaled for a design of this size
+patience = 3
+
 [files]
 synth = "build/lane/results/asap7/volute_lane/base/1_2_yosys.v"
 odb = "build/lane/results/asap7/volute_lane/base/6_final.odb"

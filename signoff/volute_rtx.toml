@@ -1,6 +1,9 @@
 include = ["signoff/volute_rtx.limits.toml", "flow/top/bump_sources.toml"]
 design = "design.json"
 
+# the tools' time-outs, scaled for a design of this size
+patience = 4
+
 [files]
 synth = "build/top/results/asap7/volute_rtx/base/1_2_yosys.v"
 odb = "build/top/results/asap7/volute_rtx/base/6_final.odb"

@@ -40,28 +40,24 @@ foreach {name x y} $::env(TOP_LANE_ORIGINS) {
 }
 
 # Staging SRAMs as a mirrored pair over the write stream pins. Their pin edges face
-# the channel between them, where the staging and write stream registers sit.
-# They stand one um above the core's lower edge, so that the band keeps one corridor of
-# about ten um above them for the runs that cross them on M2 and M4: over an SRAM only M6
-# runs east-west, and with the SRAMs at 6 um (run 222674a0) global routing overflowed on
-# 34 to 68 gcells over staging bank 0, at capacity 6 over the SRAM and 22 in the 6 um
-# corridor above it.
+# the channel between them, where the staging and write stream registers sit. Both
+# corridors that they leave in the band, below and above them, are needed for the runs that
+# cross them: with the pair at 2.16 um (one corridor of ten um) and the descriptor gap at
+# 12 um, global routing overflowed on 1,700 gcells at the SRAMs' west edges, against 34 to
+# 68 in run 222674a0 with this placement.
 set staging [instances_of $block fakeram7_64x256 2]
 set staging_width [expr {[[[$block findInst [lindex $staging 0]] getMaster] getWidth] / double($dbu)}]
 set staging_channel 16.0
-set staging_y 2.16
+set staging_y 6.0
 set east_x [expr {$notch_x - 2.0 - $staging_width}]
 set west_x [expr {$east_x - $staging_channel - $staging_width}]
 place_at $block [lindex $staging 0] $west_x $staging_y MY
 place_at $block [lindex $staging 1] $east_x $staging_y R0
 
-# Descriptor table west of the pair, pins facing the look-up logic of rtx_outbuf. The
-# gap to staging bank 0 is 12 um: at 6 um (run 222674a0) its gcells had a horizontal
-# capacity of 6 to 7 and overflowed.
+# Descriptor table west of the pair, pins facing the look-up logic of rtx_outbuf
 set descriptor [instances_of $block fakeram7_128x64 1]
 set descriptor_width [expr {[[[$block findInst $descriptor] getMaster] getWidth] / double($dbu)}]
-set descriptor_gap 12.0
-place_at $block $descriptor [expr {$west_x - $descriptor_gap - $descriptor_width}] $staging_y R0
+place_at $block $descriptor [expr {$west_x - 6.0 - $descriptor_width}] $staging_y R0
 
 # Master schema store at the east end of the band, pins facing the ingest logic
 set schema [instances_of $block fakeram_256x64 1]

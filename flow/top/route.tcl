@@ -4,7 +4,11 @@
 # lanes it is the only layer for the upper lanes' links and the north pins.
 set_global_routing_layer_adjustment M2 0.40
 set_global_routing_layer_adjustment M3 0.30
-set_global_routing_layer_adjustment M4-M6 0.20
+set_global_routing_layer_adjustment M4-M5 0.20
+
+# Leave M6 whole: over the SRAMs it is the only east-west layer, and run 222674a0 overflowed
+# there by one or two tracks on 34 to 68 gcells at capacity 6, the 20% reserve taken off.
+set_global_routing_layer_adjustment M6 0.0
 set_global_routing_layer_adjustment M7 0.10
 
 # Give the global router M8 as its top layer, with no capacity. With M7 as its top layer it
