@@ -80,7 +80,8 @@
       "+test=reset_core",
       "+test=reset_apb",
       "+test=reset_min",
-      "+test=stress +seed=1"
+      "+test=stress +seed=1",
+      "+test=short"
     ]
   },
   "spec": "doc/plan.rst",

@@ -366,3 +366,33 @@ output unknown, which the requirement's power-domain test does not allow.
      - Beats past the line's length are copied as zero, and the bank is known when the lane is not building.
      - power-down simulation
      - in the RTL (commit bda0064)
+
+Faults found by the testbench
+-----------------------------
+
+The case below was found by a testbench run on the frozen RTL, and the fix changed the RTL after the freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 27 20 12
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - F1
+     - A packet cut inside its payload sends its last DATA beat with `in_bytes` below 16, and the lane did not
+       read `in_bytes`. It took the beat as full up to the payload size of the HEADER and decoded bytes past
+       `s_axis_tkeep`. The first packet of ``short`` (4 bytes, 1 of its 99 payload bytes) got 2 records and
+       13 bytes decoded instead of 0 and 0, 9 of the 16 packets cut inside their payload got wrong status
+       lines, and 5 status lines never arrived.
+     - high
+     - `lane_ingress` compares `in_bytes` of each DATA beat with the bytes still expected. A beat that holds
+       fewer goes into the queue ending at `in_bytes`, as the block's last beat and starved, and its TRAILER
+       adds no terminator, so the lane ends the block there with `LENGTH`. The top was right and is
+       unchanged.
+     - ``short`` (24 cut packets, each followed by a good block), now a sign-off run
+     - in the RTL; ``short`` and the other eleven runs pass at both levels; the lane's layout is not yet
+       rebuilt

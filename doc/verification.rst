@@ -144,8 +144,8 @@ Test plan
 ---------
 
 Every run is one entry of the bench's plusargs. The sign-off command appends ``+period_ns=1.111``, and
-the bench runs `apb_clk` at 10 ns. The eleven runs below are the sign-off runs. A twelfth test,
-``+test=short``, is described under Short packets, since it fails on this RTL and is not among them.
+the bench runs `apb_clk` at 10 ns. The twelve runs below are the sign-off runs, which is as many as the
+sign-off bench check takes.
 
 .. list-table::
    :header-rows: 1
@@ -253,6 +253,12 @@ the bench runs `apb_clk` at 10 ns. The eleven runs below are the sign-off runs. 
        `pm_ack` 1, and both pages of the schema store read back as written. With `ENABLE` at 0, the
        packet in progress is accepted whole, no other beat is accepted for 300 cycles while the source
        offers one, every accepted block is written, and the lanes stay up
+   * - ``+test=short``
+     - 24 packets cut at spread bytes of their payload or marker, each followed by a good block (see Short
+       packets)
+     - R7, F1, `short`
+     - all checks, and each cut packet's status line with `LENGTH` and the records and bytes that the model
+       decodes from the bytes that the packet holds
 
 Least time of the nullable run
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -398,7 +404,8 @@ each with one change:
 
 Six mutants of the sign-off draws are caught by the replay, the header-only blocks, the schema word
 read-back, the `deep` case and the wide control varints of `faults` (see Mutants below), which shows those
-checks failing on the design, and the short packets fail on the RTL itself. A copy of the bench
+checks failing on the design, and the `short` run failed on the RTL before the fix of finding F1 (see
+Short packets). A copy of the bench
 that sets `PAGE` to the page of the cut reload, while the lanes are down after `pm_pgood` fell in it, fails
 in the `power` run at the next block, which the lanes decode with that page (``lane 0 status: got
 00000004000000000000000000000014, expected 00000000000001d90000000500000014 (block 20)``). The descriptor
@@ -412,13 +419,19 @@ minute with two threads instead of many.
 Results
 -------
 
-The table gives the runs made by ``signoff run signoff/volute_rtx.toml --only lock,design,bench -j 3``
-against the RTL of this checkout, with the wall time of each on the shared build machine. The lock, design
-and bench checks passed, the bench check with all 15 of its items. Together the eleven runs took 34.0 s of
-wall time, within the 40 s that sign-off allows. An earlier run of the same bench took 37.7 s, since the
-wall time follows the load of the machine. The same command on ``signoff/volute_lane.toml``, which
-runs this bench with the lane as the design under test, passed its lock, design and bench checks (14 of 14
-bench items), with the same figures and 36.8 s for the eleven runs.
+The table gives the runs made by
+``signoff run signoff/volute_rtx.toml --only lock,design,bench,coverage -j 3`` against the RTL of this
+checkout, with the wall time of each on the shared build machine. The lock, design, bench and coverage
+checks passed, the bench check with all 16 of its items. Together the twelve runs took 27.7 s of wall
+time, within the 40 s that sign-off allows. The wall time follows the load of the machine. The eleven runs
+without ``short`` took 28.1 s in a run of the same command, and 40.2 s in an earlier run on a busier
+machine against a first form of the fix, so the twelve runs can pass 40 s when the machine is loaded. The
+runs cover 99.1% of the RTL's lines (2,303 of 2,324) and 98.5% of its branches (1,001 of 1,016). Without
+``short`` the figures are 98.9% and 98.1%, and the lines of the F1 fix in `lane_ingress` are among those
+not covered. The same command on ``signoff/volute_lane.toml``, which runs this bench with the lane as the
+design under test, passed its lock, design, bench (15 of 15 items) and coverage checks, with the same
+figures, 34.6 s for the twelve runs, and 98.6% of the lane's lines (1,370 of 1,389) and 98.2% of its
+branches (601 of 612).
 
 .. list-table::
    :header-rows: 1
@@ -431,22 +444,22 @@ bench items), with the same figures and 36.8 s for the eleven runs.
    * - ``+test=workload``
      - pass
      - 36,242
-     - 4.0
+     - 2.6
      - `fields_per_cycle` 3.9647 (the rate table allows 4.0), `power_start_ns` 36,470, `power_end_ns` 39,595
    * - ``+test=mixed``
      - pass
      - 45,207
-     - 4.4
+     - 3.1
      -
    * - ``+test=strings``
      - pass
      - 20,203
-     - 1.6
+     - 1.5
      - `string_bytes_per_cycle` 2.727 against 2.727 by the rate table; widest wander 4 cycles
    * - ``+test=nullable``
      - pass
      - 16,359
-     - 1.5
+     - 1.2
      - `nullable_fields_per_cycle` 3.5867; 2,284 cycles against a least time of 2,168 (limit 2,295). The
        column lines left `wr_*` 2.06 cycles apart
    * - ``+test=errors``
@@ -457,38 +470,43 @@ bench items), with the same figures and 36.8 s for the eleven runs.
    * - ``+test=power``
      - pass
      - 21,265
-     - 1.4
+     - 1.5
      - 21 lines left `wr_*` after `pm_pgood` fell, the last 37 cycles after it; 6 blocks lost with 98 of
        their lines not written
    * - ``+test=descriptors``
      - pass
      - 27,403
-     - 2.4
+     - 1.9
      - column hold in block 16 with 18 lines of the block behind the held line; 8 rewrites under traffic
    * - ``+test=reset_core``
      - pass
      - 34,316
-     - 2.7
+     - 2.6
      -
    * - ``+test=reset_apb``
      - pass
      - 21,103
-     - 2.1
+     - 1.6
      -
    * - ``+test=reset_min``
      - pass
      - 78,537
-     - 7.5
+     - 5.4
      -
    * - ``+test=stress +seed=1``
      - pass
      - 30,968
-     - 3.5
+     - 2.2
      - `ENABLE` cleared with a packet in progress
+   * - ``+test=short``
+     - pass
+     - 15,765
+     - 1.2
+     - 48 status lines as the model gives them, 24 of them `LENGTH`
 
-The `power`, `descriptors`, `errors` and `stress` runs were also made with seeds 1 to 8, from a plain
-Verilator build of the same sources. In every `power` run 21 lines left `wr_*` after `pm_pgood` fell, the
-last 36 to 44 cycles after it, and every `descriptors` run made 8 or 9 rewrites under traffic.
+The `power`, `descriptors`, `errors`, `stress` and `short` runs were also made with seeds 1 to 8, from a
+plain Verilator build of the same sources. In every `power` run 21 lines left `wr_*` after `pm_pgood` fell,
+the last 36 to 44 cycles after it, and every `descriptors` run made 8 or 9 rewrites under traffic.
 
 .. list-table::
    :header-rows: 1
@@ -508,6 +526,9 @@ last 36 to 44 cycles after it, and every `descriptors` run made 8 or 9 rewrites 
    * - ``+test=stress``
      - 1 to 8
      - none
+   * - ``+test=short``
+     - 1 to 8
+     - none
 
 Short packets
 ~~~~~~~~~~~~~
@@ -515,29 +536,35 @@ Short packets
 ``+test=short`` sends the `short` case: 24 packets that end before their payload and marker are complete,
 each cut at another byte of the payload or the marker and each followed by a good block. The interface
 document gives the outcome (section Input stream): the lane gets the bytes that the packet holds and ends
-the block at its TRAILER with `LENGTH`. The run fails on the RTL of this checkout (``BENCH FAIL`` at its
-100th error). Its first packet is 4 bytes long, with `s_axis_tkeep` 0x0000000F on its only beat and 1 of
-its 99 payload bytes, and its status line reads 2 records and 13 bytes decoded where the model gives 0 and
-0:
+the block at its TRAILER with `LENGTH`. Each cut packet's status line must carry `LENGTH` with the records
+and bytes that the model decodes from the bytes that the packet holds, and the good block behind it must
+come out whole.
+
+The run failed on the RTL before the fix of finding F1 of the design review (``BENCH FAIL`` at its 100th
+error). Its first packet is 4 bytes long, with `s_axis_tkeep` 0x0000000F on its only beat and 1 of its 99
+payload bytes, and its status line read 2 records and 13 bytes decoded where the model gives 0 and 0:
 
 .. code-block:: text
 
    lane 0 status: got 000000110000000d0000000200000000, expected 00000011000000000000000000000000 (block 0)
 
 The 13 bytes are the rest of the beat's lower 16-byte half past the header, where `s_axis_tkeep` is 0,
-so the lane decodes bytes that the packet does not hold. With ``+errors=400`` the run shows the whole
-pattern: the status lines of 9 of the 16 packets cut inside their payload differ from the model's, 5
-status lines never arrive (``458 of 475 lines and 43 of 48 status lines after 4000 idle cycles``), and
-the 8 packets cut inside the marker get the status lines that the model gives. The run is not among the
-runs of the sign-off bench check, so that check does not show this miss. It stays in the bench as a
-failing run.
+so the lane decoded bytes that the packet does not hold. With ``+errors=400`` the run showed the whole
+pattern: the status lines of 9 of the 16 packets cut inside their payload differed from the model's, 5
+status lines never arrived (``458 of 475 lines and 43 of 48 status lines after 4000 idle cycles``), and
+the 8 packets cut inside the marker got the status lines that the model gives. The top drove `in_bytes`
+on the cut beat as the interface document gives it, and the lane left that port unused. After the fix in
+`lane_ingress` the run passes, with all 48 status lines, and it is now one of the sign-off runs. It also
+covers the lines of the fix, which the other eleven runs never reach.
 
 Mutants
 ~~~~~~~
 
-``signoff run signoff/volute_rtx.toml --only mutants -j 3`` draws 30 mutants over all modules and 20
-more in control logic. The bars are 85% and 70%. Each survivor below was run again from a Verilator build
-of the command's mutated sources with this bench, to see whether a new case or check catches it.
+``signoff run signoff/volute_rtx.toml --only mutants -j 3`` draws 30 mutants over all modules and 20 more
+in control logic. The bars are 85% and 70%. The figures below were taken on the RTL before the fix of
+finding F1 and with the eleven runs before ``short``. The mutant check has not been run again since. Each
+survivor below was run again from a Verilator build of the command's mutated sources with this bench, to
+see whether a new case or check catches it.
 
 .. list-table::
    :header-rows: 1
@@ -634,11 +661,12 @@ directory. Use at most two threads for the build. The kit cells that the RTL ins
 (`AND2x2_ASAP7_75t_R`, `OR2x2_ASAP7_75t_R` and `ICGx1_ASAP7_75t_R`) need behavioural models in a plain
 Verilator build, because the kit's own models do not compile there. In the command below, ``cells.sv``
 stands for such a file of your own (an AND, an OR and a latch-based clock gate). The sign-off command
-brings its own models.
+brings its own models. Verilator 5.046 warns about the missing timescales of the RTL and about widths in the
+bench, so the build needs ``-Wno-fatal``, as the sign-off build does.
 
 .. code-block:: shell
 
-   verilator --binary --timing --assert -j 2 --top-module volute_rtx_tb -Mdir build/tb/obj \
+   verilator --binary --timing --assert -Wno-fatal -j 2 --top-module volute_rtx_tb -Mdir build/tb/obj \
        --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O1" -o volute_rtx_tb cells.sv \
        rtl/models/*.sv $(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
        tb/volute_rtx_tb_pkg.sv tb/volute_rtx_tb.sv

@@ -8,6 +8,7 @@ module lane_ingress (
   input  logic         in_valid,
   output logic         in_ready,
   input  logic [127:0] in_data,
+  input  logic [4:0]   in_bytes,
   input  logic         in_last,
   input  logic [1:0]   in_kind,
 
@@ -69,6 +70,8 @@ module lane_ingress (
   logic        expect_more;
   logic [4:0]  beat_end;
   logic        beat_last;
+  logic        beat_cut;
+  logic        block_cut;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -99,6 +102,21 @@ module lane_ingress (
   assign beat_last   = (expect_now <= 32'd16);
   assign beat_end    = beat_last ? expect_now[4:0] : 5'd16;
 
+  // A beat with fewer bytes than the payload still needs ends a packet cut short. It is queued as the block's last
+  // beat, starved, with no terminator from the TRAILER behind it, since the window finds a block's end only in its
+  // two front beats. The count is compared with expect_now, not beat_end, to stay off the path into expect_bytes.
+  assign beat_cut = (in_bytes < 5'd16) && ({27'd0, in_bytes} < expect_now);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      block_cut <= 1'b0;
+    end else if (take_trailer) begin
+      block_cut <= 1'b0;
+    end else if (take_data && beat_cut) begin
+      block_cut <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       expect_bytes <= 32'd0;
@@ -121,11 +139,13 @@ module lane_ingress (
   logic [5:0]      data_count;
   logic [134:0]    data_head;
 
-  assign data_push = (take_data & expect_more) | (take_trailer & expect_more);
+  assign data_push = (take_data & expect_more) | (take_trailer & expect_more & ~block_cut);
 
   always_comb begin
     if (take_trailer) begin
       data_entry = {1'b1, 1'b1, 5'd0, in_data};
+    end else if (beat_cut) begin
+      data_entry = {1'b1, 1'b1, in_bytes, in_data};
     end else begin
       data_entry = {1'b0, beat_last, beat_end, in_data};
     end

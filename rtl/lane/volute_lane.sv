@@ -39,10 +39,10 @@ module volute_lane #(
   // Scan chains are stitched by the flow
   assign scan_out = 2'b00;
 
-  // Byte counts and first flags of the link are implied by the header's sizes
+  // First flags of the link are implied by the beat kinds
   /* verilator lint_off UNUSEDSIGNAL */
   logic unused_inputs;
-  assign unused_inputs = ^{in_bytes, in_first, scan_in};
+  assign unused_inputs = ^{in_first, scan_in};
   /* verilator lint_on UNUSEDSIGNAL */
 
   logic         clk;
@@ -81,6 +81,7 @@ module volute_lane #(
     .in_valid       (in_valid),
     .in_ready       (in_ready),
     .in_data        (in_data),
+    .in_bytes       (in_bytes),
     .in_last        (in_last),
     .in_kind        (in_kind),
     .data_valid     (data_valid),
