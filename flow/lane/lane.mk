@@ -74,10 +74,16 @@ lane-droute:
 	mv $(LANE_RESULTS)/5_2_route.odb $(LANE_RESULTS)/5_2_route_drt.odb
 
 # Scripted repair of the last routing violations on the routed database (eco_route.tcl),
-# which saves 5_2_route.odb; it restarts from 5_2_route_drt.odb each time.
+# which saves 5_2_route.odb; it restarts from 5_2_route_drt.odb each time. When the repair
+# stops with an error, the detailed router's database goes on with its violations, which
+# the sign-off DRC then reports. On run cf80a464 it stopped with DRT-1231 (a scan enable pin
+# without an access point once the other nets' wires were in place).
 lane-eco:
 	$(LANE_ORFS) NUM_CORES=$(LANE_ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_route.tcl \
-		RUN_LOG_NAME_STEM=5_2_route_eco
+		RUN_LOG_NAME_STEM=5_2_route_eco || { \
+		echo "lane-eco: the repair stopped with an error; 5_2_route.odb is the detailed router's database with its violations"; \
+		cp $(LANE_RESULTS)/5_2_route_drt.odb $(LANE_RESULTS)/5_2_route.odb; \
+		cp $(LANE_WORK)/reports/asap7/volute_lane/base/5_route_drc.rpt $(LANE_WORK)/reports/asap7/volute_lane/base/5_route_eco_drc.rpt; }
 
 # fill and the routed database's copy for the final stage
 lane-fill:

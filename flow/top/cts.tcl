@@ -43,6 +43,71 @@ set clock_buffer $::env(CTS_BUF_LIST)
 source /opt/signoff/sdc.tcl
 set_propagated_clock [all_clocks]
 
+# Move each clock buffer that drives one load and lies more than 50 um off the way from
+# its driver to that load to the middle of that way, where no macro is. The tree puts the
+# register tree's split buffer over a lane, and legalization then took it to a column
+# channel, 336 um out of its way, which delayed every ungated register by 250 ps against
+# the gated ones.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macro_boxes [$inst getBBox]
+    }
+}
+foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+        lappend macro_boxes [$blockage getBBox]
+    }
+}
+foreach inst [$block getInsts] {
+    if {![string match {BUF*} [[$inst getMaster] getName]]} {
+        continue
+    }
+    set output [$inst findITerm Y]
+    set input [$inst findITerm A]
+    if {$output eq "NULL" || $input eq "NULL"} {
+        continue
+    }
+    set output_net [$output getNet]
+    set input_net [$input getNet]
+    if {$output_net eq "NULL" || $input_net eq "NULL" || [$output_net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set loads {}
+    foreach iterm [$output_net getITerms] {
+        if {[$iterm getInst] ne $inst && [$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    set driver [$input_net getFirstOutput]
+    if {[llength $loads] != 1 || [llength [$output_net getBTerms]] > 0 || $driver eq "NULL"} {
+        continue
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    lassign [[lindex $loads 0] getAvgXY] found load_x load_y
+    lassign [$input getAvgXY] found x y
+    set detour [expr {abs($x - $driver_x) + abs($y - $driver_y) + abs($x - $load_x) + abs($y - $load_y) \
+        - abs($load_x - $driver_x) - abs($load_y - $driver_y)}]
+    if {$detour < [ord::microns_to_dbu 50.0]} {
+        continue
+    }
+    set middle_x [expr {($driver_x + $load_x) / 2}]
+    set middle_y [expr {($driver_y + $load_y) / 2}]
+    set free 1
+    foreach box $macro_boxes {
+        if {$middle_x > [$box xMin] && $middle_x < [$box xMax] && $middle_y > [$box yMin] && $middle_y < [$box yMax]} {
+            set free 0
+        }
+    }
+    if {!$free} {
+        puts "clock: [$inst getName] left in place, [format %.1f [ord::dbu_to_microns $detour]] um out of its way over a macro"
+        continue
+    }
+    $inst setLocation $middle_x $middle_y
+    puts [format "clock: %s moved %.1f um back onto its way, to %.1f %.1f" [$inst getName] \
+        [ord::dbu_to_microns $detour] [ord::dbu_to_microns $middle_x] [ord::dbu_to_microns $middle_y]]
+}
+
 # Hang each SRAM clock pin on the leaf net of the nearest scan flop whose clock comes
 # from the pin's own root net through buffers alone, never through a clock gate.
 foreach entry $::top_sram_clock_pins {

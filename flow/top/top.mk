@@ -95,7 +95,10 @@ top-droute: | $(TOP_RESULTS)/5_1_grt.odb
 
 top-eco:
 	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_route.tcl \
-		RUN_LOG_NAME_STEM=5_2_route_eco
+		RUN_LOG_NAME_STEM=5_2_route_eco || { \
+		echo "top-eco: the repair stopped with an error; 5_2_route.odb is the detailed router's database with its violations"; \
+		cp $(TOP_RESULTS)/5_2_route_drt.odb $(TOP_RESULTS)/5_2_route.odb; \
+		cp $(TOP_WORK)/reports/asap7/volute_rtx/base/5_route_drc.rpt $(TOP_WORK)/reports/asap7/volute_rtx/base/5_route_eco_drc.rpt; }
 
 top-fill:
 	$(TOP_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
