@@ -9,6 +9,15 @@ synth = "build/lane/results/asap7/volute_lane/base/1_2_yosys.v"
 odb = "build/lane/results/asap7/volute_lane/base/6_final.odb"
 gds = "build/lane/results/asap7/volute_lane/base/6_final.gds"
 
+
+# scan flops are swapped in after the floorplan and stitched after global placement, so
+# equivalence compares the layout with scan held off
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added by the flow after synthesis"
+
 [[macro]]
 name = "fakeram7_256x32"
 model = ["rtl/models/fakeram7_256x32.sv"]

@@ -1,5 +1,7 @@
 # Global route preparation
 
+source $::env(COMMON_FLOW_DIR)/port_buffers.tcl
+
 # Repair slew and load before routing, since the repair after global routing is skipped.
 # The scan links, reordered after the tree, are longer than the stitch made them, and one
 # was over the slew limit.

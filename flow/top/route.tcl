@@ -1,5 +1,11 @@
 # Global routing settings
 
+# buffers for output ports driven straight from a flop
+source $::env(VOLUTE_ROOT)/flow/common/port_buffers.tcl
+if {$port_buffers > 0} {
+    detailed_placement
+}
+
 # Reserve more of M2 and M3 for pin access in the band, and leave M7 nearly whole: over the
 # lanes it is the only layer for the upper lanes' links and the north pins.
 set_global_routing_layer_adjustment M2 0.40
