@@ -97,8 +97,33 @@ the clock gate enables of three FIFO entries. Detailed routing then started on e
 
 The 14 left are on M1 to M3 (end-of-line keep-out 6 on M2, metal spacing 4 on M3 and 1 on M1, and
 one each of end-of-line, recheck and short). The router was in its stubborn-tiles passes at 14
-violations when this record was written, so fill, the final report, GDS and the views are still to
-come.
+violations when the machine stopped, after about 20 minutes in its sixth iteration.
+
+Detailed routing was then run again from the same global routes, stopped after five iterations
+(``LANE_DROUTE_ITERATIONS``). On eight threads it repeated the first run exactly: 21,117, 3,001,
+2,179, 58 and 14 violations, and no antenna violation. The 14 are at eight places: five where a
+signal runs too close to a VDD or VSS via stack on M3 (one of them a short, ``net8318`` to VDD),
+one M1 spacing between two signals, and two end-of-line conflicts on M2 at a flop's pin.
+
+The scripted repair (``eco_route.tcl``) took the wires of the 11 nets named off and routed them again on
+the routed database. Its pin access ran with every other net's wires in place, and the router stopped
+in its first iteration with ``DRT-1231`` (the scan enable pin of ``u_ingress.g_data[0].entry[67]`` had
+no access point left), at 515 violations with 90% of the tiles done. The flow then takes the router's
+database as it is, with its 14 violations, to fill and the final stage. The final stage reads, from
+6_final.spef at each corner:
+
+.. code-block:: text
+
+   slow  setup worst slack      3.9 at u_drain.out_word[13]$_SDFFE_PN0P_/D
+   slow  hold  worst slack      8.2 at u_ingress.g_data[13].entry[19]$_DFF_P_/D
+   fast  setup worst slack    229.4 at u_ingress.g_data[22].u_gate.u_icg/SE
+   fast  hold  worst slack      2.6 at u_ingress.g_header[3].entry[3]$_DFF_P_/D
+   Design area 10206 um^2 59% utilization.
+
+The lane's registers are clocked 242.0 ps after its clock pin on average at SS in the routed
+database (212.4 to 294.1 ps over 11,001 registers), against 261.9 ps estimated from its global routes.
+The picture runs/volute_lane_final.png is the final stage's routing view (DRC markers in white),
+reduced in size.
 
 Global routing after the repair::
 
@@ -112,6 +137,31 @@ Global routing after the repair::
 
 The picture runs/volute_lane_route.png is run cf80a464 at global routing (grey: SRAMs, blue:
 logic, orange: flops).
+
+Run 437cea2a: the lane with the short-packet fix
+------------------------------------------------
+
+Run 437cea2a is the lane RTL of commit 793b92d, where ``lane_ingress`` ends a packet that is shorter
+than its header says at the bytes that its last beat holds (review row F1). It has the same fixed
+core and flow as run cf80a464.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS, TNS (SS)
+     - hold WNS
+   * - placement (``estimate_parasitics -placement``, ideal clocks)
+     - -7.6 ps, -45.4 ps
+     - -7.6 ps
+   * - clock tree, after the repair in the tree's hook (753 hold buffers)
+     - +0.6 ps
+     - +6.0 ps
+
+Both scan outputs of this run came straight from a flop, since global placement buffers the ports
+while the tie cells still hold the scan outputs, and sign-off's electrical check failed on such a port
+in run cf80a464 (``port_buffers``, ``scan_out[1]``). ``port_buffers.tcl`` now gives such a port a
+buffer before global routing, and run 437cea2a's global routing was started again with it.
 
 Run 861336ff
 ------------

@@ -36,6 +36,80 @@ inside the lanes.
      - 344, 34, 49 and 68 gcells at the 5th, 10th, 15th and 20th extra iterations, stopped
      -
 
+Run 1fc4f302: the frozen top RTL
+--------------------------------
+
+Run 1fc4f302 is the top RTL of the freeze (unchanged since commit bda0064), synthesized against the
+views of lane run cf80a464 at global routing (``make lane-abstract-grt``, register clock arrival
+261.9 ps mean at SS, 234.3 to 317.7 ps), on the same outline and bump map as run 222674a0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS (SS)
+     - hold WNS
+     - overflow
+     - cells
+   * - placement (``estimate_parasitics -placement``, ideal clocks)
+     - +54.1 ps, TNS 0
+     - -0.2 ps
+     -
+     - 41,923 with 5,204 taps and other physical cells, 6,941 um2, 10.9% SLVT
+   * - clock tree as committed before commit b920b6a
+     - +0.6 ps
+     - -93.6 ps, hold repair stopped (RSZ-0064) after 131 buffers
+     -
+     -
+   * - clock tree with the detour fix (build folder top-c2, 4,435 hold buffers)
+     - +7.0 ps
+     - +10.0 ps
+     -
+     - 49,322, 7,788 um2, 10.3% SLVT
+   * - global routing on the first tree database, M6 whole
+     -
+     -
+     - 5 gcells at the fifth extra iteration, 0 after the sixth
+     -
+
+Two faults were found and fixed in this run.
+
+Staging SRAMs low in the band. A first placement put the staging pair at 2.16 um and widened the gap
+between the descriptor table and staging bank 0 to 12 um, to make one corridor of about ten um above the
+SRAMs. Global routing then overflowed on 1,696 gcells at the fifth extra iteration and 1,722 at the
+tenth, nearly all horizontal, at a capacity of 0 to 7 tracks just inside the west edges of the
+descriptor table and bank 0, with ``u_outbuf/staging_data`` in most of them. With the SRAMs against the
+core's lower edge, every east-west run that had used the corridor below them had to cross them on M6.
+The pair and the table went back to run 222674a0's places, and ``route.tcl`` takes M6's 20% reserve
+off, since over an SRAM M6 is the only east-west layer and run 222674a0 had overflowed there by one or
+two tracks at a capacity of 6. Global routing then ended without overflow::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              531713        180382           33.92%             0 /  0 /  0
+    M3              843774        337230           39.97%             0 /  0 /  0
+    M4              705883        229710           32.54%             0 /  0 /  0
+    M5              719254        159366           22.16%             0 /  0 /  0
+    M6              735674        190342           25.87%             0 /  0 /  0
+    M7              881332        100858           11.44%             0 /  0 /  0
+    Total          4417630       1197888           27.12%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 792488 um
+
+The split buffer of the register tree. The tree step of this run ended at -93.6 ps hold, with the
+flow's hold repair stopped (``RSZ-0064``) after 131 buffers. The worst hold paths ran from flops behind
+clock gates, clocked at about 347 ps, into ungated flops clocked at 722 ps. The tree had put the
+buffer that splits the register tree from the clock gates' tree (``clkbuf_regs_0_core_clk``) over
+lane 3, and legalization took it to the column channel at (118.5, 118.3) um, while its driver and its
+one load both sit at the clock port, (227, 58.6) um. Its two wires took 125 and 121 ps at SS.
+``cts.tcl`` now moves every clock buffer with one load that lies more than 50 um out of its way to the
+middle of that way, before the lanes' trunk and the balancing. In the build folder top-c2 the same
+placement then ended its tree step at +7.0 ps and +10.0 ps hold. Its hold buffers (4,435) come from the
+skew between the gated and the ungated registers, which the flow's tree leaves unbalanced.
+
+Routing repair. The routing stages now stop detailed routing after a set number of iterations and
+repair what is left with ``flow/common/eco_route.tcl``, which removes the wires of the nets that each
+violation names and routes them again on the routed database. The top has not reached detailed
+routing yet.
+
 Channels
 --------
 
