@@ -32,8 +32,11 @@ module volute_rtx_tb;
     cycle <= cycle + 1;
 
   // ports
-  logic core_rst_n = 1'b0;
-  logic apb_rst_n = 1'b0;
+  // The resets start high, so that their fall at time 0 is an edge that clears the reset
+  // synchronizers before the first clock edge. A gate-level run starts every flop at random,
+  // and a synchronizer left at 1 let assertions fire on the random state.
+  logic core_rst_n = 1'b1;
+  logic apb_rst_n = 1'b1;
   logic [255:0] s_axis_tdata = '0;
   logic [31:0] s_axis_tkeep = '0;
   logic s_axis_tlast = 1'b0;
