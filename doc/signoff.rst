@@ -22,7 +22,10 @@ You will find one log for each part, and a summary of every part's verdict, time
    * - part
      - what it runs
    * - `lane-place`, `lane-cts`, `lane-route`, `lane-final`
-     - the lane flow to GDS, each stage from the database that the stage before saved
+     - the lane flow to GDS, each stage from the database that the stage before saved. `lane-route` is
+       global routing, detailed routing stopped after a set number of iterations, the scripted repair of
+       the violations left (``flow/common/eco_route.tcl``) and fill. When the repair stops with an error,
+       the detailed router's database goes on with its violations, and sign-off reports them
    * - `lane-abstract`
      - the lane's LEF and Liberty views, one corner a session, with its netlist and SPEF
    * - `top-place`, `top-cts`, `top-route`, `top-final`
@@ -213,8 +216,9 @@ only to exercise the scripts.
 Results
 -------
 
-No level has been routed yet, so no script has run on a final database. The ODB scripts were run on the
-newest databases of the flows. The flat scripts were run on the development database only, whose clock
+Only the lane has been routed (run cf80a464, with 14 routing violations), and only ``slvt_share.py`` has
+run on its final database: 14.87% SLVT (8,138 of 54,731 cells), PASS. The other scripts need the top's
+final database. The ODB scripts were also run on earlier databases of the flows. The flat scripts were run on the development database only, whose clock
 tree was never repaired, so their figures say nothing about the design and serve to show that the
 scripts read, time and report it.
 
