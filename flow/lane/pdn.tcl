@@ -17,10 +17,14 @@ add_pdn_connect -grid lane -layers {M1 M2}
 add_pdn_connect -grid lane -layers {M2 M5}
 add_pdn_connect -grid lane -layers {M5 M6}
 
-# upright SRAMs, whose M4 supply bars cross the M5 straps
+# Upright SRAMs, whose M4 supply bars cross M5 straps of their own at a fifth of the core's
+# pitch. With the core's straps alone, one M5 strap of each net crossed a string SRAM, and
+# sign-off's static drop peaked at 0.78% at its corner (lane run cf80a464), against 0.3%.
 define_pdn_grid -name sram_upright -voltage_domains CORE -macro -default -orient {R0 R180 MX MY} \
     -halo [lrepeat 4 $::env(MACRO_HALO)]
+add_pdn_stripe -grid sram_upright -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid sram_upright -layers {M4 M5}
+add_pdn_connect -grid sram_upright -layers {M5 M6}
 
 # turned SRAMs, whose M4 supply bars run north to south under the M6 straps
 define_pdn_grid -name sram_turned -voltage_domains CORE -macro -default -orient {R90 R270 MXR90 MYR90} \
