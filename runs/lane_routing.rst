@@ -161,7 +161,13 @@ core and flow as run cf80a464.
 Both scan outputs of this run came straight from a flop, since global placement buffers the ports
 while the tie cells still hold the scan outputs, and sign-off's electrical check failed on such a port
 in run cf80a464 (``port_buffers``, ``scan_out[1]``). ``port_buffers.tcl`` now gives such a port a
-buffer before global routing, and run 437cea2a's global routing was started again with it.
+buffer before global routing (two in this run, checked on its tree database).
+
+The run was stopped in global routing when run cf80a464's sign-off showed the lane's static drop at
+0.78%, against its 0.3% share. The drop was about 1 mV over most of the lane and 3.5 to 5.3 mV at the
+SRAMs' corners, where one M5 strap of each net crossed a string SRAM with 44 vias to its M4 supply
+bars. The SRAM grid now has M5 straps of its own at 1.08 um pitch, joined to M6 (8 of each net over a
+string SRAM, 352 vias to its bars), and run 437cea2a was started again from its floorplan with them.
 
 Run 861336ff
 ------------

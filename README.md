@@ -24,7 +24,8 @@ buffer) have fixes in later commits that no layout has yet been judged with. The
 router's 14 violations and the one short among them, the lane's static IR drop (0.78% against its 0.3%
 share), the lane-level mutants (73.3% against 85%) and the record row.
 
-The lane with the fix (run 437cea2a) is placed and through its tree (+0.6 ps, hold +6.0 ps). The top
+The lane with the fix (run 437cea2a) went through its tree (+0.6 ps, hold +6.0 ps) and is being placed again from a floorplan with denser straps over its SRAMs, for the IR drop (commit
+af99198). The top
 (run 1fc4f302, the frozen top RTL) is through its tree (+9.0 ps, hold +10.0 ps on the routed lane's
 views) and routes globally without overflow. Neither has been detail-routed, so no whole `signoff run`
 of the top exists and `make signoff` has not run end to end, nor have the project's own scripts on final
