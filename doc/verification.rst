@@ -105,12 +105,21 @@ put after the held line in lane 0 was therefore sent after it, and it must leave
 address check requires the held line at the `NEXT` written after the hold and every other line at its own
 entry. The bench cannot see at the ports whether a look-up was in flight when the line was held.
 
-Three cases are chained behind others in one run without a core reset (`edges` and then `deep` behind
-`mixed`, `faults` behind `errors`). The bench then renumbers the chained case's blocks by the number of
-blocks before it, and moves each block to lane (*n* + offset) mod 4, as the design does. It writes the
+Five cases are chained behind others in one run without a core reset (`edges`, `deep`, `nest` and
+`wide` in turn behind `mixed`, `faults` behind `errors`). The bench then renumbers the chained case's
+blocks by the number of blocks before it, and moves each block to lane (*n* + offset) mod 4, as the
+design does. It writes the
 chained case's program to the other page of the schema store while the case before it runs, and writes
 `CTRL.RELOAD` for that page as soon as that case's last beat has been accepted, so the reload must wait
 for the blocks that are still in the lanes.
+
+Once the `wide` case has started, the bench holds `wr_ready` at 0 until no beat has been accepted for
+1,500 cycles while `s_axis_tvalid` is 1, and then reads `STATE`. The bench takes such a stand-still as a
+lane that cannot take more beats, and a lane whose block is in progress, or whose input FIFO holds beats, is
+not idle by the interface document. The bench therefore requires the lane of the packet in progress to
+read busy, and without a packet in progress at least one lane. The
+`wide` case writes far more lines than the two staging SRAMs of the top can hold, so the lanes fill up
+while `wr_ready` is 0.
 
 The `errors` run also replays each of its two cases behind itself, without a core reset. A replay sends
 every block of the case again four times, except the blocks with an error of `rtx_ingest`, and each pass
@@ -169,9 +178,13 @@ sign-off bench check takes.
        `s_axis` and 30% stalls on `wr_ready`; then the `edges` case (sparse unions, nested maps, empty
        blocks) behind it, with the reload written while the last `mixed` blocks are in the lanes, and the
        `deep` case behind that. Every `deep` block holds lists nested 16 deep, with 8 to 40 items in each
-       of the two innermost lists and Avro blocks of random size, some with negative counts
-     - R2, `mixed`, `edges`, `deep`
-     - all checks, and the reload starts only after every accepted block has its status line
+       of the two innermost lists and Avro blocks of random size, some with negative counts. Then the
+       `nest` case (lists of three-branch unions nested 13 frames deep) and the `wide` case (16 strings a
+       record, each block filling five string slots to exactly 64 or 128 bytes at its end), with
+       `wr_ready` held at 0 in `wide` until ingest stands still
+     - R2, `mixed`, `edges`, `deep`, `nest`, `wide`
+     - all checks, the reload starts only after every accepted block has its status line, and `STATE`
+       shows a lane busy while ingest stands still (see below)
    * - ``+test=strings``
      - strings of every length 0 to 40 at every alignment, one block in flight at a time. For every full
        line of the string slot the bench compares the cycle at which it leaves with the cycle at which the
@@ -403,9 +416,10 @@ each with one change:
      - ``lane 1 status: got ...10..., expected ...11... (block 133)``
 
 Six mutants of the sign-off draws are caught by the replay, the header-only blocks, the schema word
-read-back, the `deep` case and the wide control varints of `faults` (see Mutants below), which shows those
-checks failing on the design, and the `short` run failed on the RTL before the fix of finding F1 (see
-Short packets). A copy of the bench
+read-back, the `deep` case and the wide control varints of `faults` (see Mutants below), and four of the
+lane-level draw by the busy check of `STATE` and the `nest` and `wide` cases (see Lane-level mutants),
+which shows those checks failing on the design. The `short` run failed on the RTL before the fix of
+finding F1 (see Short packets). A copy of the bench
 that sets `PAGE` to the page of the cut reload, while the lanes are down after `pm_pgood` fell in it, fails
 in the `power` run at the next block, which the lanes decode with that page (``lane 0 status: got
 00000004000000000000000000000014, expected 00000000000001d90000000500000014 (block 20)``). The descriptor
@@ -420,18 +434,23 @@ Results
 -------
 
 The table gives the runs made by
-``signoff run signoff/volute_rtx.toml --only lock,design,bench,coverage -j 3`` against the RTL of this
-checkout, with the wall time of each on the shared build machine. The lock, design, bench and coverage
-checks passed, the bench check with all 16 of its items. Together the twelve runs took 27.7 s of wall
-time, within the 40 s that sign-off allows. The wall time follows the load of the machine. The eleven runs
-without ``short`` took 28.1 s in a run of the same command, and 40.2 s in an earlier run on a busier
-machine against a first form of the fix, so the twelve runs can pass 40 s when the machine is loaded. The
-runs cover 99.1% of the RTL's lines (2,303 of 2,324) and 98.5% of its branches (1,001 of 1,016). Without
-``short`` the figures are 98.9% and 98.1%, and the lines of the F1 fix in `lane_ingress` are among those
-not covered. The same command on ``signoff/volute_lane.toml``, which runs this bench with the lane as the
-design under test, passed its lock, design, bench (15 of 15 items) and coverage checks, with the same
-figures, 34.6 s for the twelve runs, and 98.6% of the lane's lines (1,370 of 1,389) and 98.2% of its
-branches (601 of 612).
+``signoff run signoff/volute_rtx.toml --only lock,design,bench -j 3 --out build/tb6/sig`` against the
+RTL of this checkout, with the wall time of each on the shared build machine. The lock, design and bench
+checks passed, the bench check with all 16 of its items. Together the twelve runs took 35.8 s of wall
+time, within the 40 s that sign-off allows. The same command on ``signoff/volute_lane.toml``
+(``build/tb6/sig_lane``), which runs this bench with the lane as the design under test, passed its lock,
+design and bench (15 of 15 items) checks with the same figures, and its twelve runs took 35.1 s. The wall
+time follows the load of the machine. Earlier runs of the same two commands, on this bench before a change
+to one error message, took 31.4 s and 36.1 s, and the `mixed` run alone took 5.4 s to 6.6 s, so the twelve
+runs can pass 40 s when the machine is loaded. In every one of these runs ingest stood still in `wide`
+after 164 beats, before a packet, so the busy check of `STATE` was made in its weaker form (``STATE`` read
+0x1F0).
+
+The coverage check was not run with the `nest` and `wide` cases. Before them,
+``signoff run signoff/volute_rtx.toml --only lock,design,bench,coverage -j 3`` gave 99.1% of the RTL's
+lines (2,303 of 2,324) and 98.5% of its branches (1,001 of 1,016), and the same command on
+``signoff/volute_lane.toml`` gave 98.6% of the lane's lines (1,370 of 1,389) and 98.2% of its branches
+(601 of 612).
 
 .. list-table::
    :header-rows: 1
@@ -444,17 +463,17 @@ branches (601 of 612).
    * - ``+test=workload``
      - pass
      - 36,242
-     - 2.6
+     - 3.5
      - `fields_per_cycle` 3.9647 (the rate table allows 4.0), `power_start_ns` 36,470, `power_end_ns` 39,595
    * - ``+test=mixed``
      - pass
-     - 45,207
-     - 3.1
+     - 74,289
+     - 6.1
      -
    * - ``+test=strings``
      - pass
      - 20,203
-     - 1.5
+     - 1.7
      - `string_bytes_per_cycle` 2.727 against 2.727 by the rate table; widest wander 4 cycles
    * - ``+test=nullable``
      - pass
@@ -465,43 +484,43 @@ branches (601 of 612).
    * - ``+test=errors``
      - pass
      - 42,372
-     - 2.8
+     - 3.3
      - replays of 145 and 189 blocks, each with 73 header-only blocks
    * - ``+test=power``
      - pass
      - 21,265
-     - 1.5
+     - 1.4
      - 21 lines left `wr_*` after `pm_pgood` fell, the last 37 cycles after it; 6 blocks lost with 98 of
        their lines not written
    * - ``+test=descriptors``
      - pass
      - 27,403
-     - 1.9
+     - 2.6
      - column hold in block 16 with 18 lines of the block behind the held line; 8 rewrites under traffic
    * - ``+test=reset_core``
      - pass
      - 34,316
-     - 2.6
+     - 3.3
      -
    * - ``+test=reset_apb``
      - pass
      - 21,103
-     - 1.6
+     - 1.9
      -
    * - ``+test=reset_min``
      - pass
      - 78,537
-     - 5.4
+     - 6.6
      -
    * - ``+test=stress +seed=1``
      - pass
      - 30,968
-     - 2.2
+     - 3.0
      - `ENABLE` cleared with a packet in progress
    * - ``+test=short``
      - pass
      - 15,765
-     - 1.2
+     - 1.4
      - 48 status lines as the model gives them, 24 of them `LENGTH`
 
 The `power`, `descriptors`, `errors`, `stress` and `short` runs were also made with seeds 1 to 8, from a
@@ -582,7 +601,7 @@ see whether a new case or check catches it.
      - 26 of 30 (86.7%), pass
      - 16 of 20 (80%), pass
      - 1,207 s
-   * - this bench, ``-j 3``
+   * - the bench before the `nest` and `wide` cases and the busy check of `STATE`, ``-j 3``
      - 26 of 30 (86.7%), pass
      - 18 of 20 (90%), pass
      - 1,072 s
@@ -652,6 +671,95 @@ bench, since they caught nothing and cost run time.
        short of their record count, replayed through every lane, did not catch it. The mutant leaves the
        cycle counts of the `workload`, `mixed`, `strings` and `errors` runs and `fields_per_cycle` as they
        are
+
+Lane-level mutants
+~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/volute_lane.toml --only mutants -j 3`` draws its own 30 mutants over the lane's
+modules and 20 more in its control logic, with the same bars, and runs this bench on each with the
+mutated lane in all four places.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bench
+     - run
+     - all modules
+     - control logic
+     - wall time
+   * - the bench before the `nest` and `wide` cases and the busy check of `STATE`
+     - ``build/tb6/mut0``
+     - 22 of 30 (73.3%), fail
+     - 15 of 20 (75%), pass
+     - 750 s
+   * - this bench
+     - ``build/tb6/mut1``
+     - 24 of 30 (80%), fail
+     - 17 of 20 (85%), pass
+     - 666 s
+
+Both runs drew the same mutants. The survivors of ``build/tb6/mut0`` were first run with ``+test=mixed``
+from a Verilator build of that run's mutated sources with this bench, and ``build/tb6/mut1`` then confirmed
+that the `mixed` run catches four of them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - caught by
+   * - 10: `sts_idle` stuck at 1
+     - the busy check of `STATE` (``STATE shows every lane idle while ingest waits with wr_ready at 0
+       (STATE 000001ff)``)
+   * - 16: the room term of a string slot stuck at 0 (the report does not name the slot)
+     - the `wide` case (``wide: 7 of 1148 lines and 0 of 32 status lines after 4000 idle cycles``)
+   * - 91: the handed flag of line 0 of string slot 15 stuck at 0 (control)
+     - the `wide` case, the only one with strings in slot 15 (``lane 1 status of block 221: line count of
+       slot 31 is 0, expected 1``)
+   * - 106: the single-close flag of frame 11 set at a union update without its branch and close terms
+       (control)
+     - the `nest` case (``lane 3 slot 2 line 0 (block 191): strobes 00000000000000ff, expected
+       0000000000000fff (12 bytes)``)
+
+The others survive. With them the `mixed` run passed with every data check, and it ended at the same
+cycle (107,736 with the trial cases below) as without a mutant, except for mutant 27.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - why it survives
+   * - 5: the program fetch planned for a negative block count taken for the other sign
+     - neither the lines nor the cycle count of the run changed, although `mixed`, `edges`, `deep` and
+       `nest` hold many negative block counts. No proof was run
+   * - 6: the pop of a frame taken as clean while closes wait in it
+     - as 5. The `nest` case and two trial cases of it closed up to 13 frames at once
+   * - 23: the move of a fixed-width slot to a new line at a block's end, for a value written in that
+       cycle, made on the inverse condition
+     - as 5. The `wide` case ends its offset slots on a full line in blocks of 16 records, and a trial case
+       ended a block in a long slot on and off a full line
+   * - 26: bit 3 of the closes waiting in the lowest frame read as 0
+     - as 5. Only a chain of at least nine closes stopping at a frame sets that bit, and the trial cases
+       below were built for it
+   * - 27: the single-close flag of frame 9 set at a union update with its waiting-close term inverted
+     - the run took 36 cycles more, in `nest`, with every line right. In a trial that sent `nest` one block
+       at a time at full rate, the time from a block's first beat to its status line, less its cycles by
+       the rate table, lay between 46 and 97 cycles on the design and reached 110 with the mutant. The
+       spread comes from the block's lines and input, and the interface document gives no bound for it,
+       so no check could be set from the specification
+   * - 30: the pass flag of frame 9 updated when the frame is not in a union update, and not when it is
+     - as 5
+   * - 97: the line bit of string slot 13 read as 0 where the partial line at a block's end is chosen
+       (control)
+     - as 5. `wide` fills slot 13 to exactly 64 or 128 bytes at the end of some blocks, and a trial case
+       ended its blocks with a string in slot 13 in the second line
+   * - 99, 104: the next address of an array instruction taken as if the program were running, and bit 0
+       of the window offset forced to 1 where a consumed beat is found (control)
+     - as 5
+
+The trial cases, left out because they caught nothing and cost about 33,000 cycles of the `mixed` run,
+were two forms of `nest` with the list branch first in the unions of frames 1 and 3 and of frame 9, and a
+case of 13 strings and a final union of a string in slot 13 and a long, whose last record took each
+branch in turn.
 
 Running the bench
 -----------------

@@ -1706,7 +1706,10 @@ module volute_rtx_tb;
       start_traffic(beat_count, 30, 30);
       chain_case("edges", 30, 30);
       chain_case("deep", 30, 30);
-      wait_all("deep");
+      chain_case("nest", 30, 30);
+      chain_case("wide", 30, 30);
+      hold_until_full();
+      wait_all("wide");
       check_end(block_offset + block_count, 32'h0);
     endtask
 
@@ -2732,6 +2735,42 @@ module volute_rtx_tb;
       check_end(block_offset + block_count, 32'h0);
     endtask
 
+    // Hold wr_ready at 0 until ingest has stood still for 1,500 cycles with a beat offered. A lane whose block is
+    // in progress, or whose input FIFO holds beats, is not idle, so STATE must show the lane that stops ingest
+    // as busy. Without a packet in progress the bench only requires some lane to read busy.
+    task automatic hold_until_full();
+      logic [31:0] state;
+      bit hold;
+      int beats;
+      int lane;
+      longint still;
+      longint start;
+      hold = wr_hold;
+      wr_hold = 1'b1;
+      beats = beats_accepted;
+      still = cycle;
+      start = cycle;
+      while (cycle - still < 1500) begin
+        @(posedge core_clk);
+        if (beats_accepted != beats || !s_axis_tvalid) begin
+          beats = beats_accepted;
+          still = cycle;
+        end
+        if (cycle - start > 100000)
+          give_up("ingest never stood still with wr_ready held at 0");
+      end
+      lane = (blocks_started - (in_packet ? 1 : 0) + block_offset) % 4;
+      apb_read(REG_STATE, state);
+      note($sformatf("ingest stood still with wr_ready at 0 after %0d beats, %s lane %0d; STATE %h", beats,
+                     in_packet ? "inside a packet of" : "before a packet of", lane, state));
+      if (in_packet && state[lane])
+        fail($sformatf("STATE shows lane %0d idle while its block is in progress and ingest waits (STATE %h)", lane,
+                       state));
+      if (state[3:0] == 4'hF)
+        fail($sformatf("STATE shows every lane idle while ingest waits with wr_ready at 0 (STATE %h)", state));
+      wr_hold = hold;
+    endtask
+
     // Clearing ENABLE stops ingest after the packet in progress; the lanes stay up and finish every accepted
     // block while the source keeps offering its next beat. The write is made at the first beat of a long
     // block, with the source slowed, so that it lands inside the packet.
@@ -2962,7 +3001,7 @@ module volute_rtx_tb;
 
     case (test_name)
       "workload": watchdog_ns = 90000;
-      "mixed": watchdog_ns = 80000;
+      "mixed": watchdog_ns = 200000;
       "strings": watchdog_ns = 50000;
       "nullable": watchdog_ns = 40000;
       "errors": watchdog_ns = 90000;

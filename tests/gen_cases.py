@@ -521,6 +521,76 @@ def case_deep():
     return builder.finish("deep")
 
 
+NEST_LEVELS = 6
+
+
+def nest_schema():
+    """Lists of unions nested 13 frames deep (list, union, list, ...), so that frames 9 and 11 hold unions."""
+    items = {"type": "array", "items": "int"}
+    for level in range(NEST_LEVELS):
+        leaf = {"type": "record", "name": f"Leaf{level}", "fields": []}
+        items = {"type": "array", "items": ["null", leaf, items]}
+    return {"type": "record", "name": "Nest",
+            "fields": [{"name": "tree", "type": items}, {"name": "tail", "type": "long"}]}
+
+
+def nest_list(rng, level, spine):
+    """A list at `level` (0 outermost). On the spine one item goes down to the innermost list, mostly the last
+    one, so that a value there closes many frames at once and the chain stops at lists that go on."""
+    count = rng.choice([1, 1, 2, 3]) if spine else rng.choice([0, 1, 2])
+    if level == NEST_LEVELS:
+        return [wide_int(rng) for _ in range(count)]
+    down = count - 1 if rng.random() < 0.7 or count == 0 else rng.randrange(count)
+    items = []
+    for index in range(count):
+        kind = "list" if spine and index == down else rng.choice(["null", "leaf", "list", "list"])
+        if kind == "list":
+            items.append(Branch(2, nest_list(rng, level + 1, spine and index == down)))
+        else:
+            items.append(Branch(0, None) if kind == "null" else Branch(1, {}))
+    return items
+
+
+def case_nest():
+    rng = random.Random(14)
+    schema = nest_schema()
+    builder = Builder([assemble(schema, LANE_COLUMNS), None], 0)
+    encoder = Encoder(schema, Blocking(rng, negative_share=0.5, split_share=0.4))
+
+    # records whose deepest value closes many frames at once, mixed with bushy ones
+    for _ in range(32):
+        records = [{"tree": nest_list(rng, 0, rng.random() < 0.8), "tail": rng.randint(-(1 << 63), (1 << 63) - 1)}
+                   for _ in range(rng.randint(1, 6))]
+        builder.records_block(encoder, records)
+    return builder.finish("nest")
+
+
+WIDE_SCHEMA = {"type": "record", "name": "Wide", "fields": [{"name": f"t{i}", "type": "string"} for i in range(16)]}
+
+
+def case_wide():
+    rng = random.Random(15)
+    builder = Builder([assemble(WIDE_SCHEMA, LANE_COLUMNS), None], 0)
+    encoder = Encoder(WIDE_SCHEMA)
+
+    # fill five string slots of each block to exactly 64 or 128 bytes at its end, in turn over all 16 slots.
+    # Blocks of 16 records also end the offset slots on a full line
+    for index in range(32):
+        count = [1, 2, 3, 5, 8, 16][index % 6]
+        exact = {(index * 5 + j) % 16 for j in range(5)}
+        lengths = [[rng.randint(0, 3 if count > 4 else 12) for _ in range(16)] for _ in range(count)]
+        for slot in exact:
+            total = rng.choice([64, 64, 128]) if count < 16 else 64
+            cuts = sorted(rng.randint(0, total) for _ in range(count - 1))
+            parts = [b - a for a, b in zip([0] + cuts, cuts + [total])]
+            for record, part in zip(lengths, parts):
+                record[slot] = part
+        records = [{f"t{s}": "".join(rng.choice(LETTERS) for _ in range(record[s])) for s in range(16)}
+                   for record in lengths]
+        builder.records_block(encoder, records)
+    return builder.finish("wide")
+
+
 def case_short():
     rng = random.Random(13)
     builder = Builder([probe_program(), None], 0)
@@ -587,6 +657,8 @@ GENERATORS = {
     "edges": case_edges,
     "deep": case_deep,
     "short": case_short,
+    "nest": case_nest,
+    "wide": case_wide,
 }
 
 if __name__ == "__main__":
