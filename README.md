@@ -19,10 +19,11 @@ The design is not signed off. The lane of run cf80a464 (the lane RTL before comm
 with the 14 violations that detailed routing left, and one whole `signoff run` of it was made against the
 RTL of its own commit: 18 checks passed (timing at every corner and mode, DRC, placement, grid, power,
 clocks, constraints, coverage) and 10 failed, each listed in signoff/pending with its figure and cause.
-Four of those failures (gate-level simulation, equivalence, the unread `in_bytes`, a scan port without a
-buffer) have fixes in later commits that no layout has yet been judged with. The others are open: the
+Five of those failures (gate-level simulation, equivalence and RTL comparison, the unread `in_bytes`, a
+scan port without a buffer) have fixes in later commits that no layout has yet been judged with. The others are open: the
 router's 14 violations and the one short among them, the lane's static IR drop (0.78% against its 0.3%
-share), the lane-level mutants (73.3% against 85%) and the record row.
+share, for which commit af99198 adds straps over the SRAMs), the lane-level mutants (73.3% in that run,
+80% with the bench of commit c9c185c, against 85%) and the record row.
 
 The lane with the fix (run 437cea2a) went through its tree (+0.6 ps, hold +6.0 ps) and is being placed again from a floorplan with denser straps over its SRAMs, for the IR drop (commit
 af99198). The top
@@ -46,7 +47,7 @@ Figures from commit 080f14e unless the run column names another.
 | bench runs passing | all, both levels | 12 of 12 (signoff bench 16 of 16 items) | bench, commit be5c48e |
 | nullable records, cycles | at most 1.04 x least + 40 = 2,295 | 2,284 | bench, commit be5c48e |
 | mutants caught at the top, all modules and control logic | 85% and 70% | 86.7% (26 of 30) and 90% (18 of 20) | mutants, commit 397920e |
-| mutants caught at the lane level, all modules | 85% | 73.3% (22 of 30) | lane sign-off run of cf80a464 |
+| mutants caught at the lane level, all modules and control logic | 85% and 70% | 80% (24 of 30) and 85% (17 of 20) | lane mutants, commit c9c185c |
 | line and branch coverage | 90% each | lane 98.63% and 98.20%, top 99.10% and 98.52% | signoff coverage, commit 793b92d |
 | lane instances | about 24,000 (ceiling 48,000, synthesis up to 72,000) | 54,731 in the final lane | lane cf80a464 |
 | top instances, own logic | about 13,000 (ceiling 26,000, synthesis up to 39,000) | 41,923 placed with 5,204 physical cells | top 1fc4f302 |
