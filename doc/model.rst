@@ -272,7 +272,10 @@ numerator of the throughput figure. The cycle column is the rate-table count of 
      - 428
      - 2,187
 
-The whole folder takes 2.5 MB. The `strings` run also prints that all 656 pairs of length and slot
+The table predates the cases `deep`, `short`, `nest` and `wide` and the longer `faults` case, and its
+figures are not those of the current cases: ``python3 tests/gen_cases.py --check`` prints each case's
+blocks, records, fields, lines, beats and cycles as generated. The whole folder took 2.5 MB at the time
+of the table. The `strings` run also prints that all 656 pairs of length and slot
 alignment, and all 656 pairs of length and input alignment, occur.
 
 `workload`
@@ -445,7 +448,8 @@ The model settles the following points. The case files depend on the first four.
 * A `LENGTH` packet that is longer than its header gives the lane the whole payload, so the lane decodes
   it normally and the status line gives every record, the payload size and `LENGTH`. When the packet is
   shorter, the lane gets the packet's bytes up to the payload size and ends the block when the data runs
-  out, with the trailer's `LENGTH`. The cases contain no short packet.
+  out, with the trailer's `LENGTH`. The `short` case holds 24 such packets, cut inside the payload or the
+  marker.
 * Bytes decoded in an error block is the payload offset of the instruction that failed, as the section
   on the transposer gives. The reads of an instruction are checked before the 17th frame, so a read error
   wins over `STACK`.

@@ -71,6 +71,17 @@ views of lane run cf80a464 at global routing (``make lane-abstract-grt``, regist
      -
      - 5 gcells at the fifth extra iteration, 0 after the sixth
      -
+   * - clock tree with the detour fix, on the routed lane's views (lanes at 242 ps, 4,341 hold buffers)
+     - +9.0 ps
+     - +10.0 ps
+     -
+     -
+   * - global routing of that tree, with the flow's repair on the global routes (209 buffers for slew
+       and load, 1,743 hold buffers, 42 minutes)
+     - +1.8 ps
+     - +10.0 ps
+     - 7 gcells at the fifth extra iteration, 0 after the sixth
+     - 53,007, 8,084 um2, 9.6% SLVT
 
 Two faults were found and fixed in this run.
 
@@ -107,8 +118,10 @@ skew between the gated and the ungated registers, which the flow's tree leaves u
 
 Routing repair. The routing stages now stop detailed routing after a set number of iterations and
 repair what is left with ``flow/common/eco_route.tcl``, which removes the wires of the nets that each
-violation names and routes them again on the routed database. The top has not reached detailed
-routing yet.
+violation names and routes them again on the routed database. Before global routing,
+``port_buffers.tcl`` gave five `wr_addr` ports, driven by logic with no port buffer, a buffer each.
+Detailed routing of the second tree's global routes started on eight threads at the end of this
+record's session, against the views of lane run cf80a464, and had not finished when it was written.
 
 Channels
 --------
