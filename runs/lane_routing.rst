@@ -169,6 +169,36 @@ SRAMs' corners, where one M5 strap of each net crossed a string SRAM with 44 via
 bars. The SRAM grid now has M5 straps of its own at 1.08 um pitch, joined to M6 (8 of each net over a
 string SRAM, 352 vias to its bars), and run 437cea2a was started again from its floorplan with them.
 
+.. list-table::
+   :header-rows: 1
+
+   * - stage, floorplan with the SRAM straps
+     - setup WNS (SS)
+     - hold WNS
+     - overflow
+   * - clock tree, after the repair in the tree's hook (777 hold buffers)
+     - +0.1 ps
+     - +6.0 ps
+     -
+   * - global routing, two port buffers, with the flow's repair on the global routes (68 hold buffers)
+     - +0.4 ps (TNS 0)
+     - +6.0 ps
+     - 0
+
+Global routing::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              252945        135123           53.42%             0 /  0 /  0
+    M3              468416        272886           58.26%             0 /  0 /  0
+    M4              429967        130033           30.24%             0 /  0 /  0
+    M5              424693        128695           30.30%             0 /  0 /  0
+    M6              287442          4636            1.61%             0 /  0 /  0
+    Total          1863463        671373           36.03%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 502321 um
+
+Its registers are clocked 258.4 ps after the lane's clock pin on average at SS with parasitics from the
+global routes (240.4 to 285.5 ps over 11,002 registers). Detailed routing is the next stage.
+
 Run 861336ff
 ------------
 

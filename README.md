@@ -25,11 +25,11 @@ router's 14 violations and the one short among them, the lane's static IR drop (
 share, for which commit af99198 adds straps over the SRAMs), the lane-level mutants (73.3% in that run,
 80% with the bench of commit c9c185c, against 85%) and the record row.
 
-The lane with the fix (run 437cea2a) went through its tree (+0.6 ps, hold +6.0 ps) and is being placed again from a floorplan with denser straps over its SRAMs, for the IR drop (commit
-af99198). The top
+The lane with the fix (run 437cea2a), placed again from a floorplan with denser straps over its SRAMs
+for the IR drop (commit af99198), routes globally without overflow at +0.4 ps setup and +6.0 ps hold. The top
 (run 1fc4f302, the frozen top RTL) is through its tree (+9.0 ps, hold +10.0 ps on the routed lane's
-views) and routes globally without overflow. Neither has been detail-routed, so no whole `signoff run`
-of the top exists and `make signoff` has not run end to end, nor have the project's own scripts on final
+views) and routes globally without overflow (+1.8 ps, hold +10.0 ps); its detailed routing was started last
+and has not finished. Neither has a GDS, so no whole `signoff run` of the top exists and `make signoff` has not run end to end, nor have the project's own scripts on final
 netlists, apart from the lane's SLVT share.
 
 Closed: the specification (doc/interface.rst, doc/plan.rst), the review table (doc/design_review.rst),
@@ -51,12 +51,13 @@ Figures from commit 080f14e unless the run column names another.
 | line and branch coverage | 90% each | lane 98.63% and 98.20%, top 99.10% and 98.52% | signoff coverage, commit 793b92d |
 | lane instances | about 24,000 (ceiling 48,000, synthesis up to 72,000) | 54,731 in the final lane | lane cf80a464 |
 | top instances, own logic | about 13,000 (ceiling 26,000, synthesis up to 39,000) | 41,923 placed with 5,204 physical cells | top 1fc4f302 |
-| lane WNS at placement, SS | no worse than -55 ps | -7.6 ps | lane 437cea2a |
-| lane WNS and hold after the tree, SS | 0 at sign-off | +0.6 ps, hold +6.0 ps | lane 437cea2a |
+| lane WNS at placement, SS | no worse than -55 ps | -7.6 ps | lane 437cea2a, first floorplan |
+| lane WNS and hold after the tree, SS | 0 at sign-off | +0.1 ps, hold +6.0 ps | lane 437cea2a, SRAM straps |
+| lane WNS and hold at global routing, SS | 0 at sign-off | +0.4 ps, hold +6.0 ps | lane 437cea2a, SRAM straps |
 | lane slack at sign-off, every corner and mode | 0 | passes (36 of 36 items); final stage +3.9 ps setup, +2.6 ps hold at FF | lane cf80a464 |
 | top WNS at placement, SS | no worse than -55 ps | +54.1 ps | top 1fc4f302 |
 | top WNS and hold after the tree, SS | 0 at sign-off | +9.0 ps, hold +10.0 ps, on the routed lane's views | top 1fc4f302 |
-| global routing overflow, lane | 0 | 0 | lane cf80a464 |
+| global routing overflow, lane | 0 | 0 | lane cf80a464, lane 437cea2a |
 | global routing overflow, top | 0 | 0 | top 1fc4f302 |
 | detailed routing violations, lane | 0 | 14 after five iterations (signoff routing lists 13, one short in LVS) | lane cf80a464 |
 | lane utilization and aspect | 54%, at most 1.6:1 | core fixed at 105.30 x 163.35 um (1.55:1), 59% by the final stage | lane cf80a464 |
