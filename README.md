@@ -29,7 +29,7 @@ The lane with the fix (run 437cea2a), placed again from a floorplan with denser 
 for the IR drop (commit af99198), routes globally without overflow at +0.4 ps setup and +6.0 ps hold. The top
 (run 1fc4f302, the frozen top RTL) is through its tree (+9.0 ps, hold +10.0 ps on the routed lane's
 views) and routes globally without overflow (+1.8 ps, hold +10.0 ps); its detailed routing was started last
-and has not finished. Neither has a GDS, so no whole `signoff run` of the top exists and `make signoff` has not run end to end, nor have the project's own scripts on final
+and has not finished. Neither of the two has a GDS yet, so no whole `signoff run` of the top exists and `make signoff` has not run end to end, nor have the project's own scripts on final
 netlists, apart from the lane's SLVT share.
 
 Closed: the specification (doc/interface.rst, doc/plan.rst), the review table (doc/design_review.rst),
