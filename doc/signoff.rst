@@ -24,9 +24,13 @@ You will find one log for each part, and a summary of every part's verdict, time
    * - `lane-place`, `lane-cts`, `lane-route`, `lane-final`
      - the lane flow to GDS, each stage from the database that the stage before saved. `lane-route` is
        global routing, detailed routing stopped after a set number of iterations, the scripted repair of
-       the violations left (``flow/common/eco_route.tcl``), the timing repair on the routed database
+       the violations left (``flow/common/eco_route.tcl``, no round by default), the slew repair on the
+       routed database (``flow/common/eco_slew.tcl``), the timing repair on the routed database
        (``flow/common/eco_timing.tcl``) and fill. When the routing repair stops with an error, the
-       detailed router's database goes on with its violations, and sign-off reports them. The timing
+       detailed router's database goes on with its violations, and sign-off reports them. The slew
+       repair gives each net with a pin over 90% of the slew limit by its extracted wires a second
+       driver for its far loads, a copy of a buffer driver where it has one, legalizes only the new
+       cells, and routes those nets, and the nets that routing violations name, again. The timing
        repair only swaps cells between the R, L and SL flavours, which share their size and pins, so
        no wire changes
    * - `lane-abstract`

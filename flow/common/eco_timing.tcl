@@ -4,11 +4,13 @@
 # only in the implant layers, so a swap leaves every wire and via in place. Setup misses at the
 # slow corner get their cells one flavour faster, and hold misses at the fast corner get cells
 # with setup slack to spare one flavour slower. A faster swap that opens a hold miss is undone.
-# Parasitics are extracted once from the routed wires. The stage reads 5_2_route_eco.odb and
-# saves 5_2_route.odb for fill.
+# Parasitics are extracted once from the routed wires. The stage reads 5_2_route_slew.odb and
+# saves 5_2_route.odb for fill. Its extraction step (ECO_STEP extract) serves the slew repair
+# too: ECO_INPUT names the database, and the parasitics go to a file of the same name.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_2_route_eco.odb 5_1_grt.sdc
+set input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "5_2_route_slew.odb"}]
+load_design $input 5_1_grt.sdc
 
 # constraints as after the tree
 set ::clock_tree_built 1
@@ -17,7 +19,7 @@ set_propagated_clock [all_clocks]
 
 # Extract the routed wires in a session of its own (ECO_STEP extract), since extraction
 # leaves its segments in the database, and read them in the next.
-set spef $::env(RESULTS_DIR)/5_2_route_eco.spef
+set spef $::env(RESULTS_DIR)/[file rootname $input].spef
 if {$::env(ECO_STEP) eq "extract"} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(RCX_RULES)

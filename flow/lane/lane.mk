@@ -31,7 +31,7 @@ define lane_checks
 endef
 
 .PHONY: lane-synth lane-floorplan lane-global-place lane-place lane-ci lane-check
-.PHONY: lane-cts lane-grt lane-route lane-droute lane-eco lane-eco-timing lane-fill lane-final lane-abstract lane-abstract-cts lane-abstract-grt
+.PHONY: lane-cts lane-grt lane-route lane-droute lane-eco lane-eco-slew lane-eco-timing lane-fill lane-final lane-abstract lane-abstract-cts lane-abstract-grt
 .PHONY: lane-views-ci
 
 lane-synth:
@@ -78,15 +78,31 @@ lane-droute:
 # stops with an error, the detailed router's database goes on with its violations, which
 # the sign-off DRC then reports. On run cf80a464 it stopped with DRT-1231 (a scan enable pin
 # without an access point once the other nets' wires were in place).
+# Each round of the repair routes every tile again (about 20 GB and half an hour at the top),
+# so it runs no round by default: the slew repair that follows routes the nets that the
+# violations name again, in one pass with its own nets.
+LANE_ECO_ROUNDS ?= 0
 lane-eco:
-	$(LANE_ORFS) NUM_CORES=$(LANE_ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_route.tcl \
+	env ECO_ROUNDS=$(LANE_ECO_ROUNDS) $(LANE_ORFS) NUM_CORES=$(LANE_ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_route.tcl \
 		RUN_LOG_NAME_STEM=5_2_route_eco || { \
 		echo "lane-eco: the repair stopped with an error; 5_2_route_eco.odb is the detailed router's database with its violations"; \
 		cp $(LANE_RESULTS)/5_2_route_drt.odb $(LANE_RESULTS)/5_2_route_eco.odb; \
 		cp $(LANE_WORK)/reports/asap7/volute_lane/base/5_route_drc.rpt $(LANE_WORK)/reports/asap7/volute_lane/base/5_route_eco_drc.rpt; }
 
+# Slew repair on the routed database (eco_slew.tcl): the nets with a pin over 90% of the
+# slew limit by the extracted wires get a second driver for their far loads, and those nets
+# and the ones that the routing violations name are routed again. It reads
+# 5_2_route_eco.odb and saves 5_2_route_slew.odb. Run 437cea2a left three nets of 53 to 82
+# loads over the limit after routing. It routes few nets, on a thread count of its own.
+LANE_ECO_THREADS ?= 3
+lane-eco-slew:
+	env ECO_SDC=$(CURDIR)/constraints/volute_lane.sdc ECO_STEP=extract ECO_INPUT=5_2_route_eco.odb \
+		$(LANE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_timing.tcl RUN_LOG_NAME_STEM=5_2_route_eco_extract
+	env ECO_SDC=$(CURDIR)/constraints/volute_lane.sdc $(LANE_ORFS) NUM_CORES=$(LANE_ECO_THREADS) run \
+		RUN_SCRIPT=$(CURDIR)/flow/common/eco_slew.tcl RUN_LOG_NAME_STEM=5_2_route_slew
+
 # Timing repair on the routed database by threshold-voltage swaps (eco_timing.tcl), which
-# leave every wire in place; it reads 5_2_route_eco.odb and saves 5_2_route.odb.
+# leave every wire in place; it reads 5_2_route_slew.odb and saves 5_2_route.odb.
 lane-eco-timing:
 	env ECO_SDC=$(CURDIR)/constraints/volute_lane.sdc ECO_STEP=extract $(LANE_ORFS) run \
 		RUN_SCRIPT=$(CURDIR)/flow/common/eco_timing.tcl RUN_LOG_NAME_STEM=5_2_route_extract
@@ -101,6 +117,7 @@ lane-route:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) lane-grt
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) lane-droute
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) lane-eco
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) lane-eco-slew
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) lane-eco-timing
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) lane-fill
 

@@ -14,7 +14,7 @@ TOP_ORFS = env TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*"
 
 .PHONY: top-outline top-bump-map top-synth top-floorplan top-place top-check top-ci top-ir \
-	top-sources top-cts top-grt top-droute top-eco top-eco-timing top-fill top-route top-final
+	top-sources top-cts top-grt top-droute top-eco top-eco-slew top-eco-timing top-fill top-route top-final
 
 # L outline from the lane's size
 $(TOP_WORK)/outline.mk: $(TOP_LANE_VIEWS)/volute_lane.lef flow/top/outline.py
@@ -74,7 +74,7 @@ $(TOP_RESULTS)/5_1_grt.odb: | $(TOP_RESULTS)/4_cts.odb
 	$(TOP_ORFS) do-grt
 
 $(TOP_RESULTS)/5_route.odb: | $(TOP_RESULTS)/5_1_grt.odb
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) top-droute top-eco top-eco-timing top-fill
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) top-droute top-eco top-eco-slew top-eco-timing top-fill
 
 top-cts: | $(TOP_RESULTS)/3_place.odb
 	$(TOP_ORFS) do-cts
@@ -85,22 +85,38 @@ top-grt: | $(TOP_RESULTS)/4_cts.odb
 
 # Detailed routing stops after TOP_DROUTE_ITERATIONS iterations and keeps its database as
 # 5_2_route_drt.odb. The scripted repair of the violations left (eco_route.tcl) restarts
-# from it and saves 5_2_route_eco.odb, which the timing repair then reads.
-TOP_ROUTE_THREADS ?= 8
+# from it and saves 5_2_route_eco.odb, which the slew repair then reads. The router takes
+# twelve threads, pinned, with the machine to itself: its first iteration took 89 minutes on
+# eight beside the lane's router, and 45 minutes on twelve.
+TOP_ROUTE_THREADS ?= 12
 TOP_DROUTE_ITERATIONS ?= 8
 top-droute: | $(TOP_RESULTS)/5_1_grt.odb
 	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) DETAILED_ROUTE_END_ITERATION=$(TOP_DROUTE_ITERATIONS) \
 		do-5_2_route
 	mv $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_drt.odb
 
+# Each round of the repair routes every tile again (about 20 GB and half an hour at the top),
+# so it runs no round by default, and the violations that detailed routing leaves go to
+# sign-off.
+TOP_ECO_ROUNDS ?= 0
 top-eco:
-	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_route.tcl \
+	env ECO_ROUNDS=$(TOP_ECO_ROUNDS) $(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_route.tcl \
 		RUN_LOG_NAME_STEM=5_2_route_eco || { \
 		echo "top-eco: the repair stopped with an error; 5_2_route_eco.odb is the detailed router's database with its violations"; \
 		cp $(TOP_RESULTS)/5_2_route_drt.odb $(TOP_RESULTS)/5_2_route_eco.odb; \
 		cp $(TOP_WORK)/reports/asap7/volute_rtx/base/5_route_drc.rpt $(TOP_WORK)/reports/asap7/volute_rtx/base/5_route_eco_drc.rpt; }
 
-# threshold-voltage swaps on the routed database, as at the lane
+# Slew repair and threshold-voltage swaps on the routed database, as at the lane. The slew
+# repair leaves the routing violations to sign-off here: any detailed routing of it passes
+# over every tile again, near an hour at the top, so it routes only when a net needs a
+# second driver.
+TOP_SLEW_VIOLATIONS ?= 0
+top-eco-slew:
+	env ECO_SDC=$(CURDIR)/flow/top/flow.sdc ECO_STEP=extract ECO_INPUT=5_2_route_eco.odb \
+		$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_timing.tcl RUN_LOG_NAME_STEM=5_2_route_eco_extract
+	env ECO_SDC=$(CURDIR)/flow/top/flow.sdc ECO_SLEW_VIOLATIONS=$(TOP_SLEW_VIOLATIONS) \
+		$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_slew.tcl RUN_LOG_NAME_STEM=5_2_route_slew
+
 top-eco-timing:
 	env ECO_SDC=$(CURDIR)/flow/top/flow.sdc ECO_STEP=extract $(TOP_ORFS) run \
 		RUN_SCRIPT=$(CURDIR)/flow/common/eco_timing.tcl RUN_LOG_NAME_STEM=5_2_route_extract
@@ -111,7 +127,7 @@ top-fill:
 	$(TOP_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 top-route: | $(TOP_RESULTS)/5_1_grt.odb
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) top-droute top-eco top-eco-timing top-fill
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) top-droute top-eco top-eco-slew top-eco-timing top-fill
 
 top-final: | $(TOP_RESULTS)/5_route.odb
 	test -f $(TOP_LANE_GDS) || { echo "top-final: no lane GDS at $(TOP_LANE_GDS)"; exit 1; }

@@ -109,9 +109,9 @@ each level. It took 23.5 minutes on a clean clone at commit d25468a.
 | `make lane-place`, `make lane-check` | lane flow through placement, and its checks |
 | `make top-place`, `make top-check` | top flow through placement on the lane's abstract, and its checks |
 | `make lane-cts`, `make lane-route`, `make lane-final`, `make lane-abstract` | lane clock tree, routing, GDS and views, each from the stage before |
-| `make lane-grt`, `make lane-droute`, `make lane-eco`, `make lane-eco-timing`, `make lane-fill` | lane routing step by step: global routing, detailed routing stopped after a set number of iterations, the scripted repair of what it left, threshold-voltage swaps for timing on the routed database, and fill |
+| `make lane-grt`, `make lane-droute`, `make lane-eco`, `make lane-eco-slew`, `make lane-eco-timing`, `make lane-fill` | lane routing step by step: global routing, detailed routing stopped after a set number of iterations, the scripted repair of what it left, the slew repair on the routed database (a second driver for a long net's far loads, and its nets and the violations' nets routed again), threshold-voltage swaps for timing on the routed database, and fill |
 | `make lane-abstract-cts`, `make lane-abstract-grt` | early views from the lane's tree or its global routes, with the register latency that the top's tree balances to |
-| `make top-cts`, `make top-grt`, `make top-route`, `make top-final` | the same for the top (`top-droute`, `top-eco`, `top-eco-timing`, `top-fill` step by step) |
+| `make top-cts`, `make top-grt`, `make top-route`, `make top-final` | the same for the top (`top-droute`, `top-eco`, `top-eco-slew`, `top-eco-timing`, `top-fill` step by step) |
 | `make signoff` | every level to GDS, `signoff run` on each, then the project's own scripts (doc/signoff.rst) |
 
 Build results go to build/. Keep build/ out of the repository.
