@@ -122,8 +122,8 @@ database as it is, with its 14 violations, to fill and the final stage. The fina
 
 The lane's registers are clocked 242.0 ps after its clock pin on average at SS in the routed
 database (212.4 to 294.1 ps over 11,001 registers), against 261.9 ps estimated from its global routes.
-The picture runs/volute_lane_final.png is the final stage's routing view (DRC markers in white),
-reduced in size.
+The picture runs/volute_lane_final.png was then this run's final routing view; it now shows run
+437cea2a after its slew repair.
 
 Global routing after the repair::
 
@@ -373,4 +373,74 @@ loads, the scan enable of the header FIFO and ``net5761`` (a ``BUFx24`` driving 
 came out longer than repair's estimate before routing. A whole run on the final database before the repair on the routed database failed slack by
 -15.7 ps and -1.5 ps, as the final stage had read, with 45 to 61 pins over the slew limit.
 
-runs/volute_lane_final.png is the final stage's routing view of this run, reduced in size.
+runs/volute_lane_final.png shows this run after the slew repair below.
+
+Slew repair on the routed database of run 437cea2a
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Repair before routing had kept the slews within the limit by estimated parasitics, and the routed wires
+of a few long nets of many loads passed it. A new stage, ``flow/common/eco_slew.tcl``
+(``lane-eco-slew``, between the routing repair and the threshold-voltage swaps), reads the routed
+database with the parasitics extracted from it, and splits each net with a pin above 288 ps (90% of
+the library's 320 ps) at either corner: the loads are cut into groups of at most 25 along the longer
+side of their box, the group nearest the driver keeps it, and each other group gets a copy of the
+buffer driver, fed from the driver's own input, so that no stage is added. Only the new cells are
+legalized. The split nets and the nets that the three routing violations named lose their wires and
+are routed again. On the repair's database (``5_2_route_eco.odb``, the detailed router's) it read
+four nets:
+
+.. code-block:: text
+
+   eco_slew: 4 nets with a pin over 288.0 ps: net5761 net8366 net6895 net6197
+   eco_slew: net5761: 25 loads to eco_slew_1 (BUFx24_ASAP7_75t_L) at 83.244 102.659
+   eco_slew: net5761: 25 loads to eco_slew_2 (BUFx24_ASAP7_75t_L) at 93.197 111.72
+   eco_slew: net8366: 20 loads to eco_slew_3 (BUFx10_ASAP7_75t_L) at 67.632 34.573
+   eco_slew: net8366: 21 loads to eco_slew_4 (BUFx10_ASAP7_75t_L) at 71.165 33.306
+   eco_slew: net8366: 21 loads to eco_slew_5 (BUFx10_ASAP7_75t_L) at 79.193 38.847
+   eco_slew: net6895: 17 loads to eco_slew_6 (BUFx5_ASAP7_75t_L) at 34.467 69.604
+   eco_slew: net6895: 18 loads to eco_slew_7 (BUFx5_ASAP7_75t_L) at 28.191 82.485
+   eco_slew: net6197: 23 loads to eco_slew_8 (BUFx24_ASAP7_75t_L) at 29.844 140.218
+   eco_slew: net6197: 23 loads to eco_slew_9 (BUFx24_ASAP7_75t_L) at 27.324 158.026
+   eco_slew: 3 routing violations before, on net8088 _05854_ net5946
+
+The nine copies moved 1.4 um at most in legalization. The detailed router then passed over every tile
+again, on three threads beside the top's router (pin access 14 minutes, 19.5 GB), and ended at no
+violation after seven iterations (710, 429, 417, 9, 1, 1, 0), in about three hours. The stage's
+script was edited while it ran, and the interpreter, which reads the script as it goes, stopped with
+``invalid command name "ile"`` after writing ``5_2_route_slew.odb``. The database had been written
+after the router's last iteration, and sign-off's routing check on the final database passes (below).
+
+The threshold-voltage swaps then read the routed database at -6.4 ps setup and -1.5 ps hold, and left
+it at +7.85 ps and +3.28 ps with no pin over the slew limit:
+
+.. code-block:: text
+
+   eco_timing: round 1: 4 setup paths below 3.0 ps, 16 cells faster, 0 undone for hold
+   eco_timing: hold round 1: 17 hold paths below 3.0 ps, 30 cells slower
+   eco_timing: slew round 1: 0 pins over the limit, 0 drivers, 0 cells faster
+   eco_timing: 0 pins over the slew limit left
+
+The final stage reads:
+
+.. code-block:: text
+
+   Lane timing: slow  setup worst slack      7.8 at u_columns.u_alloc.fixed_bytes[63]$_SDFFCE_PN0P_/D
+   Lane timing: slow  hold  worst slack      4.4 at u_ingress.g_data[31].entry[11]$_DFF_P_/D
+   Lane timing: fast  setup worst slack    233.5 at u_ingress.g_data[0].entry[94]$_DFF_P_/SE
+   Lane timing: fast  hold  worst slack      3.3 at u_string_even.u_ram/wdata_in[35]
+   Design area 10159 um^2 59% utilization.
+
+The lane has 54,391 cells, 16.55% of them SLVT (``make check-slvt-lane``), and its registers are
+clocked 240.4 ps after its clock pin on average (218.7 to 272.3 ps), 0.1 ps from before the repair,
+so the top's tree stands. The views were written again, one corner a session.
+
+A whole ``signoff run signoff/volute_lane.toml --record`` on four jobs (about 60 minutes) passed
+routing and electrical slew in full, and failed them only on the signoff/pending rows that no longer
+matched a miss (``nothing fails under the pending row volute_lane:routing: remove the row``); with the
+rows removed the run was made again on four jobs (about 45 minutes) and ends ``SIGNOFF OPEN
+volute_lane (not signed off): 26 passed; open: ir``. The static IR drop is unchanged (0.41% on VDD,
+0.38% on VSS, at ``lane_sram_clock_buffer_3``). Its figures in runs/signoff.csv: setup slack
++7.85 ps, hold +3.30 ps, 8,616 um2 of cells, 389,872 um of wire, 44.5 mW; mutants 27 of 30 as before,
+with survivors 5, 6 and 26.
+
+runs/volute_lane_final.png is the final stage's routing view after the slew repair, reduced in size.

@@ -206,3 +206,63 @@ clock gate ``u_ingest/u_schema/g_word[1].u_gate``, then reached +10.0 ps by its 
 run cf80a464's views had ended at +1.8 ps, so the tree rebuilt on the final lane's views moved these
 SRAM enables later; their paths are the next to read, before detailed routing starts from this
 database.
+
+Detailed routing of the rebuilt tree
+------------------------------------
+
+The rebuilt tree's global routes were read once more before detailed routing. The two setup misses are
+one path each from the input `wr_ready`, whose budget is 555 ps after the registers' mean clock arrival
+(636.7 ps at SS), through six gates into the staging SRAMs' chip enables, which are clocked at 412 and
+417 ps, 220 ps before that mean:
+
+.. code-block:: text
+
+   Startpoint: wr_ready (input port clocked by core_clk)
+   Endpoint: u_outbuf/u_bank1/u_ram (rising edge-triggered flip-flop clocked by core_clk)
+        1    1.5   16.2    3.4 1195.1 ^ wr_ready (in)
+        2    7.2   18.2   19.0 1214.1 ^ input475/Y (BUFx6f_ASAP7_75t_SL)
+        3    2.5   82.1   13.4 1232.9 v u_outbuf/_13649_/Y (NOR2x2_ASAP7_75t_SL)
+        2    2.3   22.0   46.6 1279.7 v u_outbuf/_13650_/Y (MAJx2_ASAP7_75t_SL)
+        1    1.5   39.3   17.3 1297.3 ^ u_outbuf/_13651_/Y (AOI21x1_ASAP7_75t_SL)
+        3    5.3   72.4   28.9 1326.4 v u_outbuf/_13652_/Y (OAI21x1_ASAP7_75t_SL)
+        1   22.7  142.7   54.5 1382.0 ^ u_outbuf/_17686_/Y (NOR2x2_ASAP7_75t_SL)
+                     171.1   34.6 1416.7 ^ u_outbuf/u_bank1/_1_/B (OR2x6_ASAP7_75t_SL)
+        1    8.1   29.8   46.7 1463.4 ^ u_outbuf/u_bank1/_1_/Y (OR2x6_ASAP7_75t_SL)
+                              1466.6   data arrival time
+                      412.0 1523.0   clock network delay (propagated)
+                              1438.0   data required time
+
+Every cell on it is already SLVT, so the threshold-voltage swaps on the routed database cannot help it;
+the wire from ``_17686_`` to bank 1 (34.6 ps) is the part that routing may change. Detailed routing was
+started on these global routes, since setup has come out 20 to 45 ps better after detailed routing than
+at global routing on this flow.
+
+It ran on twelve threads (``TOP_ROUTE_THREADS``, pinned), beside the lane's slew repair on three, and
+took 4 minutes of pin access and then:
+
+.. list-table:: detailed routing of top run 1fc4f302's rebuilt tree
+   :header-rows: 1
+
+   * - iteration
+     - violations after it
+     - time
+   * - 0
+     - 25,774
+     - 45 minutes
+   * - 1
+     - 6,280
+     - 78 minutes
+   * - 2
+     - 5,411
+     - 77 minutes
+   * - 3
+     - 765
+     - 50 minutes
+   * - 4
+     - 272
+     - 26 minutes
+   * - 5
+     - 204
+     - 25 minutes
+
+The router peaked at 25.2 GB. Its last two iterations were under way when this record was written.

@@ -16,27 +16,27 @@ that is shorter than its header says at the bytes that it holds (review row F1),
 run failed on the frozen RTL. The top RTL is unchanged since the freeze. Coverage is in CI at both levels.
 
 The design is not signed off. The lane of run 437cea2a (the lane RTL of commit 793b92d, with the SRAM
-straps of commit af99198) went to GDS, and its whole `signoff run` with `--record` (runs/signoff.csv)
-leaves three checks open, each a signoff/pending row: routing (three M3 spacings to a supply via stack
-that five iterations of detailed routing left), the static IR drop (0.41% on VDD and 0.38% on VSS
-against the lane's 0.3% share) and electrical slew (29 to 56 pins over 0.32 ns on two
-high-fanout nets after detailed routing). Every other check passes, among them slack at every corner and
-mode (after the threshold-voltage swaps of the routed-database repair, +8.6 ps setup at SS and +3.3 ps
-hold at FF in the final stage), DRC, LVS, equivalence, the RTL comparison, gate-level simulation,
-structure, coverage and the lane-level mutants (90%).
+straps of commit af99198) went to GDS, and after the slew repair on its routed database (commit 93c2cbb:
+nine copies of the drivers of four long nets, and those nets and the three nets of the last routing
+violations routed again, to no violation) its whole `signoff run` with `--record` (runs/signoff.csv)
+leaves one check open, the static IR drop (0.41% on VDD and 0.38% on VSS against the lane's 0.3%
+share), a signoff/pending row. Every other check passes, among them routing, electrical slew, slack at
+every corner and mode (+7.85 ps setup at SS and +3.30 ps hold at FF), DRC, LVS, equivalence, the RTL
+comparison, gate-level simulation, structure, coverage and the lane-level mutants (90%).
 
-The top (run 1fc4f302, the frozen top RTL) routed globally without overflow (+1.8 ps, hold +10.0 ps).
-Its detailed routing left 26,497 violations after its first iteration (89 minutes on eight threads) and
-was stopped halfway through its second, since the eight iterations could not end in the time left, so
-the top has no GDS and no whole `signoff run`, and `make signoff` has not run end to end. The project's
-four-state reset and power-down simulations then found a fault on the top's tree database: its scan
-re-chaining had moved the read path of `apb_prdata[4]` along with the end of scan chain 10 (`ID` read
-0x56545821). `scan_order.tcl` is fixed at both levels (commit 197fb42), and the top's tree was built
-again with it on the views of lane run 437cea2a (+9.0 ps, hold +10.0 ps), and it routes globally
-without overflow (-28.7 ps setup at two staging SRAM chip enables, +7.3 ps hold). On that tree's netlist and the final
-lane's, the scan shift (2 lane chains, 11 top chains), the four-state reset (3 of 3 orders) and the
-power-down simulation (473 of 473 lines after the reload) pass. The lane's SLVT share is 16.56%. The flat
-timing, skew, slew and utilization scripts need the top's sign-off run.
+The top (run 1fc4f302, the frozen top RTL, tree rebuilt with the scan order fix of commit 197fb42 on
+the views of lane run 437cea2a) routed globally without overflow (-28.7 ps setup at two staging SRAM
+chip enables, +7.3 ps hold). Its detailed routing, on twelve threads with the machine nearly to
+itself, went from 25,774 violations after iteration 0 to 272 after iteration 4 and 204 after iteration 5, and
+its last two iterations were under way at this commit, so the top has no GDS and no whole `signoff
+run` yet, and `make signoff` has not run end to end.
+The project's four-state reset and power-down simulations had found a fault on an earlier tree
+database of the top: its scan re-chaining had moved the read path of `apb_prdata[4]` along with the
+end of scan chain 10 (`ID` read 0x56545821); `scan_order.tcl` is fixed at both levels (commit
+197fb42). On the rebuilt tree's netlist and the final lane's before its slew repair, the scan shift (2 lane chains, 11 top
+chains), the four-state reset (3 of 3 orders) and the power-down simulation (473 of 473 lines after the
+reload) pass. The lane's SLVT share is 16.55%. The flat timing, skew, slew and utilization scripts
+need the top's sign-off run.
 
 Closed: the specification (doc/interface.rst, doc/plan.rst), the review table (doc/design_review.rst),
 the reference model and its self-test, the testbench with 12 runs, both flows through global routing with
@@ -53,22 +53,22 @@ Each figure comes from the run or commit named in its last column.
 | mutants caught at the top, all modules and control logic | 85% and 70% | 86.7% (26 of 30) and 90% (18 of 20) | mutants, commit 397920e |
 | mutants caught at the lane level, all modules and control logic | 85% and 70% | 90% (27 of 30) and 85% (17 of 20) | lane mutants, commit 7fe8ef9 |
 | line and branch coverage | 90% each | lane 98.63% and 98.20%, top 99.10% and 98.52% | signoff coverage, commit 793b92d |
-| lane instances | about 24,000 (ceiling 48,000, synthesis up to 72,000) | 54,382 in the final lane (48,060 logic cells by sign-off's count) | lane 437cea2a |
+| lane instances | about 24,000 (ceiling 48,000, synthesis up to 72,000) | 54,391 in the final lane after the slew repair (54,382 before it; 48,060 logic cells by sign-off's count before it) | lane 437cea2a |
 | top instances, own logic | about 13,000 (ceiling 26,000, synthesis up to 39,000) | 41,923 placed with 5,204 physical cells | top 1fc4f302 |
 | lane WNS at placement, SS | no worse than -55 ps | -7.6 ps | lane 437cea2a, first floorplan |
 | lane WNS and hold after the tree, SS | 0 at sign-off | +0.1 ps, hold +6.0 ps | lane 437cea2a, SRAM straps |
 | lane WNS and hold at global routing, SS | 0 at sign-off | +0.4 ps, hold +6.0 ps | lane 437cea2a, SRAM straps |
-| lane slack at sign-off, every corner and mode | 0 | passes (36 of 36 items); final stage +8.6 ps setup at SS, +3.3 ps hold at FF after the threshold-voltage swaps (-15.7 ps and -1.5 ps before) | lane 437cea2a |
+| lane slack at sign-off, every corner and mode | 0 | passes (36 of 36 items), +7.85 ps setup, +3.30 ps hold after the slew repair and the threshold-voltage swaps (-6.4 ps and -1.5 ps before the swaps) | lane 437cea2a, slew repair of commit 93c2cbb |
 | top WNS at placement, SS | no worse than -55 ps | +54.1 ps | top 1fc4f302 |
 | top WNS and hold after the tree, SS | 0 at sign-off | +9.0 ps, hold +10.0 ps, on the views of the final lane 437cea2a, tree rebuilt with the scan order fix | top 1fc4f302 |
 | global routing overflow, lane | 0 | 0 | lane cf80a464, lane 437cea2a |
 | global routing overflow, top | 0 | 0 (tree rebuilt with the scan order fix: setup -28.7 ps at two staging SRAM enables, hold +7.3 ps) | top 1fc4f302 |
-| detailed routing violations, lane | 0 | 3 after five iterations (M3 spacing to supply via stacks; sign-off DRC and LVS pass) | lane 437cea2a |
-| slew at every pin, lane | at most 0.32 ns | 41, 29 and 56 pins over at SS, TT and FF, worst 0.336 ns at SS and 0.361 ns at FF | lane 437cea2a |
+| detailed routing violations, lane | 0 | 0 after the slew repair's routing (3 M3 spacings to supply via stacks before it); sign-off routing, DRC and LVS pass | lane 437cea2a, slew repair of commit 93c2cbb |
+| slew at every pin, lane | at most 0.32 ns | none over at SS, TT and FF after the slew repair (41, 29 and 56 over before it) | lane 437cea2a, slew repair of commit 93c2cbb |
 | detailed routing, top | finished | stopped halfway through iteration 1 (26,497 violations after iteration 0) | top 1fc4f302 |
 | lane utilization and aspect | 54%, at most 1.6:1 | core fixed at 105.30 x 163.35 um (1.55:1), 59% by the final stage | lane 437cea2a |
 | channels between lanes | at most 12 um | 11.77 and 11.88 um | top 1fc4f302 |
-| SLVT share | at most 25% a level | lane 16.56% (scripts/signoff/slvt_share.py), top 10.3% after the tree | lane 437cea2a, top 1fc4f302 |
+| SLVT share | at most 25% a level | lane 16.55% (scripts/signoff/slvt_share.py), top 10.3% after the tree | lane 437cea2a after the slew repair, top 1fc4f302 |
 | static IR drop at the workload's power | 2.1% top, 0.3% lane | lane 0.41% VDD and 0.38% VSS at sign-off; top early estimate on VSS 2.07% | lane 437cea2a, top run 4 |
 
 Runs and their records are in runs/, with runs/README.md as the table. All timing rests on typical-only

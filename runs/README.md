@@ -4,7 +4,7 @@ Each row is a run that decided something. Runs are named by the first digits of 
 checksum, and the first top runs by their number in runs/top_placement.rst. Timing is at the SS corner with
 scan flops, clock gates, OCV derates and 35 ps setup uncertainty. Placement rows use ideal clocks and
 parasitics estimated from placement, and routing rows the built tree and parasitics estimated from global
-routing. Every figure rests on typical-only SRAM views and is an estimate. Lane runs cf80a464 and 437cea2a have finished detailed routing, and no top run has.
+routing. Every figure rests on typical-only SRAM views and is an estimate. Lane runs cf80a464 and 437cea2a have finished detailed routing, and top run 1fc4f302 is in its last iterations.
 
 | level | run | stage reached | WNS (ps) | TNS (ps) | hold (ps) | overflow | DRC | cells | area (um2) | record |
 |---|---|---|---|---|---|---|---|---|---|---|
@@ -26,6 +26,7 @@ routing. Every figure rests on typical-only SRAM views and is an estimate. Lane 
 | lane | 4cbd0928 | clock tree; stopped in global routing for an RTL fix | -15.2 placed, +0.7 after the tree | -605 placed | +6.0 | not judged | not run | 53,809 placed with taps | core 105.30 x 163.35 um, 55.0% | lane_routing.rst |
 | lane | cf80a464 | GDS and a whole sign-off run (18 checks pass, 10 fail, signoff/pending) | -21.8 placed, +0.2 after the tree, +3.9 final | 0 final | +8.2 SS, +2.6 FF final | 0 | 14 by the router; sign-off routing 13 and one LVS short, sign-off DRC passes | 54,731 final | 10,206 um2, 59% of the core | lane_routing.rst |
 | lane | 437cea2a | GDS and a whole sign-off run with --record (24 checks pass; routing, ir, electrical open) | -7.6 placed (first floorplan), +0.1 after the tree, +0.4 routed globally, -15.7 routed, +8.6 after the swaps | 0 final | +6.0 routed globally, +3.3 FF final | 0 | 3 by the router, in sign-off routing; sign-off DRC and LVS pass | 54,382 final | 8,613 um2 cells, 59% of the core | lane_routing.rst |
+| lane | 437cea2a, slew repair | GDS after the slew repair on the routed database (9 driver copies, 4 nets and 3 violations' nets routed again) and a whole sign-off run with --record (26 checks pass; ir open) | -6.4 routed again, +7.85 after the swaps | 0 final | +3.30 FF final | 0 | 0 by the router; sign-off routing, DRC and LVS pass | 54,391 final | 8,616 um2 cells, 59% of the core | lane_routing.rst |
 | top | 222674a0 | clock tree; global routing stopped with 34 to 68 gcells over | +72.4 placed, +2.2 after the tree | 0 | +10.0 | 34 to 68 gcells | not run | 43,850 after the tree | 7,581 um2 cells | top_routing.rst |
 | top | 1fc4f302 | global routing; detailed routing stopped in iteration 1; tree built again after a scan fault | +54.1 placed, +9.0 after the tree, +1.8 routed globally | 0 | +10.0 | 0 (1,722 gcells with the staging SRAMs low, reverted) | 26,497 after iteration 0 | 53,007 at global routing | 8,084 um2 cells | top_routing.rst |
 
@@ -36,5 +37,5 @@ The layout pictures are runs/volute_rtx_place.png (top run f8ae468f; grey: SRAMs
 blue: logic, orange: flops), runs/volute_rtx_cts.png (top run 1fc4f302 after its tree),
 runs/volute_lane_place.png (lane run b130d041) and runs/volute_lane_route.png
 (lane run cf80a464 at global routing), drawn by scripts/layout_png.py, and runs/volute_lane_final.png, the
-final stage's routing view of lane run 437cea2a, reduced in size. runs/signoff.csv holds the figures
-that `signoff run --record` wrote for lane run 437cea2a.
+final stage's routing view of lane run 437cea2a after its slew repair, reduced in size. runs/signoff.csv holds the figures
+that `signoff run --record` wrote for lane run 437cea2a after its slew repair.
