@@ -264,5 +264,69 @@ took 4 minutes of pin access and then:
    * - 5
      - 204
      - 25 minutes
+   * - 6
+     - 134
+     - about 20 minutes
+   * - 7
+     - 71
+     - about 20 minutes
+   * - 8 (its last pass over the guides' tiles)
+     - 30
+     - 30 minutes
 
-The router peaked at 25.2 GB. Its last two iterations were under way when this record was written.
+In all 6 hours 19 minutes, 49.8 CPU hours, with a peak of 25.2 GB. The 30 left:
+
+.. code-block:: text
+
+   Viol/Layer          M2     M3     V3     M4     V4     M5
+   CutSpcTbl            0      0      1      0      1      0
+   EOL                  1      1      0      0      0      0
+   Metal Spacing        0      7      0      2      0      6
+   Short                2      1      0      2      0      0
+   eolKeepOut           3      3      0      0      0      0
+
+Six are M5 spacings between the `wr_data` port pins at the top edge, and most of the rest lie in the
+clock gates' leaf nets of ``u_outbuf/g_count[*]``.
+
+Timing of the routed top
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The routed database was extracted (``5_2_route_eco.spef``, one minute) and timed with both corners
+loaded in one session: setup -107.5 ps at SS (TNS -5,547 ps), hold -31.5 ps at FF, far from the global
+routing's -28.7 ps and +7.3 ps. The worst paths are not the SRAM enables but two detours through scan
+port buffers:
+
+.. code-block:: text
+
+   u_power/u_sync_pgood/q$_SDFF_PN0_/QN (SDFHx3_ASAP7_75t_L)        91.0   542.4
+   wire15406/Y, wire15405/Y, wire15404/Y (BUFx16f_ASAP7_75t_R)      310.9   853.2
+   port_buffer_scan_out_8_/Y (BUFx5_ASAP7_75t_SL)                     81.6   934.8
+   u_power/u_sync_pgood/load_slew15403/Y, wire15402/Y, wire15401/Y  370.4  1305.2
+   ...                                                                     1610.5  -107.5 ps at u_power/count[2]
+
+   u_apb/held_wdata[17]$_DFFE_PP_/QN -> wire15621, wire15620 -> port_buffer_scan_out_10_
+     -> u_apb/load_slew15619, wire15618, wire15617 -> ... -> u_merge/queued[7]   -86.0 ps (max_delay 1111)
+
+Each of these registers is the last flop of a scan chain (8 and 10), whose output also feeds logic.
+The port buffer that ``port_buffers.tcl`` puts on a port driven straight from a flop drives every
+load of that net, the logic too, so after the re-chaining the logic's signal runs to the port at the
+die's edge and back, through six long-wire buffers (680 to 700 ps at SS). ``port_buffers.tcl`` now
+moves the driver and every other cell pin of the net onto the buffer's input net, so that the buffer
+drives the port alone. Sourced on this run's tree database, it buffered the same eight ports
+(`scan_out[8]` to `scan_out[10]`, `wr_addr[0]` to `wr_addr[4]`), each buffer driving its port alone
+and the logic (2 to 14 pins) left with its driver. It runs before global routing, so it takes the
+top's global and detailed routing again to reach the layout. The worst hold path runs from ``u_lane0/sts_block_end`` through the clamp into
+``u_merge/block_end_seen[0]``, with the lane pin clocked at 158.9 ps and the capturing flop at 414.2 ps
+at FF; with both corners in one session the tree's fast latencies can carry the slow corner's
+(``signoff help closing``), so hold is to be read again one corner at a time. 496 pins were over the
+slew limit.
+
+``eco_timing.tcl`` on this database first swapped 93 cells faster (setup -107.5 to -40.7 ps); its
+first hold round (94 cells one flavour slower where setup had 23 ps of room) then read -645.4 ps in
+the same session, and the chain was stopped. The stage now undoes a hold round after which the
+session reads a lower setup slack, and ends its hold rounds; run again, it undid that round and read
+-632.6 ps, while a fresh session on the database it saved reads -40.65 ps setup (TNS -43.0 ps) and
+-30.1 ps hold. So the in-session reading after those swaps is wrong at the top, for a cause not yet
+known, and the lane's readings, which sign-off matched to 0.01 ps, were not affected. Its slew rounds
+left 236 pins over the limit. With the scan port detours to remove before anything else, top run
+1fc4f302 got no fill, GDS or sign-off run.

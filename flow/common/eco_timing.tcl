@@ -132,10 +132,28 @@ for {set round 1} {$round <= $rounds} {incr round} {
     }
 }
 
-# hold: one flavour slower where setup has room to spare
+# worst setup slack in the report's units (ps)
+proc worst_setup {} {
+    sta::redirect_string_begin
+    report_worst_slack -max -digits 3
+    set text [sta::redirect_string_end]
+    if {![regexp {worst slack max (-?[0-9.]+)} $text -> slack]} {
+        utl::error FLW 981 "eco_timing: unread worst slack '$text'"
+    }
+    return $slack
+}
+
+# hold: one flavour slower where setup has room to spare. A round after which the session reads
+# a worst setup slack lower than before it, and below the setup margin, is undone and ends the
+# hold rounds. On top run 1fc4f302's routed database the first hold round read -645.4 ps in the
+# session (-40.7 ps before it), and -632.6 ps after the undo, while a fresh session on the saved
+# database read -40.65 ps: the in-session reading after these swaps is not to be trusted there,
+# and its cause is not known.
 for {set round 1} {$round <= $rounds} {incr round} {
+    set setup_before [worst_setup]
     lassign [path_cells fast min $hold_margin] count cells
     set changed 0
+    set round_swaps {}
     foreach name $cells {
         set cell [get_cells $name]
         set master [get_property [get_lib_cells -of_objects $cell] name]
@@ -153,12 +171,24 @@ for {set round 1} {$round <= $rounds} {incr round} {
         if {$room < $setup_margin + $spare} {
             continue
         }
-        if {[swap_cell $name [dict get $slower $vt]] ne ""} {
+        set old [swap_cell $name [dict get $slower $vt]]
+        if {$old ne ""} {
             incr changed
+            lappend round_swaps [list $name $old]
         }
     }
     puts "eco_timing: hold round $round: $count hold paths below $hold_margin ps, $changed cells slower"
     report_state "hold round $round"
+    set setup_after [worst_setup]
+    if {$changed > 0 && $setup_after < $setup_before - 0.5 && $setup_after < $setup_margin} {
+        foreach item $round_swaps {
+            lassign $item name old
+            replace_cell [get_cells $name] [lindex [get_lib_cells */$old] 0]
+        }
+        puts "eco_timing: hold round $round undone: setup went from $setup_before to $setup_after ps"
+        report_state "hold round $round undone"
+        break
+    }
     if {$changed == 0} {
         break
     }

@@ -27,13 +27,17 @@ comparison, gate-level simulation, structure, coverage and the lane-level mutant
 The top (run 1fc4f302, the frozen top RTL, tree rebuilt with the scan order fix of commit 197fb42 on
 the views of lane run 437cea2a) routed globally without overflow (-28.7 ps setup at two staging SRAM
 chip enables, +7.3 ps hold). Its detailed routing, on twelve threads with the machine nearly to
-itself, went from 25,774 violations after iteration 0 to 272 after iteration 4 and 204 after iteration 5, and
-its last two iterations were under way at this commit, so the top has no GDS and no whole `signoff
-run` yet, and `make signoff` has not run end to end.
+itself, went from 25,774 violations after iteration 0 to 30 after its last, in 6 h 19 min. Its routed
+database reads -107.5 ps setup and -31.5 ps hold: the logic that the last flops of scan chains 8 and
+10 drive was reached through their port buffers at the die's edge, since `port_buffers.tcl` gave each buffer
+every load of the port's net. The hook now gives the buffer the port alone (checked on the tree
+database, runs/top_routing.rst), which takes the top's global and detailed routing again, so the top has
+no GDS and no whole `signoff run` yet, and `make signoff` has not run end to end. 496 pins of the
+routed top were over the slew limit, many of them on single-load links to the lanes (`in_data`), which need repeaters.
 The project's four-state reset and power-down simulations had found a fault on an earlier tree
 database of the top: its scan re-chaining had moved the read path of `apb_prdata[4]` along with the
 end of scan chain 10 (`ID` read 0x56545821); `scan_order.tcl` is fixed at both levels (commit
-197fb42). On the rebuilt tree's netlist and the final lane's before its slew repair, the scan shift (2 lane chains, 11 top
+197fb42). On the rebuilt tree's netlist and the final lane's after its slew repair, the scan shift (2 lane chains, 11 top
 chains), the four-state reset (3 of 3 orders) and the power-down simulation (473 of 473 lines after the
 reload) pass. The lane's SLVT share is 16.55%. The flat timing, skew, slew and utilization scripts
 need the top's sign-off run.
@@ -65,7 +69,7 @@ Each figure comes from the run or commit named in its last column.
 | global routing overflow, top | 0 | 0 (tree rebuilt with the scan order fix: setup -28.7 ps at two staging SRAM enables, hold +7.3 ps) | top 1fc4f302 |
 | detailed routing violations, lane | 0 | 0 after the slew repair's routing (3 M3 spacings to supply via stacks before it); sign-off routing, DRC and LVS pass | lane 437cea2a, slew repair of commit 93c2cbb |
 | slew at every pin, lane | at most 0.32 ns | none over at SS, TT and FF after the slew repair (41, 29 and 56 over before it) | lane 437cea2a, slew repair of commit 93c2cbb |
-| detailed routing, top | finished | stopped halfway through iteration 1 (26,497 violations after iteration 0) | top 1fc4f302 |
+| detailed routing, top | finished | finished with 30 violations after nine iterations (25,774 after iteration 0), 6 h 19 min on twelve threads; setup -107.5 ps and hold -31.5 ps read on the routed database | top 1fc4f302, tree rebuilt |
 | lane utilization and aspect | 54%, at most 1.6:1 | core fixed at 105.30 x 163.35 um (1.55:1), 59% by the final stage | lane 437cea2a |
 | channels between lanes | at most 12 um | 11.77 and 11.88 um | top 1fc4f302 |
 | SLVT share | at most 25% a level | lane 16.55% (scripts/signoff/slvt_share.py), top 10.3% after the tree | lane 437cea2a after the slew repair, top 1fc4f302 |
