@@ -330,3 +330,14 @@ session reads a lower setup slack, and ends its hold rounds; run again, it undid
 known, and the lane's readings, which sign-off matched to 0.01 ps, were not affected. Its slew rounds
 left 236 pins over the limit. With the scan port detours to remove before anything else, top run
 1fc4f302 got no fill, GDS or sign-off run.
+
+The slew repair (``eco_slew.tcl``) was run on the routed top to see what it would do, and stopped by
+hand once its detailed router had started, since that pass takes about an hour here; nothing it made
+was kept. It first stopped on a port named alone in the slew report (`apb_pslverr`), on nets whose
+database names keep escaped brackets (`in_data\[196\]`), on ``insert_buffer``, which gave its buffer
+another name than the one asked for, and on the top's two supplies; the stage now handles each (the
+buffer is made directly in the database, and a new cell takes the supplies of a standard cell on its
+net, else the block's connection rules). It then found 400 nets with a pin over 288 ps, left 226
+of them (one load each, mostly the `in_data` links to the lanes, which need repeaters instead), and
+made 188 cells, which legalization moved by up to 59.9 um (7,212 um in all), since many group centres
+fall over the lanes and SRAMs.

@@ -10,6 +10,8 @@
 #  - a copy of the driver, fed from the driver's input net, when the driver is a buffer or an
 #    inverter, so that no stage is added on the path;
 #  - otherwise a buffer on the net (BUFx12f), which adds one.
+# A net with too few loads to split is left as it is, since its slew needs repeaters along the
+# wire. A pin over the target may be a port of the block, named alone.
 # Only the new cells are legalized, every other cell held in place. The wires of the split
 # nets, and of the signal nets that the routing violations left in 5_route_eco_drc.rpt name,
 # are removed and routed again, globally and then by the detailed router, which passes over
@@ -35,7 +37,7 @@ set block [ord::get_db_block]
 set target [expr {[info exists ::env(ECO_SLEW_TARGET)] ? $::env(ECO_SLEW_TARGET) : 288.0}]
 set group_size [expr {[info exists ::env(ECO_SLEW_GROUP)] ? $::env(ECO_SLEW_GROUP) : 25}]
 set iterations [expr {[info exists ::env(ECO_ITERATIONS)] ? $::env(ECO_ITERATIONS) : 8}]
-set buffer_cell BUFx12f_ASAP7_75t_L
+set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 
 # Pins over a slew limit, read from report_check_types; every line of its table must parse.
 proc slew_violators {} {
@@ -68,8 +70,24 @@ proc slew_violators {} {
 set_max_transition $target [current_design]
 set nets {}
 foreach pin [slew_violators] {
-    set net [get_nets -of_objects [get_pins $pin]]
-    set name [get_property $net name]
+    # a port of the block is reported by its name alone
+    set object [get_pins -quiet $pin]
+    if {[llength $object] == 1} {
+        # the database keeps a bus bit's brackets escaped
+        set name [get_property [get_nets -of_objects $object] name]
+        if {[$block findNet $name] eq "NULL"} {
+            set name [string map {[ \\[ ] \\]} $name]
+        }
+        if {[$block findNet $name] eq "NULL"} {
+            utl::error FLW 982 "eco_slew: no net $name in the database"
+        }
+    } else {
+        set bterm [[ord::get_db_block] findBTerm $pin]
+        if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+            utl::error FLW 979 "eco_slew: no pin, or port with a net, named $pin"
+        }
+        set name [[$bterm getNet] getName]
+    }
     if {$name ni $nets} {
         lappend nets $name
     }
@@ -116,6 +134,7 @@ proc centre {group} {
 
 set touched {}
 set new_insts {}
+set references [dict create]
 set serial 0
 foreach name $nets {
     set net [$block findNet $name]
@@ -199,23 +218,38 @@ foreach name $nets {
             }
             lappend touched [$input_net getName]
         } else {
-            set pins {}
+            # a buffer on the net for the group
+            set inst [odb::dbInst_create $block $buffer_master "eco_slew_$serial"]
+            set new_net [odb::dbNet_create $block "eco_slew_net_$serial"]
+            [$inst findITerm A] connect $net
+            [$inst findITerm Y] connect $new_net
             foreach load $group {
                 set iterm [lindex $load 0]
-                set path [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-                lappend pins [get_pins [string map {[ \\[ ] \\] * \\* ? \\?} $path]]
+                $iterm disconnect
+                $iterm connect $new_net
             }
-            insert_buffer -buffer_cell $buffer_cell -net [get_nets $name] -load_pins $pins \
-                -buffer_name eco_slew_$serial -net_name eco_slew_net_$serial
-            set inst [$block findInst eco_slew_$serial]
-            if {$inst eq "NULL"} {
-                utl::error FLW 973 "eco_slew: insert_buffer made no eco_slew_$serial"
-            }
-            set new_net [[$inst findITerm Y] getNet]
         }
         $inst setLocation $cx $cy
         $inst setPlacementStatus PLACED
         lappend new_insts $inst
+        set reference NULL
+        set candidates [list]
+        if {$driver ne "NULL"} {
+            lappend candidates [$driver getInst]
+        }
+        foreach load $group {
+            lappend candidates [[lindex $load 0] getInst]
+        }
+        foreach candidate $candidates {
+            if {[[$candidate getMaster] getType] eq "CORE"} {
+                set reference $candidate
+                break
+            }
+        }
+        if {$reference eq "NULL"} {
+            utl::error FLW 983 "eco_slew: no standard cell on $name to take supplies from"
+        }
+        dict set references [$inst getName] $reference
         lappend touched [$new_net getName]
         puts "eco_slew: $name: [llength $group] loads to [$inst getName] ([[$inst getMaster] getName]) at\
             [expr {$cx / 1000.0}] [expr {$cy / 1000.0}]"
@@ -239,23 +273,35 @@ if {[llength $touched] == 0 && [llength $drc_nets] == 0} {
     exit
 }
 
-# supplies of the new cells
-set supplies [dict create]
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-        dict lappend supplies [$net getSigType] $net
-    }
-}
-foreach type {POWER GROUND} {
-    if {![dict exists $supplies $type] || [llength [dict get $supplies $type]] != 1} {
-        utl::error FLW 978 "eco_slew: the block needs one $type net"
-    }
-}
-foreach inst $new_insts {
+# The supplies of each new cell are those of a standard cell on its net (its driver, else a
+# load), since a block can hold more than one supply, as the top with its lane rail does. Where
+# that cell's supply pins are not joined in the database, the block's own connection rules
+# (global_connect) join the new cell's, and every new cell must end with both.
+proc supply_nets {inst} {
+    set nets [dict create]
     foreach iterm [$inst getITerms] {
         set type [[$iterm getMTerm] getSigType]
-        if {$type in {POWER GROUND}} {
-            $iterm connect [dict get $supplies $type]
+        if {$type in {POWER GROUND} && [$iterm getNet] ne "NULL"} {
+            dict set nets $type [$iterm getNet]
+        }
+    }
+    return $nets
+}
+foreach inst $new_insts {
+    set nets [supply_nets [dict get $references [$inst getName]]]
+    foreach iterm [$inst getITerms] {
+        set type [[$iterm getMTerm] getSigType]
+        if {$type in {POWER GROUND} && [dict exists $nets $type]} {
+            $iterm connect [dict get $nets $type]
+        }
+    }
+}
+global_connect
+foreach inst $new_insts {
+    set nets [supply_nets $inst]
+    foreach type {POWER GROUND} {
+        if {![dict exists $nets $type]} {
+            utl::error FLW 978 "eco_slew: [$inst getName] has no $type net"
         }
     }
 }
