@@ -341,3 +341,44 @@ net, else the block's connection rules). It then found 400 nets with a pin over 
 of them (one load each, mostly the `in_data` links to the lanes, which need repeaters instead), and
 made 188 cells, which legalization moved by up to 59.9 um (7,212 um in all), since many group centres
 fall over the lanes and SRAMs.
+
+Global routing with the port buffer fix and a slew margin
+---------------------------------------------------------
+
+The tree database of run 1fc4f302 was routed globally again (``make top-grt``, 62 minutes), with
+``port_buffers.tcl`` giving each buffered port a buffer that drives the port alone (checked on the
+result: the buffers of `scan_out[8]` to `scan_out[10]` each drive one pin, their port) and with
+``SLEW_MARGIN = 25`` in the top's settings, so that the flow's repair on the global routes aims at
+75% of the slew limit. The first global route ended without overflow (786,118 um, 26.89% of the
+resources). The repair found 548 slew misses against the lowered target and inserted 642 buffers
+in 437 nets (20.5 minutes, against 9 minutes and 266 buffers without the margin). Its setup repair
+ended at +0.07 ps by its own count, with both corners in one session, and its hold repair at
+-8.5 ps against its 10 ps margin. The database has 52,033 instances, 4,319 of them hold buffers.
+
+Read again one corner at a time, with parasitics from the global routes (a session with the slow
+corner's Liberty alone, then one with the fast corner's):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - setup WNS, TNS
+     - hold WNS
+     - pins over the slew limit
+   * - SS
+     - -23.7 ps, -237.5 ps
+     - +10.6 ps
+     - 5 (worst 333.3 ps, at the input of a long-wire buffer in ``g_lane[0].u_clamp``)
+   * - FF
+     - +156.3 ps
+     - -5.2 ps
+     - 4
+
+The worst setup path runs from the input `s_axis_tvalid` (budget 500 ps after the registers' mean
+clock arrival, 642.4 ps) through ten gates into ``u_ingest/s_axis_tready``, clocked at 409.9 ps,
+232 ps before that mean; the staging SRAMs' chip enables follow at -22.0 and -21.0 ps. These
+endpoints sit on the early side of the top's tree, and most cells on the input path are RVT or LVT,
+which the threshold-voltage swaps on the routed database can take faster. The hold miss is a scan
+shift hop into ``u_ingest/g_link[2].u_link/head[97]`` (SI) from ``u_apb/u_request_sync/q``, with
+three hold buffers on it already. Detailed routing was started on this database on fourteen
+threads.

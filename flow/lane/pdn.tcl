@@ -7,11 +7,13 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Rails on M1 and M2, straps on M5 and M6. The M6 straps are the lane's supply pins, which
-# the top joins from M7.
+# the top joins from M7. The M5 straps come every 2.16 um: at 5.4 um, sign-off's static drop
+# on lane run 437cea2a peaked at 0.41% (VDD) and 0.38% (VSS) against 0.3%, at clock buffers
+# 2 to 2.5 um along the thin rails from the nearest strap (runs/lane_ir.rst).
 define_pdn_grid -name lane -voltage_domains CORE -pins M6
 add_pdn_stripe -grid lane -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid lane -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid lane -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid lane -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.3
 add_pdn_stripe -grid lane -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid lane -layers {M1 M2}
 add_pdn_connect -grid lane -layers {M2 M5}

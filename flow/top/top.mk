@@ -86,9 +86,10 @@ top-grt: | $(TOP_RESULTS)/4_cts.odb
 # Detailed routing stops after TOP_DROUTE_ITERATIONS iterations and keeps its database as
 # 5_2_route_drt.odb. The scripted repair of the violations left (eco_route.tcl) restarts
 # from it and saves 5_2_route_eco.odb, which the slew repair then reads. The router takes
-# twelve threads, pinned, with the machine to itself: its first iteration took 89 minutes on
-# eight beside the lane's router, and 45 minutes on twelve.
-TOP_ROUTE_THREADS ?= 12
+# fourteen threads, pinned, with the machine to itself: its first iteration took 89 minutes
+# on eight beside the lane's router and 45 minutes on twelve, and the whole routing 6 h 19 min
+# on twelve (run 1fc4f302, peak 25 GB).
+TOP_ROUTE_THREADS ?= 14
 TOP_DROUTE_ITERATIONS ?= 8
 top-droute: | $(TOP_RESULTS)/5_1_grt.odb
 	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) DETAILED_ROUTE_END_ITERATION=$(TOP_DROUTE_ITERATIONS) \

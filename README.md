@@ -22,18 +22,23 @@ violations routed again, to no violation) its whole `signoff run` with `--record
 leaves one check open, the static IR drop (0.41% on VDD and 0.38% on VSS against the lane's 0.3%
 share), a signoff/pending row. Every other check passes, among them routing, electrical slew, slack at
 every corner and mode (+7.85 ps setup at SS and +3.30 ps hold at FF), DRC, LVS, equivalence, the RTL
-comparison, gate-level simulation, structure, coverage and the lane-level mutants (90%).
+comparison, gate-level simulation, structure, coverage and the lane-level mutants (90%). The drop
+comes from the thin rails between M5 straps 5.4 um apart, at single clock buffers; `flow/lane/pdn.tcl`
+now puts those straps 2.16 um apart, which an analysis of the routed lane with its grid made again put
+at 0.18% and 0.23% (runs/lane_ir.rst). The lane of record was built with the 5.4 um grid, and no lane
+has yet been placed or routed with the new one.
 
 The top (run 1fc4f302, the frozen top RTL, tree rebuilt with the scan order fix of commit 197fb42 on
-the views of lane run 437cea2a) routed globally without overflow (-28.7 ps setup at two staging SRAM
-chip enables, +7.3 ps hold). Its detailed routing, on twelve threads with the machine nearly to
-itself, went from 25,774 violations after iteration 0 to 30 after its last, in 6 h 19 min. Its routed
-database reads -107.5 ps setup and -31.5 ps hold: the logic that the last flops of scan chains 8 and
-10 drive was reached through their port buffers at the die's edge, since `port_buffers.tcl` gave each buffer
-every load of the port's net. The hook now gives the buffer the port alone (checked on the tree
-database, runs/top_routing.rst), which takes the top's global and detailed routing again, so the top has
-no GDS and no whole `signoff run` yet, and `make signoff` has not run end to end. 496 pins of the
-routed top were over the slew limit, many of them on single-load links to the lanes (`in_data`), which need repeaters.
+the views of lane run 437cea2a) was routed in detail once, on twelve threads in 6 h 19 min, to 30
+violations, and read -107.5 ps setup: the logic that the last flops of scan chains 8 and 10 drive was
+reached through their port buffers at the die's edge, and 496 pins were over the slew limit on the
+extracted wires, many of them on single-load links to the lanes (`in_data`). `port_buffers.tcl` now
+gives each buffer its port alone, and the flow's repair on the global routes aims at 75% of the slew
+limit (`SLEW_MARGIN`). Routed globally again with both (runs/top_routing.rst), the tree has no overflow
+and reads, one corner at a time, -23.7 ps setup at SS (the input `s_axis_tvalid` into a register
+clocked 232 ps before the registers' mean) and -5.2 ps hold at FF, with 5 pins over the slew limit.
+Its detailed routing, on fourteen threads, was under way when these figures were written, so the top
+has no GDS and no whole `signoff run` yet, and `make signoff` has not run end to end.
 The project's four-state reset and power-down simulations had found a fault on an earlier tree
 database of the top: its scan re-chaining had moved the read path of `apb_prdata[4]` along with the
 end of scan chain 10 (`ID` read 0x56545821); `scan_order.tcl` is fixed at both levels (commit
@@ -66,14 +71,14 @@ Each figure comes from the run or commit named in its last column.
 | top WNS at placement, SS | no worse than -55 ps | +54.1 ps | top 1fc4f302 |
 | top WNS and hold after the tree, SS | 0 at sign-off | +9.0 ps, hold +10.0 ps, on the views of the final lane 437cea2a, tree rebuilt with the scan order fix | top 1fc4f302 |
 | global routing overflow, lane | 0 | 0 | lane cf80a464, lane 437cea2a |
-| global routing overflow, top | 0 | 0 (tree rebuilt with the scan order fix: setup -28.7 ps at two staging SRAM enables, hold +7.3 ps) | top 1fc4f302 |
+| global routing overflow, top | 0 | 0 (with the port buffer fix and the 25% slew margin, read one corner at a time: setup -23.7 ps at SS, hold -5.2 ps at FF, 5 pins over the slew limit) | top 1fc4f302, global routing again |
 | detailed routing violations, lane | 0 | 0 after the slew repair's routing (3 M3 spacings to supply via stacks before it); sign-off routing, DRC and LVS pass | lane 437cea2a, slew repair of commit 93c2cbb |
 | slew at every pin, lane | at most 0.32 ns | none over at SS, TT and FF after the slew repair (41, 29 and 56 over before it) | lane 437cea2a, slew repair of commit 93c2cbb |
-| detailed routing, top | finished | finished with 30 violations after nine iterations (25,774 after iteration 0), 6 h 19 min on twelve threads; setup -107.5 ps and hold -31.5 ps read on the routed database | top 1fc4f302, tree rebuilt |
+| detailed routing, top | finished | before the port buffer fix: finished with 30 violations after nine iterations (25,774 after iteration 0), 6 h 19 min on twelve threads, setup -107.5 ps and hold -31.5 ps read on the routed database; after it: under way | top 1fc4f302, tree rebuilt |
 | lane utilization and aspect | 54%, at most 1.6:1 | core fixed at 105.30 x 163.35 um (1.55:1), 59% by the final stage | lane 437cea2a |
 | channels between lanes | at most 12 um | 11.77 and 11.88 um | top 1fc4f302 |
 | SLVT share | at most 25% a level | lane 16.55% (scripts/signoff/slvt_share.py), top 10.3% after the tree | lane 437cea2a after the slew repair, top 1fc4f302 |
-| static IR drop at the workload's power | 2.1% top, 0.3% lane | lane 0.41% VDD and 0.38% VSS at sign-off; top early estimate on VSS 2.07% | lane 437cea2a, top run 4 |
+| static IR drop at the workload's power | 2.1% top, 0.3% lane | lane 0.41% VDD and 0.38% VSS at sign-off (estimated 0.18% and 0.23% with the M5 straps 2.16 um apart, not yet built); top early estimate on VSS 2.07% | lane 437cea2a, runs/lane_ir.rst, top run 4 |
 
 Runs and their records are in runs/, with runs/README.md as the table. All timing rests on typical-only
 SRAM views and is an estimate.

@@ -4,7 +4,7 @@ Each row is a run that decided something. Runs are named by the first digits of 
 checksum, and the first top runs by their number in runs/top_placement.rst. Timing is at the SS corner with
 scan flops, clock gates, OCV derates and 35 ps setup uncertainty. Placement rows use ideal clocks and
 parasitics estimated from placement, and routing rows the built tree and parasitics estimated from global
-routing. Every figure rests on typical-only SRAM views and is an estimate. Lane runs cf80a464 and 437cea2a have finished detailed routing, and top run 1fc4f302 is in its last iterations.
+routing. Every figure rests on typical-only SRAM views and is an estimate. Lane runs cf80a464 and 437cea2a have finished detailed routing; top run 1fc4f302's rebuilt tree finished it once and is being routed again after the port buffer fix.
 
 | level | run | stage reached | WNS (ps) | TNS (ps) | hold (ps) | overflow | DRC | cells | area (um2) | record |
 |---|---|---|---|---|---|---|---|---|---|---|
@@ -29,6 +29,7 @@ routing. Every figure rests on typical-only SRAM views and is an estimate. Lane 
 | lane | 437cea2a, slew repair | GDS after the slew repair on the routed database (9 driver copies, 4 nets and 3 violations' nets routed again) and a whole sign-off run with --record (26 checks pass; ir open) | -6.4 routed again, +7.85 after the swaps | 0 final | +3.30 FF final | 0 | 0 by the router; sign-off routing, DRC and LVS pass | 54,391 final | 8,616 um2 cells, 59% of the core | lane_routing.rst |
 | top | 222674a0 | clock tree; global routing stopped with 34 to 68 gcells over | +72.4 placed, +2.2 after the tree | 0 | +10.0 | 34 to 68 gcells | not run | 43,850 after the tree | 7,581 um2 cells | top_routing.rst |
 | top | 1fc4f302 | global routing; detailed routing stopped in iteration 1; tree built again after a scan fault | +54.1 placed, +9.0 after the tree, +1.8 routed globally | 0 | +10.0 | 0 (1,722 gcells with the staging SRAMs low, reverted) | 26,497 after iteration 0 | 53,007 at global routing | 8,084 um2 cells | top_routing.rst |
+| top | 1fc4f302, rebuilt tree | detailed routing finished (30 violations, 6 h 19 min); routed setup -107.5 through the scan port buffers; then global routing again with the port buffer fix and a 25% slew margin, detailed routing under way | -28.7 routed globally, -107.5 routed; -23.7 routed globally again, one corner a session | -237.5 routed globally again | -31.5 routed (both corners in a session); -5.2 FF routed globally again | 0 | 30 | 52,033 at global routing again | | top_routing.rst |
 
 Top runs 3 to 5 read a lane LEF written from the lane's placed database and a Liberty view of the lane's
 port budgets, both in the build folder, so their slack leaves out paths inside the lanes.
