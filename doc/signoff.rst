@@ -32,7 +32,9 @@ You will find one log for each part, and a summary of every part's verdict, time
        driver for its far loads, a copy of a buffer driver where it has one, legalizes only the new
        cells, and routes those nets, and the nets that routing violations name, again. The timing
        repair only swaps cells between the R, L and SL flavours, which share their size and pins, so
-       no wire changes
+       no wire changes. It times one corner a session, as sign-off does: setup and slew at SS, then
+       hold at FF with the setup room that the SS session wrote, then a check at SS that undoes the
+       slower swaps on setup paths below the margin
    * - `lane-abstract`
      - the lane's LEF and Liberty views, one corner a session, with its netlist and SPEF
    * - `top-place`, `top-cts`, `top-route`, `top-final`

@@ -382,3 +382,28 @@ which the threshold-voltage swaps on the routed database can take faster. The ho
 shift hop into ``u_ingest/g_link[2].u_link/head[97]`` (SI) from ``u_apb/u_request_sync/q``, with
 three hold buffers on it already. Detailed routing was started on this database on fourteen
 threads.
+
+Port budgets with one corner a session
+--------------------------------------
+
+The flow's repair on the global routes ended at +0.07 ps, and the same database reads -23.7 ps with
+the slow corner alone. The port budgets follow the register that ``at_mean_arrival`` finds nearest
+the registers' mean clock arrival at every corner loaded. With both corners the flow's constraints
+took ``u_ingest/u_queue/g_port[1].block_count[0]`` (late arrival 617.5 ps at SS), and with the slow
+corner alone the register is ``u_apb/g_sync[1].stored[10]`` (642.4 ps; mean 554.3 ps midway
+between early and late), so every input path starts 24.9 ps later in the one-corner session, as in
+sign-off, which times one corner at a time. ``eco_timing.tcl`` now has steps that take one corner
+a session (setup and slew swaps at SS, which write every cell's setup slack; hold swaps at FF within
+that room, after undoing faster swaps that lie on failing hold paths; a check at SS that undoes
+slower swaps on failing setup paths; a reading at FF), and both levels' ``eco-timing`` stages use
+them. On lane run 437cea2a's routed database (a copy of its results) they gave +7.85 ps setup at SS
+(16 cells faster) and +3.28 ps hold at FF (30 cells slower, none undone), against +7.85 ps and
++3.30 ps by sign-off on the lane made with the one session. A step given the wrong corner stops
+(``FLW-0986``), as does the hold step without the setup step's files (``FLW-0987``); both were seen
+on that copy.
+
+The wrong in-session reading after the hold round on run 1fc4f302's routed database (-645.4 ps) is
+not the register that the budgets refer to being swapped: swapping that register
+(``u_apb/g_sync[1].stored[10]``) to RVT and back, with both corners loaded, left the worst setup
+slack at -107.5 ps. Its cause is still not known; the one-corner steps do not read a hold round's
+setup in the same session.

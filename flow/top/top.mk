@@ -118,11 +118,21 @@ top-eco-slew:
 	env ECO_SDC=$(CURDIR)/flow/top/flow.sdc ECO_SLEW_VIOLATIONS=$(TOP_SLEW_VIOLATIONS) \
 		$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_slew.tcl RUN_LOG_NAME_STEM=5_2_route_slew
 
+# The top's swaps run one corner a session (steps setup, hold, check and report of
+# eco_timing.tcl), as sign-off times it: with both corners in one session, the port budgets
+# took a register clocked 25 ps earlier at SS than sign-off's, and the top's input paths read
+# that much better than sign-off reads them.
 top-eco-timing:
 	env ECO_SDC=$(CURDIR)/flow/top/flow.sdc ECO_STEP=extract $(TOP_ORFS) run \
 		RUN_SCRIPT=$(CURDIR)/flow/common/eco_timing.tcl RUN_LOG_NAME_STEM=5_2_route_extract
-	env ECO_SDC=$(CURDIR)/flow/top/flow.sdc ECO_STEP=swap $(TOP_ORFS) run \
+	env ECO_SDC=$(CURDIR)/flow/top/flow.sdc ECO_STEP=setup $(TOP_ORFS) CORNERS=slow run \
+		RUN_SCRIPT=$(CURDIR)/flow/common/eco_timing.tcl RUN_LOG_NAME_STEM=5_2_route_timing_setup
+	env ECO_SDC=$(CURDIR)/flow/top/flow.sdc ECO_STEP=hold $(TOP_ORFS) CORNERS=fast run \
+		RUN_SCRIPT=$(CURDIR)/flow/common/eco_timing.tcl RUN_LOG_NAME_STEM=5_2_route_timing_hold
+	env ECO_SDC=$(CURDIR)/flow/top/flow.sdc ECO_STEP=check $(TOP_ORFS) CORNERS=slow run \
 		RUN_SCRIPT=$(CURDIR)/flow/common/eco_timing.tcl RUN_LOG_NAME_STEM=5_2_route_timing
+	env ECO_SDC=$(CURDIR)/flow/top/flow.sdc ECO_STEP=report $(TOP_ORFS) CORNERS=fast run \
+		RUN_SCRIPT=$(CURDIR)/flow/common/eco_timing.tcl RUN_LOG_NAME_STEM=5_2_route_timing_fast
 
 top-fill:
 	$(TOP_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
