@@ -37,8 +37,13 @@ gives each buffer its port alone, and the flow's repair on the global routes aim
 limit (`SLEW_MARGIN`). Routed globally again with both (runs/top_routing.rst), the tree has no overflow
 and reads, one corner at a time, -23.7 ps setup at SS (the input `s_axis_tvalid` into a register
 clocked 232 ps before the registers' mean) and -5.2 ps hold at FF, with 5 pins over the slew limit.
-Its detailed routing, on fourteen threads, was under way when these figures were written, so the top
-has no GDS and no whole `signoff run` yet, and `make signoff` has not run end to end.
+The flow's own repair had read +0.07 ps there with both corners in one session, since the port
+budgets then refer to a register clocked 24.9 ps earlier at SS than the one that sign-off's
+one-corner timing takes; the timing swaps on the routed database (`eco_timing.tcl`) now run one
+corner a session at both levels (on a copy of lane 437cea2a's routed database: +7.85 ps setup,
++3.28 ps hold, as before). Its detailed routing, on fourteen threads, was under way when these
+figures were written, so the top has no GDS and no whole `signoff run` yet, and `make signoff` has
+not run end to end.
 The project's four-state reset and power-down simulations had found a fault on an earlier tree
 database of the top: its scan re-chaining had moved the read path of `apb_prdata[4]` along with the
 end of scan chain 10 (`ID` read 0x56545821); `scan_order.tcl` is fixed at both levels (commit
