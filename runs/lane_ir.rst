@@ -58,3 +58,38 @@ a quarter of the limit in hand on both nets with 2.5 times the straps of run 437
 30% of its global routing resources in run 437cea2a, and M6 less than 2%. Each added strap brings a
 via stack from M2 to M5 at every rail it crosses, so the lane's detailed routing, on M3 above all,
 has yet to be seen with this grid: no lane has been placed or routed with it.
+
+The lane on the new grid
+------------------------
+
+The lane's synthesized netlist of run 437cea2a (the same checksum) was placed again with the M5
+straps 2.16 um apart, in a build folder of its own, and taken through its clock tree and global
+routing (``make lane-synth lane-place lane-cts lane-grt``, at the lowest priority beside the top's
+detailed routing):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - M5 straps 5.4 um apart (run 437cea2a)
+     - M5 straps 2.16 um apart
+   * - clock tree, setup and hold by the flow
+     - +0.1 ps, +6.0 ps
+     - +0.25 ps, +6.02 ps (775 hold buffers)
+   * - global routing, overflow and wirelength
+     - 0, 502,321 um
+     - 0, 510,576 um
+   * - global routing, M3 and M5 usage
+     - 58.26% and 30.30%
+     - 61.47% and 34.69%
+   * - after the repair on the global routes, setup and hold by the flow
+     - +0.4 ps, +6.0 ps
+     - +2.0 ps, +6.06 ps
+   * - instances at global routing
+     - 56,730
+     - 57,364
+
+The added straps cost M3 and M5 3 to 4 points of their resources, and global routing still ends
+without overflow. Detailed routing, the repairs on the routed database, GDS and sign-off of this lane
+are still to run; the top is routed on the views of run 437cea2a, whose outline, pins and LEF
+obstructions the grid does not change.

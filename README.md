@@ -25,8 +25,9 @@ every corner and mode (+7.85 ps setup at SS and +3.30 ps hold at FF), DRC, LVS, 
 comparison, gate-level simulation, structure, coverage and the lane-level mutants (90%). The drop
 comes from the thin rails between M5 straps 5.4 um apart, at single clock buffers; `flow/lane/pdn.tcl`
 now puts those straps 2.16 um apart, which an analysis of the routed lane with its grid made again put
-at 0.18% and 0.23% (runs/lane_ir.rst). The lane of record was built with the 5.4 um grid, and no lane
-has yet been placed or routed with the new one.
+at 0.18% and 0.23% (runs/lane_ir.rst). The lane of record was built with the 5.4 um grid; its netlist,
+placed again with the new one, has reached global routing without overflow and is not yet routed in
+detail.
 
 The top (run 1fc4f302, the frozen top RTL, tree rebuilt with the scan order fix of commit 197fb42 on
 the views of lane run 437cea2a) was routed in detail once, on twelve threads in 6 h 19 min, to 30
@@ -83,7 +84,7 @@ Each figure comes from the run or commit named in its last column.
 | lane utilization and aspect | 54%, at most 1.6:1 | core fixed at 105.30 x 163.35 um (1.55:1), 59% by the final stage | lane 437cea2a |
 | channels between lanes | at most 12 um | 11.77 and 11.88 um | top 1fc4f302 |
 | SLVT share | at most 25% a level | lane 16.55% (scripts/signoff/slvt_share.py), top 10.3% after the tree | lane 437cea2a after the slew repair, top 1fc4f302 |
-| static IR drop at the workload's power | 2.1% top, 0.3% lane | lane 0.41% VDD and 0.38% VSS at sign-off (estimated 0.18% and 0.23% with the M5 straps 2.16 um apart, not yet built); top early estimate on VSS 2.07% | lane 437cea2a, runs/lane_ir.rst, top run 4 |
+| static IR drop at the workload's power | 2.1% top, 0.3% lane | lane 0.41% VDD and 0.38% VSS at sign-off (estimated 0.18% and 0.23% with the M5 straps 2.16 um apart, placed and routed globally, not yet in detail); top early estimate on VSS 2.07% | lane 437cea2a, runs/lane_ir.rst, top run 4 |
 
 Runs and their records are in runs/, with runs/README.md as the table. All timing rests on typical-only
 SRAM views and is an estimate.

@@ -27,6 +27,7 @@ routing. Every figure rests on typical-only SRAM views and is an estimate. Lane 
 | lane | cf80a464 | GDS and a whole sign-off run (18 checks pass, 10 fail, signoff/pending) | -21.8 placed, +0.2 after the tree, +3.9 final | 0 final | +8.2 SS, +2.6 FF final | 0 | 14 by the router; sign-off routing 13 and one LVS short, sign-off DRC passes | 54,731 final | 10,206 um2, 59% of the core | lane_routing.rst |
 | lane | 437cea2a | GDS and a whole sign-off run with --record (24 checks pass; routing, ir, electrical open) | -7.6 placed (first floorplan), +0.1 after the tree, +0.4 routed globally, -15.7 routed, +8.6 after the swaps | 0 final | +6.0 routed globally, +3.3 FF final | 0 | 3 by the router, in sign-off routing; sign-off DRC and LVS pass | 54,382 final | 8,613 um2 cells, 59% of the core | lane_routing.rst |
 | lane | 437cea2a, slew repair | GDS after the slew repair on the routed database (9 driver copies, 4 nets and 3 violations' nets routed again) and a whole sign-off run with --record (26 checks pass; ir open) | -6.4 routed again, +7.85 after the swaps | 0 final | +3.30 FF final | 0 | 0 by the router; sign-off routing, DRC and LVS pass | 54,391 final | 8,616 um2 cells, 59% of the core | lane_routing.rst |
+| lane | 437cea2a, M5 straps 2.16 um apart | global routing, in a build folder of its own | +0.25 after the tree, +2.0 routed globally (flow's reading) | | +6.02 after the tree, +6.06 routed globally | 0 | not routed | 57,364 at global routing | | lane_ir.rst |
 | top | 222674a0 | clock tree; global routing stopped with 34 to 68 gcells over | +72.4 placed, +2.2 after the tree | 0 | +10.0 | 34 to 68 gcells | not run | 43,850 after the tree | 7,581 um2 cells | top_routing.rst |
 | top | 1fc4f302 | global routing; detailed routing stopped in iteration 1; tree built again after a scan fault | +54.1 placed, +9.0 after the tree, +1.8 routed globally | 0 | +10.0 | 0 (1,722 gcells with the staging SRAMs low, reverted) | 26,497 after iteration 0 | 53,007 at global routing | 8,084 um2 cells | top_routing.rst |
 | top | 1fc4f302, rebuilt tree | detailed routing finished (30 violations, 6 h 19 min); routed setup -107.5 through the scan port buffers; then global routing again with the port buffer fix and a 25% slew margin, detailed routing under way | -28.7 routed globally, -107.5 routed; -23.7 routed globally again, one corner a session | -237.5 routed globally again | -31.5 routed (both corners in a session); -5.2 FF routed globally again | 0 | 30 | 52,033 at global routing again | | top_routing.rst |
