@@ -106,6 +106,39 @@ output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
+# the write stream carries 32-byte aligned byte addresses
+[[allow]]
+what = "constant_output"
+names = ["wr_addr[0]", "wr_addr[1]", "wr_addr[2]", "wr_addr[3]", "wr_addr[4]"]
+reason = "wr_addr is the byte address of a 32-byte beat, so its five low bits are always 0"
+
+# clock-domain crossings: the power controller's inputs, the register interface's handshake
+# between apb_clk and core_clk, and the resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["pm_req", "pm_pgood"]
+reason = "the power controller's request and power-good are asynchronous, each into a two-flop synchronizer in u_power"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.request", "u_apb.core_ack", "u_apb.irq_level"]
+reason = "four-phase handshake of the register interface: the request (apb_clk), the acknowledge and the interrupt level (core_clk) each cross through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["apb_rst_n", "core_rst_n"]
+reason = "each reset is asserted asynchronously and released through a reset synchronizer in the domain that it resets"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.held_address", "u_apb.held_wdata", "u_apb.desc_write"]
+reason = "address, write data and direction are held in apb_clk while the request is up, and core_clk reads them only after the synchronized request (u_request_sync) starts the access"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.core_rdata", "u_apb.core_error"]
+reason = "read data and error are held in core_clk until the request falls, and apb_clk takes them into apb_prdata and apb_pslverr only after the synchronized acknowledge (u_ack_sync)"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/volute_rtx.sdc"]

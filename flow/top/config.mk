@@ -115,6 +115,9 @@ export SLEW_MARGIN = 25
 # for M8 and M9
 LANE_GDS ?= $(VOLUTE_ROOT)/build/lane/results/asap7/volute_lane/base/6_final.gds
 export ADDITIONAL_GDS = $(LANE_GDS)
+# The fakeram and fakeregfile views, the lane's included, have no layout, so the GDS merge
+# must allow them empty.
+export GDS_ALLOW_EMPTY = fake.*
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final.tcl
 export PWR_NETS_VOLTAGES = VDD 0.63 VDD_LANE 0.63
 
