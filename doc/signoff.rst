@@ -38,7 +38,17 @@ You will find one log for each part, and a summary of every part's verdict, time
    * - `lane-abstract`
      - the lane's LEF and Liberty views, one corner a session, with its netlist and SPEF
    * - `top-place`, `top-cts`, `top-route`, `top-final`
-     - the top flow to GDS on those views
+     - the top flow to GDS on those views. At the top, `top-route` runs a repair with buffering on the
+       routed database (``flow/common/eco_repair.tcl``) in place of the slew repair, since the top's
+       long nets came out much heavier once extracted than the global routes' estimate (setup -91.2 ps
+       against -23.7 ps at SS on run 1fc4f302). It loads both corners with the parasitics extracted
+       from the routed database, runs ``repair_design`` (20% below the slew and capacitance limits),
+       ``repair_timing`` for setup (5 ps) and for hold (5 ps), legalizes only the new and resized cells,
+       and routes again every net whose pins changed or whose cells moved, and the nets that routing
+       violations name. It first takes the lane's obstructions from the lane's LEF, because the
+       database keeps the lane master that the floorplan read, and routes again the nets whose wires
+       lie on what the new obstructions add. Because its port budgets follow both corners, the
+       one-corner swaps that follow judge the top's inputs as sign-off does
    * - `signoff-lane`, `signoff-rtx`
      - ``signoff run`` on ``signoff/volute_lane.toml`` and then on ``signoff/volute_rtx.toml``. The lane
        goes first, since the top's levels check reads the lane's run in ``build/signoff/volute_lane/``

@@ -107,16 +107,24 @@ top-eco:
 		cp $(TOP_RESULTS)/5_2_route_drt.odb $(TOP_RESULTS)/5_2_route_eco.odb; \
 		cp $(TOP_WORK)/reports/asap7/volute_rtx/base/5_route_drc.rpt $(TOP_WORK)/reports/asap7/volute_rtx/base/5_route_eco_drc.rpt; }
 
-# Slew repair and threshold-voltage swaps on the routed database, as at the lane. The slew
-# repair leaves the routing violations to sign-off here: any detailed routing of it passes
-# over every tile again, near an hour at the top, so it routes only when a net needs a
-# second driver.
-TOP_SLEW_VIOLATIONS ?= 0
+# Repair with buffering on the routed database (eco_repair.tcl), then threshold-voltage
+# swaps. Threshold-voltage swaps alone could not mend the top: on run 1fc4f302's routed
+# database the extracted wires read -91.2 ps of setup and 152 pins over the slew limit at SS,
+# against -23.7 ps and 11 pins on the global routes' estimate of the same database. The
+# repair loads both corners, buffers and resizes against the extracted wires, and routes the
+# nets that it changed, and those that the routing violations name, again. It first takes the
+# lane's obstructions from the lane's LEF, since the database keeps the lane master that the
+# floorplan read, and routes again the nets whose wires lie on what that adds. Its detailed
+# routing passes over every tile; it takes ten threads, pinned, beside a sign-off run.
+TOP_ECO_THREADS ?= 10
 top-eco-slew:
 	env ECO_SDC=$(CURDIR)/flow/top/flow.sdc ECO_STEP=extract ECO_INPUT=5_2_route_eco.odb \
 		$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_timing.tcl RUN_LOG_NAME_STEM=5_2_route_eco_extract
-	env ECO_SDC=$(CURDIR)/flow/top/flow.sdc ECO_SLEW_VIOLATIONS=$(TOP_SLEW_VIOLATIONS) \
-		$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_slew.tcl RUN_LOG_NAME_STEM=5_2_route_slew
+	env ECO_SDC=$(CURDIR)/flow/top/flow.sdc ECO_INPUT=5_2_route_eco.odb ECO_REPAIR_STEP=repair \
+		ECO_BLOCK_LEFS=$(TOP_LANE_VIEWS)/volute_lane.lef \
+		$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_repair.tcl RUN_LOG_NAME_STEM=5_2_route_repair
+	env ECO_REPAIR_STEP=route $(TOP_ORFS) NUM_CORES=$(TOP_ECO_THREADS) run \
+		RUN_SCRIPT=$(CURDIR)/flow/common/eco_repair.tcl RUN_LOG_NAME_STEM=5_2_route_repair_route
 
 # The top's swaps run one corner a session (steps setup, hold, check and report of
 # eco_timing.tcl), as sign-off times it: with both corners in one session, the port budgets
