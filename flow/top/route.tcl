@@ -24,3 +24,20 @@ set_global_routing_layer_adjustment M7 0.10
 set_routing_layers -clock M4-M8
 set_routing_layers -signal M2-M8
 set_global_routing_layer_adjustment M8 1.0
+
+# Time the global routes with M2 to M7 at 1.3 times the platform's resistance and 1.1 times its
+# capacitance, so that the repair here sees the long nets as extraction does. On run 1fc4f302's
+# routed top at SS, the platform's values read -23.7 ps (TNS -0.24 ns) against -91.2 ps
+# (TNS -10.5 ns) on the extracted wires, and these read -87.3 ps (TNS -11.0 ns).
+set wire_rc_source [open $::env(PLATFORM_DIR)/setRC.tcl]
+set wire_rc_layers 0
+foreach line [split [read $wire_rc_source] "\n"] {
+    if {[regexp {^set_layer_rc -layer (M[2-7]) -resistance (\S+) -capacitance (\S+)} $line -> layer resistance capacitance]} {
+        set_layer_rc -layer $layer -resistance [expr {$resistance * 1.3}] -capacitance [expr {$capacitance * 1.1}]
+        incr wire_rc_layers
+    }
+}
+close $wire_rc_source
+if {$wire_rc_layers != 6} {
+    utl::error FLW 960 "route.tcl: found $wire_rc_layers of the six layers M2 to M7 in the platform's setRC.tcl"
+}
