@@ -407,3 +407,232 @@ not the register that the budgets refer to being swapped: swapping that register
 (``u_apb/g_sync[1].stored[10]``) to RVT and back, with both corners loaded, left the worst setup
 slack at -107.5 ps. Its cause is still not known; the one-corner steps do not read a hold round's
 setup in the same session.
+
+Detailed routing with the port buffer fix
+-----------------------------------------
+
+Detailed routing of those global routes (``make top-droute``, fourteen threads pinned, the machine to
+itself but for CI runs) took 5 h 38 min (48.0 CPU hours, peak 27.2 GB) and left 23 violations:
+
+.. list-table:: detailed routing of top run 1fc4f302 after the port buffer fix
+   :header-rows: 1
+
+   * - iteration
+     - violations after it
+     - time
+   * - 0
+     - 26,376
+     - 45 minutes
+   * - 1
+     - 5,932
+     - 74 minutes
+   * - 2
+     - 5,057
+     - 51 minutes
+   * - 3
+     - 667
+     - 46 minutes
+   * - 4
+     - 239
+     - 24 minutes
+   * - 5
+     - 115
+     - 18 minutes
+   * - 6
+     - 70
+     - 21 minutes
+   * - 7
+     - 37
+     - 33 minutes
+   * - 8
+     - 23
+     - 22 minutes
+
+.. code-block:: text
+
+   Viol/Layer          M2     M3     M4     M5
+   EOL                  2      0      0      0
+   Metal Spacing        1      5      2      6
+   Short                1      0      0      0
+   eolKeepOut           6      0      0      0
+   Total wire length = 680960 um.
+
+Read at SS alone on its extracted wires (``5_2_route_eco.spef``), the routed database is at -91.2 ps
+setup (TNS -10,508.6 ps), -6.7 ps hold, and 152 pins over the slew limit; read in the same way with
+the global routes' estimate of the same database, it is at -23.7 ps, +10.6 ps and 11 pins. The worst
+path runs from ``u_outbuf/w_key[4]`` into ``u_outbuf/g_count[14].stored[8]`` through buffers of 19
+to 50 loads:
+
+.. code-block:: text
+
+   Fanout    Cap   Slew  Delay   Time   Description
+       43   49.4   95.8   42.1  983.9 v u_outbuf/place8480/Y (BUFx5_ASAP7_75t_L)
+        3    2.4   31.2  198.7 1182.6 v u_outbuf/_12923_/Y (AND2x2_ASAP7_75t_R)
+       ...
+       19   22.1   39.3   38.9 1500.6 ^ place7916/Y (BUFx10_ASAP7_75t_L)
+       50   48.4   52.7   81.8 1582.5 ^ wire15357/Y (BUFx16f_ASAP7_75t_R)
+                  163.7   52.9 1635.3 ^ u_outbuf/g_count[14].stored[8]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+                             -91.2   slack (VIOLATED)
+
+Most of the AND2's 198.7 ps is the wire from ``place8480`` to its input. On a sample of the routed
+nets (those of this path's drivers and every fiftieth signal net), the extracted wire capacitance
+is up to a third above the global routes' estimate on long nets (29.0 against 22.0 fF on
+``place8480``'s net, 46.7 against 34.6 fF on another), and about equal on short ones, so the
+estimate that every repair before detailed routing works from is light on exactly the long,
+heavily loaded nets.
+
+Threshold-voltage swaps alone, and a first sign-off of the top
+----------------------------------------------------------------
+
+A copy of the build folder (``top-p1``) took the routed database through the threshold-voltage swaps
+alone (``make top-eco-timing``, one corner a session), fill and the final stage, without any repair
+with buffering. The swaps took 228 cells one flavour faster at SS and 82 one flavour slower at FF.
+By the flow's own reading, setup went from -91.2 ps to +1.57 ps at SS, and hold stayed at -32.2 ps
+at FF with 26 paths below the 3 ps margin that no swap could mend. 113 pins stayed over the slew
+limit at SS.
+
+The final stage stopped twice before it wrote a GDS. The final report removes every routing
+obstruction before it writes the DEF, and stopped (``ODB-1111``) at the obstructions that the
+database makes itself over the L's notch (x 229.1 to 349.1 um, y 59.9 to 404.5 um, every layer),
+which may not be removed. ``final.tcl`` now leaves those in place. The GDS merge then stopped at the
+lane's `fakeregfile_128x64`, which has no layout, and the top now allows the fake memories to stay
+empty, as the lane does.
+
+`signoff` was started on that layout three times. The first run was killed by the machine's memory
+beside another build's detailed router, and the second was stopped by hand to give a repair run the
+memory. The third ran whole (``signoff run`` on a copy of ``signoff/volute_rtx.toml`` that names
+this folder's files, 93 minutes), the first whole sign-off run of the top, on the views and GDS of
+lane run 437cea2a after its slew repair::
+
+   SIGNOFF FAIL volute_rtx (not signed off): 20 passed; failed: rtl, macros, routing, drc, lvs,
+   slack, clocks, electrical, record; open: levels; not applicable: frozen, antenna, rebuilt, faults
+
+.. list-table:: whole sign-off of the top with the swaps alone (build folder top-p1)
+   :header-rows: 1
+
+   * - check
+     - result
+   * - lock, placement, size, structure, grid, design, equiv, bench, crossings, parasitics, corners,
+       coverage, gatesim, power, mutants, exceptions, constrained, sdc, goals
+     - pass. Power 208.7 mW at SS; mutants 86.7% of 30 and 90% of 20. Structure and crossings had
+       failed on the first run, on the five constant low bits of `wr_addr` and on crossings with no
+       entry, and pass with the entries now in ``signoff/volute_rtx.toml``
+   * - ir
+     - pass: 1.96% on VSS (at u_ingest's schema SRAM), 1.46% on VDD_LANE, 1.40% on VDD, against 2.1%
+   * - slack
+     - setup passes in every mode at every corner (+28.6 ps); hold fails, -32.2 ps at FF from
+       ``u_lane1/sts_block_end`` into ``u_merge/block_end_seen[1]`` (8 endpoints), -20.7 ps at TT and
+       -6.7 ps at SS from ``u_lane1/sts_error`` into ``u_merge/error_seen[1]``, and -0.7 ps in
+       `lanes_off` at FF
+   * - electrical
+     - 113 pins over the slew limit at SS (104 at FF), worst 544 ps at the inputs of long-wire buffers
+       in ``g_lane[0].u_clamp``
+   * - clocks
+     - port skew of core_clk: ``u_ingest/s0_keep_bits[26]`` is clocked 115 ps before the port
+       registers' mean at SS (limit 55.6 ps), and 332 of 668 port registers lie outside the limit
+   * - macros
+     - the lane's LEF differs from the lane master in the top's database on 12 obstructions, one on
+       each layer: the database keeps the lane master that the floorplan read from the views of lane
+       run cf80a464, whose obstructions end at x = 106.38 um, while the final lane's reach 106.625 um.
+       31 of the top's nets have wires on M2 to M6 in that 0.245 um strip along the lanes' east edges
+   * - lvs
+     - two shorts: ``in_data[201]`` to the inside of ``u_lane3`` (one of the 31 nets in the strip), and
+       ``u_outbuf/_06675_`` to ``word_data[228]`` on M2, one of the router's 23 violations
+   * - routing
+     - 21 markers: end-of-line keep-out and spacing on M2 in ``u_outbuf`` (9), one M2 short, five
+       M3 spacings between signal wires and VDD, and six M5 spacings between the `wr_addr` pins at the
+       south edge
+   * - drc
+     - 55 markers of V7.AUX.1 (V7 must be inside M7 and M8) around (190, 226) um, where the top's grid
+       crosses the channel between the lane rows; on 287 of 1,435 windows
+   * - rtl
+     - 1,191 registers' next states differ from the RTL and 2,970 are not matched, in ``u_merge``'s
+       beat stores and the staging SRAMs' inputs. 49 registers of the RTL (``u_outbuf.m_key[3:2]``,
+       ``d_slot[3:2]``, ``w_slot[3:2]``, ...) and 24 of the netlist (``u_ingest.u_queue`` stage
+       targets, as flattened bits of a packed array) have no partner, which breaks the comparison of
+       what they feed. Equivalence with the synthesized netlist and gate-level simulation pass
+   * - levels, record
+     - open: the lane's own run is OPEN on its drop; runs/signoff.csv has no top row yet (no run with
+       ``--record`` on the top of record)
+
+The project's own scripts ran on the same layout: the SLVT share is 11.18% (5,247 of 46,941 cells),
+utilization passes (lane 59.1%, the L 84.9% of which 45.3% is the top's logic, widest channel
+11.88 um), and the scan shift (11 chains, 55,368 flops), the four-state reset (3 of 3 orders) and the
+power-down simulation (473 of 473 lines) pass on its final netlist with the final lane's.
+
+Buffering repair on the routed top
+----------------------------------
+
+``eco_repair.tcl`` (the top's ``eco-slew`` stage) loads both corners with the parasitics extracted
+from the routed database and lets the resizer buffer, size and clone against them. On run
+1fc4f302's routed database it inserted 288 buffers for slew and load in 261 nets and 141 hold
+buffers, resized 35 cells and swapped pins on 3, and by its own reading (the changed nets as wires
+of no load) went from -91.2 ps setup, -32.2 ps hold and 152 pins over the slew limit to +5.1 ps,
++5.1 ps and none. Legalization moved the 483 new and resized cells (at most 82.9 um). It first took
+the lane master's obstructions from the lane's LEF and found 31 nets with wires in the added strip,
+the same count as a scan of the final DEF.
+
+Its detailed routing did not finish in three starts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - start
+     - nets routed again
+     - what happened
+   * - six threads, beside a lane's router and a sign-off run
+     - 996
+     - 10% of iteration 0 in 22 minutes; stopped by hand to add the lane's obstructions
+   * - ten threads
+     - 1,022
+     - 7,417 violations at 40% of iteration 0, then ``DRT-1231``: pin
+       ``u_ingest/u_queue/g_entry[8].stored_data[92]$_DFF_P_/D`` has no access point
+   * - ten threads, repair and routing in sessions of their own, the nets of the 692 cells beside
+       changed cells routed again too
+     - 2,212
+     - ``DRT-1231`` on the same pin after 55 minutes; the stage unrouted that flop's nets and
+       started again, and had 15,600 violations at 30% of iteration 0 when it was stopped by hand,
+       since it could not end in the session
+   
+So on this database the router's first iteration goes over every tile and leaves about as many
+violations as a fresh routing (10,707 at 40% of iteration 0 in the full routing), which puts the
+repair's routing near the full routing's five hours. The flop named by ``DRT-1231`` is not beside any
+changed cell; why it loses its access point is not known.
+
+Parasitics at global routing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The same routed database was timed at SS alone with parasitics estimated from its global routes,
+with the platform's resistance and capacitance of M2 to M7 scaled:
+
+.. list-table::
+   :header-rows: 1
+
+   * - resistance, capacitance
+     - setup WNS
+     - TNS
+     - pins over the slew limit
+   * - 1.0, 1.0 (platform)
+     - -23.7 ps
+     - -0.24 ns
+     - 5
+   * - 1.0, 1.15
+     - -58.6 ps
+     - -3.2 ns
+     - 26
+   * - 1.3, 1.1
+     - -87.3 ps
+     - -11.0 ns
+     - 88
+   * - 1.0, 1.3
+     - -121.3 ps
+     - -15.5 ns
+     - 74
+   * - extracted wires
+     - -91.2 ps
+     - -10.5 ns
+     - 152
+
+1.3 times the resistance and 1.1 times the capacitance come within 4 ps and 0.5 ns of extraction.
+``route.tcl`` now sets them for the top's global routing, so that the repair there sees its long
+nets as extraction does; no top has been routed globally with them yet.

@@ -4,7 +4,7 @@ Each row is a run that decided something. Runs are named by the first digits of 
 checksum, and the first top runs by their number in runs/top_placement.rst. Timing is at the SS corner with
 scan flops, clock gates, OCV derates and 35 ps setup uncertainty. Placement rows use ideal clocks and
 parasitics estimated from placement, and routing rows the built tree and parasitics estimated from global
-routing. Every figure rests on typical-only SRAM views and is an estimate. Lane runs cf80a464 and 437cea2a have finished detailed routing; top run 1fc4f302's rebuilt tree finished it once and is being routed again after the port buffer fix.
+routing. Every figure rests on typical-only SRAM views and is an estimate. Lane runs cf80a464 and 437cea2a have finished detailed routing. Top run 1fc4f302 finished it twice, the second time after the port buffer fix, and a copy of that routing went to GDS and a whole sign-off run with threshold-voltage swaps alone.
 
 | level | run | stage reached | WNS (ps) | TNS (ps) | hold (ps) | overflow | DRC | cells | area (um2) | record |
 |---|---|---|---|---|---|---|---|---|---|---|
@@ -31,12 +31,15 @@ routing. Every figure rests on typical-only SRAM views and is an estimate. Lane 
 | top | 222674a0 | clock tree; global routing stopped with 34 to 68 gcells over | +72.4 placed, +2.2 after the tree | 0 | +10.0 | 34 to 68 gcells | not run | 43,850 after the tree | 7,581 um2 cells | top_routing.rst |
 | top | 1fc4f302 | global routing; detailed routing stopped in iteration 1; tree built again after a scan fault | +54.1 placed, +9.0 after the tree, +1.8 routed globally | 0 | +10.0 | 0 (1,722 gcells with the staging SRAMs low, reverted) | 26,497 after iteration 0 | 53,007 at global routing | 8,084 um2 cells | top_routing.rst |
 | top | 1fc4f302, rebuilt tree | detailed routing finished (30 violations, 6 h 19 min); routed setup -107.5 through the scan port buffers; then global routing again with the port buffer fix and a 25% slew margin, detailed routing under way | -28.7 routed globally, -107.5 routed; -23.7 routed globally again, one corner a session | -237.5 routed globally again | -31.5 routed (both corners in a session); -5.2 FF routed globally again | 0 | 30 | 52,033 at global routing again | | top_routing.rst |
+| top | 1fc4f302, port buffer fix | detailed routing finished (23 violations, 5 h 38 min on fourteen threads); read at SS alone on the extracted wires | -91.2 routed (-23.7 on the global routes' estimate of the same database) | -10,509 routed | -6.7 SS routed | 0 | 23 | 52,033 | | top_routing.rst |
+| top | 1fc4f302, swaps alone (build folder top-p1) | GDS and the first whole sign-off run of the top: SIGNOFF FAIL, 20 checks pass; rtl, macros, routing, drc, lvs, slack (hold), clocks (port skew), electrical (slew) and record fail, levels open | +1.57 by the flow, +28.6 at sign-off | 0 | -32.2 FF at sign-off | 0 | 23 by the router; sign-off routing 21 markers, LVS 2 shorts, DRC 55 V7.AUX.1 | 52,033 | 7,936 um2 cells, IR 1.96% VSS | top_routing.rst |
+| top | 1fc4f302, buffering repair | repair on the routed database (429 buffers, 483 cells changed); its detailed routing stopped in iteration 0 twice (DRT-1231, then by hand) | +5.1 by the resizer | 0 by the resizer | +5.1 by the resizer | 0 | not routed | 52,465 | | top_routing.rst |
 
 Top runs 3 to 5 read a lane LEF written from the lane's placed database and a Liberty view of the lane's
 port budgets, both in the build folder, so their slack leaves out paths inside the lanes.
 
 The layout pictures are runs/volute_rtx_place.png (top run f8ae468f; grey: SRAMs, green: the four lanes,
-blue: logic, orange: flops), runs/volute_rtx_cts.png (top run 1fc4f302 after its tree),
+blue: logic, orange: flops), runs/volute_rtx_cts.png (top run 1fc4f302 after its tree), runs/volute_rtx_final.png (the final stage's routing view of top run 1fc4f302 with the swaps alone, build folder top-p1, reduced in size),
 runs/volute_lane_place.png (lane run b130d041) and runs/volute_lane_route.png
 (lane run cf80a464 at global routing), drawn by scripts/layout_png.py, and runs/volute_lane_final.png, the
 final stage's routing view of lane run 437cea2a after its slew repair, reduced in size. runs/signoff.csv holds the figures
