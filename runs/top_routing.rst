@@ -558,7 +558,19 @@ lane run 437cea2a after its slew repair::
 The project's own scripts ran on the same layout: the SLVT share is 11.18% (5,247 of 46,941 cells),
 utilization passes (lane 59.1%, the L 84.9% of which 45.3% is the top's logic, widest channel
 11.88 um), and the scan shift (11 chains, 55,368 flops), the four-state reset (3 of 3 orders) and the
-power-down simulation (473 of 473 lines) pass on its final netlist with the final lane's.
+power-down simulation (473 of 473 lines) pass on its final netlist with the final lane's. Flat timing
+of both netlists with sign-off's parasitics (``flat_timing.py``, 38 minutes) fails as sign-off does:
+
+.. code-block:: text
+
+   flat_timing: mode        corner  setup WNS        TNS   hold WNS        TNS  boundary setup  boundary hold  (ns)
+   flat_timing: func        FF         0.2051     0.0000    -0.0334    -0.0826          0.3927        -0.0334
+   flat_timing: func        SS         0.0078     0.0000    -0.0074    -0.0147          0.0413        -0.0074
+   flat_timing: lanes_off   FF         0.2051     0.0000    -0.0007    -0.0008          0.4889         0.0176
+   flat_timing: lanes_off   SS         0.0078     0.0000     0.0117     0.0000          0.0611         0.0946
+   flat_timing: scan_shift  FF         0.4680     0.0000    -0.0334    -0.0826          5.4543        -0.0334
+   flat_timing: scan_shift  SS         0.0844     0.0000    -0.0074    -0.0147          5.2537        -0.0074
+   FAIL flat_timing: setup WNS 0.0078 ns (func SS), hold WNS -0.0334 ns (func FF), limit 0 ns
 
 Buffering repair on the routed top
 ----------------------------------
@@ -597,7 +609,9 @@ Its detailed routing did not finish in three starts:
 So on this database the router's first iteration goes over every tile and leaves about as many
 violations as a fresh routing (10,707 at 40% of iteration 0 in the full routing), which puts the
 repair's routing near the full routing's five hours. The flop named by ``DRT-1231`` is not beside any
-changed cell; why it loses its access point is not known.
+changed cell: it, its neighbours (two hold buffers of the tree step and another flop, abutting) and
+its D net (``net11656``, ten D pins of the same bit, routed) are the same before and after the
+repair. Why the router finds no access point on it in a second routing is not known.
 
 Parasitics at global routing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

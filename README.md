@@ -6,7 +6,7 @@ partitions (`volute_lane`, instances `u_lane0` to `u_lane3`, on the switchable r
 lanes' 64-byte Arrow column lines onto a 256-bit write stream. Every block becomes one Arrow record batch.
 The host sets the block up over APB. The design has 24 SRAM macros (ASAP7 FakeRAM views).
 
-![top level after its clock tree (run 1fc4f302): four lanes in the long arm with the channels clear, the top's logic and SRAMs in the band](runs/volute_rtx_cts.png)
+![top level routed (run 1fc4f302 with the threshold-voltage swaps alone): four lanes in the long arm, the top's logic and SRAMs in the band](runs/volute_rtx_final.png)
 
 ## Status
 
@@ -30,28 +30,39 @@ placed again with the new one, has reached global routing without overflow and i
 detail.
 
 The top (run 1fc4f302, the frozen top RTL, tree rebuilt with the scan order fix of commit 197fb42 on
-the views of lane run 437cea2a) was routed in detail once, on twelve threads in 6 h 19 min, to 30
-violations, and read -107.5 ps setup: the logic that the last flops of scan chains 8 and 10 drive was
-reached through their port buffers at the die's edge, and 496 pins were over the slew limit on the
-extracted wires, many of them on single-load links to the lanes (`in_data`). `port_buffers.tcl` now
-gives each buffer its port alone, and the flow's repair on the global routes aims at 75% of the slew
-limit (`SLEW_MARGIN`). Routed globally again with both (runs/top_routing.rst), the tree has no overflow
-and reads, one corner at a time, -23.7 ps setup at SS (the input `s_axis_tvalid` into a register
-clocked 232 ps before the registers' mean) and -5.2 ps hold at FF, with 5 pins over the slew limit.
-The flow's own repair had read +0.07 ps there with both corners in one session, since the port
-budgets then refer to a register clocked 24.9 ps earlier at SS than the one that sign-off's
-one-corner timing takes; the timing swaps on the routed database (`eco_timing.tcl`) now run one
-corner a session at both levels (on a copy of lane 437cea2a's routed database: +7.85 ps setup,
-+3.28 ps hold, as before). Its detailed routing, on fourteen threads, was under way when these
-figures were written, so the top has no GDS and no whole `signoff run` yet, and `make signoff` has
-not run end to end.
+the views of lane run 437cea2a) was routed again in detail after the port buffer fix, on fourteen
+threads in 5 h 38 min, to 23 violations (runs/top_routing.rst). Read at SS on its extracted wires it
+missed setup by 91.2 ps, with 152 pins over the slew limit, where the global routes' estimate of the
+same database read -23.7 ps and 5 pins: the estimate is light on long, heavily loaded nets. A copy of
+that routing, taken through the one-corner threshold-voltage swaps, fill and GDS with the flow of
+commit 55548b1 (build folder top-p1), had the top's first whole `signoff run`: SIGNOFF FAIL, with 20 checks passing, among them
+setup at every corner and mode (+28.6 ps), the static drop (1.96% on VSS, 1.46% on VDD_LANE, 1.40%
+on VDD, against 2.1%), equivalence, gate-level simulation, structure, crossings, bench, coverage
+and the mutants. It fails hold (-32.2 ps at FF, lane status pins into `u_merge`), slew (113 pins,
+long-wire buffers in the lane 0 clamp), port skew (the ingest port registers are clocked 115 ps
+before the port registers' mean, against 55.6 ps), the lane's obstructions (the top's database
+kept the lane master of lane run cf80a464, 0.245 um short on the lanes' east edge, and one of the 31
+nets routed in that strip is shorted into lane 3 at LVS), routing (21 markers), DRC (55 V7.AUX.1
+markers in the grid over the channel between the lane rows) and the RTL comparison (registers
+unmatched by name); signoff/pending lists each. On the same layout the project's SLVT share (11.18%)
+and utilization (lane 59.1%, L 84.9%, channels at most 11.88 um) scripts, the scan shift (11 top
+chains), the four-state reset (3 of 3 orders) and the power-down simulation (473 of 473 lines)
+pass. The flat timing script fails on it as sign-off does: setup +7.8 ps at SS, hold -33.4 ps at FF in `func` (lane status pins into `u_merge`).
+
+`flow/common/eco_repair.tcl` is the top's repair with buffering on the routed database: it takes
+the lane's obstructions from the lane's LEF, buffers, sizes and clones against the extracted wires
+(by its own count from -91.2 to +5.1 ps setup, -32.2 to +5.1 ps hold, no slew miss; 429 buffers),
+and routes again the nets that changed. Its detailed routing did not finish in this session: the
+router stopped twice on a flop's pin without an access point (`DRT-1231`, which the stage now
+handles by routing that cell's nets again), and its first iteration left about as many violations
+as a fresh routing. `route.tcl` now times the top's global routes with 1.3 times the platform's
+resistance and 1.1 times its capacitance on M2 to M7, which reproduced the extracted -91.2 ps within
+4 ps, so that the next global routing repairs those nets before detailed routing. The top of record
+(build/top) has no GDS, and `make signoff` has not run end to end.
 The project's four-state reset and power-down simulations had found a fault on an earlier tree
 database of the top: its scan re-chaining had moved the read path of `apb_prdata[4]` along with the
 end of scan chain 10 (`ID` read 0x56545821); `scan_order.tcl` is fixed at both levels (commit
-197fb42). On the rebuilt tree's netlist and the final lane's after its slew repair, the scan shift (2 lane chains, 11 top
-chains), the four-state reset (3 of 3 orders) and the power-down simulation (473 of 473 lines after the
-reload) pass. The lane's SLVT share is 16.55%. The flat timing, skew, slew and utilization scripts
-need the top's sign-off run.
+197fb42).
 
 Closed: the specification (doc/interface.rst, doc/plan.rst), the review table (doc/design_review.rst),
 the reference model and its self-test, the testbench with 12 runs, both flows through global routing with
@@ -80,11 +91,12 @@ Each figure comes from the run or commit named in its last column.
 | global routing overflow, top | 0 | 0 (with the port buffer fix and the 25% slew margin, read one corner at a time: setup -23.7 ps at SS, hold -5.2 ps at FF, 5 pins over the slew limit) | top 1fc4f302, global routing again |
 | detailed routing violations, lane | 0 | 0 after the slew repair's routing (3 M3 spacings to supply via stacks before it); sign-off routing, DRC and LVS pass | lane 437cea2a, slew repair of commit 93c2cbb |
 | slew at every pin, lane | at most 0.32 ns | none over at SS, TT and FF after the slew repair (41, 29 and 56 over before it) | lane 437cea2a, slew repair of commit 93c2cbb |
-| detailed routing, top | finished | before the port buffer fix: finished with 30 violations after nine iterations (25,774 after iteration 0), 6 h 19 min on twelve threads, setup -107.5 ps and hold -31.5 ps read on the routed database; after it: under way | top 1fc4f302, tree rebuilt |
+| detailed routing, top | finished | finished with 23 violations after nine iterations (26,376 after iteration 0), 5 h 38 min on fourteen threads; read at SS on the extracted wires: setup -91.2 ps, hold -6.7 ps, 152 pins over the slew limit | top 1fc4f302, port buffer fix |
+| whole sign-off of the top | SIGNOFF PASS | SIGNOFF FAIL, 20 checks pass; hold -32.2 ps at FF, 113 slew pins, port skew 115 ps, stale lane obstructions, 2 LVS shorts, 21 routing and 55 DRC markers, RTL comparison (signoff/pending) | top 1fc4f302 with the swaps alone, build folder top-p1 |
 | lane utilization and aspect | 54%, at most 1.6:1 | core fixed at 105.30 x 163.35 um (1.55:1), 59% by the final stage | lane 437cea2a |
-| channels between lanes | at most 12 um | 11.77 and 11.88 um | top 1fc4f302 |
-| SLVT share | at most 25% a level | lane 16.55% (scripts/signoff/slvt_share.py), top 10.3% after the tree | lane 437cea2a after the slew repair, top 1fc4f302 |
-| static IR drop at the workload's power | 2.1% top, 0.3% lane | lane 0.41% VDD and 0.38% VSS at sign-off (estimated 0.18% and 0.23% with the M5 straps 2.16 um apart, placed and routed globally, not yet in detail); top early estimate on VSS 2.07% | lane 437cea2a, runs/lane_ir.rst, top run 4 |
+| channels between lanes | at most 12 um | 11.77 and 11.88 um (scripts/signoff/utilization.py: lane 59.1%, L 84.9%) | top 1fc4f302 |
+| SLVT share | at most 25% a level | lane 16.55%, top 11.18% (scripts/signoff/slvt_share.py) | lane 437cea2a after the slew repair, top 1fc4f302 with the swaps alone (top-p1) |
+| static IR drop at the workload's power | 2.1% top, 0.3% lane | lane 0.41% VDD and 0.38% VSS at sign-off (estimated 0.18% and 0.23% with the M5 straps 2.16 um apart, placed and routed globally, not yet in detail); top 1.96% VSS, 1.46% VDD_LANE, 1.40% VDD at sign-off | lane 437cea2a, runs/lane_ir.rst, top 1fc4f302 with the swaps alone (top-p1) |
 
 Runs and their records are in runs/, with runs/README.md as the table. All timing rests on typical-only
 SRAM views and is an estimate.
