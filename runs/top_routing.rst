@@ -572,6 +572,11 @@ of both netlists with sign-off's parasitics (``flat_timing.py``, 38 minutes) fai
    flat_timing: scan_shift  SS         0.0844     0.0000    -0.0074    -0.0147          5.2537        -0.0074
    FAIL flat_timing: setup WNS 0.0078 ns (func SS), hold WNS -0.0334 ns (func FF), limit 0 ns
 
+The clock skew script (23 minutes) gives its figures: the widest register spread is 191.6 ps (the
+top's core_clk at SS) and the largest skew across a lane's boundary 147.9 ps (``u_lane1``'s inputs at
+SS). The clock-path slew script found no SDC limit on clock paths (N/A) and lists the worst clock
+slew, 58.2 ps at SS at ``u_apb/u_hold_read_gate/u_icg/CLK``.
+
 Buffering repair on the routed top
 ----------------------------------
 
@@ -649,4 +654,7 @@ with the platform's resistance and capacitance of M2 to M7 scaled:
 
 1.3 times the resistance and 1.1 times the capacitance come within 4 ps and 0.5 ns of extraction.
 ``route.tcl`` now sets them for the top's global routing, so that the repair there sees its long
-nets as extraction does; no top has been routed globally with them yet.
+nets as extraction does. Global routing of run 1fc4f302's tree with them was started in a build
+folder of its own late in the session and was still in its slew repair at the end: 827 buffers in
+537 nets after 43,000 of about 45,000 nets, against 642 buffers in 437 nets in the whole repair with
+the platform's values. No top has been routed with them yet.

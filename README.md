@@ -47,7 +47,7 @@ markers in the grid over the channel between the lane rows) and the RTL comparis
 unmatched by name); signoff/pending lists each. On the same layout the project's SLVT share (11.18%)
 and utilization (lane 59.1%, L 84.9%, channels at most 11.88 um) scripts, the scan shift (11 top
 chains), the four-state reset (3 of 3 orders) and the power-down simulation (473 of 473 lines)
-pass. The flat timing script fails on it as sign-off does: setup +7.8 ps at SS, hold -33.4 ps at FF in `func` (lane status pins into `u_merge`).
+pass. The flat timing script fails on it as sign-off does: setup +7.8 ps at SS, hold -33.4 ps at FF in `func` (lane status pins into `u_merge`). The clock skew script gives a widest register spread of 191.6 ps and a largest boundary skew of 147.9 ps at SS, and the clock-path slew script finds no SDC limit to judge (worst 58.2 ps).
 
 `flow/common/eco_repair.tcl` is the top's repair with buffering on the routed database: it takes
 the lane's obstructions from the lane's LEF, buffers, sizes and clones against the extracted wires
