@@ -406,7 +406,7 @@ def check_clamps(block, lanes):
             continue
         lane_inst = block.findInst(name)
         bottom = lanes[name][1]
-        prefix = f"g_lane\\[{lane}\\].u_clamp/"
+        prefix = f"g_lane\\[{lane}\\].u_clamp."
         count = 0
         for inst in block.getInsts():
             if not inst.getName().startswith(prefix):
@@ -426,6 +426,18 @@ def check_clamps(block, lanes):
             fail(f"no clamp gates for {name}")
         else:
             note(f"clamps: {count} gates of {name} under its pins")
+        # every load of a lane output is one of that lane's clamp gates
+        others = []
+        for iterm in lane_inst.getITerms():
+            if not iterm.isOutputSignal() or iterm.getNet() is None:
+                continue
+            for load in iterm.getNet().getITerms():
+                if load.getInst().getName() == lane_inst.getName() or not load.isInputSignal():
+                    continue
+                if not load.getInst().getName().startswith(prefix):
+                    others.append(f"{load.getInst().getName()} on {iterm.getMTerm().getName()}")
+        if others:
+            fail(f"{len(others)} loads of {name}'s outputs are not its clamp gates, first {sorted(others)[0]}")
 
 
 def check_scan(block, settings):

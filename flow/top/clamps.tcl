@@ -19,6 +19,40 @@ if {$opened != 2} {
 }
 puts "clamps: column channels open to the legalizer"
 
+# Take out the buffers that timing-driven global placement puts on the lanes' output nets,
+# so that each lane output meets its clamp gate alone: a buffer ahead of a clamp would sit on
+# the always-on rail with an input that a lane which is off leaves floating. On the flat
+# netlist the placer had put 421 buffers there, and only 18 of lane 0's 150 clamp gates kept
+# the lane pin on their input.
+set lane_buffers {}
+foreach lane {0 1 2 3} {
+    set lane_inst [$block findInst u_lane$lane]
+    foreach iterm [$lane_inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set queue [list [$iterm getNet]]
+        while {[llength $queue] > 0} {
+            set net [lindex $queue 0]
+            set queue [lrange $queue 1 end]
+            foreach load [$net getITerms] {
+                set inst [$load getInst]
+                if {$inst eq $lane_inst || ![$load isInputSignal]} {
+                    continue
+                }
+                if {[string match {BUF*} [[$inst getMaster] getName]]} {
+                    lappend lane_buffers [$inst getName]
+                    lappend queue [[$inst findITerm Y] getNet]
+                }
+            }
+        }
+    }
+}
+if {[llength $lane_buffers] > 0} {
+    remove_buffers [get_cells $lane_buffers]
+}
+puts "clamps: [llength $lane_buffers] buffers on the lanes' output nets removed"
+
 # Move every clamp gate right under the lane pin that it guards, a row below the lane's
 # halo. The gates of the upper lanes then sit in the channel between the lane rows and
 # those of the lower lanes in the band. Detailed placement legalizes them there.
@@ -34,7 +68,7 @@ foreach lane {0 1 2 3} {
     }
     set lane_bottom [[$lane_inst getBBox] yMin]
     set y [expr {$lane_bottom - $clearance - 2 * $row_height}]
-    set prefix "g_lane\\\[$lane\\\].u_clamp/"
+    set prefix "g_lane\\\[$lane\\\].u_clamp."
     set moved 0
     foreach inst [$block getInsts] {
         if {[string first $prefix [$inst getName]] != 0} {

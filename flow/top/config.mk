@@ -42,10 +42,12 @@ export VERILOG_FILES = $(sort $(wildcard $(VOLUTE_ROOT)/rtl/top/*.sv)) \
 export SDC_FILE = $(TOP_FLOW)/flow.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 1111
 
-# Keep the units' hierarchy, so that the clamp placement and the checks find their cells
-# by name.
-export SYNTH_HIERARCHICAL = 1
-export SYNTH_MINIMUM_KEEP_SIZE = 0
+# Flat synthesis, as for the lane: with the units' hierarchy kept (top run 1fc4f302), the
+# registers that drive a unit's output port are named after that port, and the RTL check
+# found no partner for 49 of them, which left 4,161 of 11,366 registers unproved. The flat
+# netlist of the same RTL passes that check (7 of 7 items). Instances keep the units' names
+# as prefixes, with dots: g_lane[0].u_clamp.g_low[0].u_and.
+export SYNTH_HIERARCHICAL = 0
 
 # Leave adders to Yosys's own carry-lookahead mapping: the kit's map builds ripple chains
 # of half adders, which took a 32-bit counter to 1.2 ns.
@@ -66,7 +68,7 @@ export TOP_BUMP_MAP = $(TOP_FLOW)/bumps.csv
 # Swap the flops to scan flops after the floorplan. Reset synchronizers, the first stages
 # of synchronizers and the clamp enable register stay out of the chains.
 export SCAN_ENABLE = scan_en
-export SCAN_EXCLUDE = *_reset/stage* */meta* u_power/clamp_open*
+export SCAN_EXCLUDE = *_reset.stage* *.meta* u_power.clamp_open*
 export POST_FLOORPLAN_TCL = $(VOLUTE_ROOT)/flow/common/scan_swap.tcl
 
 # placement, with blockages over the column channels while the global placer runs

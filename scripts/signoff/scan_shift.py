@@ -13,7 +13,8 @@ import sim_netlist as sim  # noqa: E402
 LANE_CHAINS = 2
 LANES = 4
 TOP_CHAINS = 11
-CLAMP_REGISTER = r"(^|/)u_power/clamp_open"
+# hierarchical (u_power/clamp_open) or flat (u_power.clamp_open) netlists
+CLAMP_REGISTER = r"(^|[\\/.])u_power[/.]clamp_open"
 
 
 def read_chains(path):
