@@ -1,4 +1,6 @@
-# Bump pins and feed points
+# Bump pins and feed points, after the power via trim
+
+source $::env(VOLUTE_ROOT)/flow/top/pdn_vias.tcl
 
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
