@@ -145,6 +145,10 @@ foreach entry $::top_sram_clock_pins {
         [[$best getNet] getName] [ord::dbu_to_microns $best_distance] [[$best getInst] getName]]
 }
 
+# Delay the ungated registers' tree to the gated registers' mean (cts_ungated.tcl).
+source $::env(VOLUTE_ROOT)/flow/top/cts_ungated.tcl
+top_delay_ungated [$block findNet [lindex [lindex $::top_lane_clock_pins 0] 1]] $clock_buffer
+
 # Give the lanes a trunk of their own from the clock port: a buffer at the port, one in
 # the column channel halfway between the lane rows, and one under each row's pins. The
 # four pins are then reached alike.
