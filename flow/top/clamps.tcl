@@ -48,8 +48,23 @@ foreach lane {0 1 2 3} {
         }
     }
 }
-if {[llength $lane_buffers] > 0} {
-    remove_buffers [get_cells $lane_buffers]
+# One at a time: given a list of several instances, remove_buffers removed every buffer in
+# the design (3,766 on the flat netlist, which repair then put back as 5,382).
+foreach name $lane_buffers {
+    remove_buffers [get_cells $name]
+}
+foreach lane {0 1 2 3} {
+    set lane_inst [$block findInst u_lane$lane]
+    foreach iterm [$lane_inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        foreach load [[$iterm getNet] getITerms] {
+            if {[$load getInst] ne $lane_inst && [string match {BUF*} [[[$load getInst] getMaster] getName]]} {
+                utl::error FLW 944 "clamps: buffer [[$load getInst] getName] left on u_lane$lane/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
 }
 puts "clamps: [llength $lane_buffers] buffers on the lanes' output nets removed"
 
