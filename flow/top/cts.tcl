@@ -222,6 +222,10 @@ for {set step 0} {$step < 24} {incr step} {
 if {abs($difference) >= 10.0} {
     utl::error FLW 954 "clock: the trees stay [format %.1f $difference] ps apart"
 }
+
+# Bring the port registers' leaves to the registers' mean (cts_ports.tcl).
+source $::env(VOLUTE_ROOT)/flow/top/cts_ports.tcl
+top_balance_port_registers core_clk $clock_buffer
 detailed_placement
 
 # Chain the scan flops again in the order of their leaves.
