@@ -107,11 +107,8 @@ export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/route_post.tcl
 
-# Repair slew to 75% of the limit on estimated wires. On run 1fc4f302 the repair after
-# global routing met the limit on the global routes' estimate, yet 496 pins were over it on
-# the extracted detailed routes, most of them single-load links from the top to the lanes
-# (in_data), whose long wires the estimate took as lighter than extraction does.
-export SLEW_MARGIN = 25
+# The slew margin of the repair on the global routes is set in route.tcl, for that stage
+# alone: set here, it held the placement's repair to it too.
 
 # final: the lane's GDS is merged into the top's, and the final report gets resistance
 # for M8 and M9

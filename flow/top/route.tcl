@@ -17,6 +17,16 @@ set_global_routing_layer_adjustment M4-M5 0.20
 set_global_routing_layer_adjustment M6 0.0
 set_global_routing_layer_adjustment M7 0.10
 
+# Repair slew to 75% of the limit on the global routes. On run 1fc4f302 the repair after
+# global routing met the limit on the global routes' estimate, yet 496 pins were over it on
+# the extracted detailed routes, most of them single-load links from the top to the lanes
+# (in_data), whose long wires the estimate took as lighter than extraction does. The margin is
+# for this stage alone: exported for the whole flow (run c9960184), it held the placement's
+# repair to it too, which put in 1,460 buffers where run 1fc4f302's had put 460, and the band's
+# cells rose from about 50-55% to 55-60% of each 10 um square; that run's global routing was
+# still past 23 extra iterations where run 1fc4f302's had needed 7.
+set ::env(SLEW_MARGIN) 25
+
 # Give the global router M8 as its top layer, with no capacity. With M7 as its top layer it
 # counted little of M7's capacity, and almost none over the lanes, so every link to an upper
 # lane overflowed there. M8 stays a power layer: no signal gets a track on it, and
