@@ -90,6 +90,35 @@ detailed routing):
      - 57,364
 
 The added straps cost M3 and M5 3 to 4 points of their resources, and global routing still ends
-without overflow. Detailed routing, the repairs on the routed database, GDS and sign-off of this lane
-are still to run; the top is routed on the views of run 437cea2a, whose outline, pins and LEF
-obstructions the grid does not change.
+without overflow.
+
+Detailed routing and sign-off's drop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The same database was routed in detail on eight threads in 2 h 42 min: 24,237 violations after
+iteration 0, then 3,969, 3,197, 167, 6 and 5 (run 437cea2a with the 5.4 um grid: 2 h 15 min to 3),
+and the scripted repair left the 5, M5 and M6 spacings between three clock nets of
+``u_ingress`` at (91.2, 71.1) um. A copy taken on without the slew repair (build folder lane-g2x:
+threshold-voltage swaps, fill, GDS) read +3.23 ps setup at SS and +3.55 ps hold at FF by the flow,
+with 14 pins over the slew limit at SS and 27 at FF, and went through sign-off's ``ir``, ``routing``,
+``drc`` and ``lvs`` checks (``signoff run --only``, a copy of the configuration naming its files):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ir
+     - VDD 0.183% (1.28 mV at ``u_fixed_odd.u_ram``), VSS 0.233% (1.63 mV at
+       ``lane_sram_clock_buffer_3``), against 0.3%
+   * - routing
+     - 0 violations, 0 opens of 54,571 nets, 0 shorts, nothing above M6
+   * - drc
+     - passes on 38 of 187 windows
+   * - lvs
+     - passes, 0 shorts, 0 opens of 54,573 nets
+
+Sign-off's drop matches the earlier analysis of the grid (0.18% and 0.23%). The slew repair on this
+routed database (``lane-eco-slew``: nine buffers on four nets, and the five violations' nets routed
+again) was still in its detailed routing at the end of the session, so this lane has had no whole
+sign-off run yet.

@@ -658,3 +658,82 @@ nets as extraction does. Global routing of run 1fc4f302's tree with them was sta
 folder of its own late in the session and was still in its slew repair at the end: 827 buffers in
 537 nets after 43,000 of about 45,000 nets, against 642 buffers in 437 nets in the whole repair with
 the platform's values. No top has been routed with them yet.
+
+Run c9960184: flat synthesis
+----------------------------
+
+Run c9960184 is the frozen top RTL synthesized flat (``SYNTH_HIERARCHICAL = 0``), against the views
+of lane run 437cea2a, with four fixes that the first whole sign-off run of the top called for.
+
+The RTL comparison. On the copy of run 1fc4f302 that went to GDS (build folder top-p1), sign-off's
+``rtl`` check failed: 4,161 of 11,366 registers' next states not proved equal, 583 of 1,271 SRAM
+inputs likewise, 49 registers of the RTL and 24 of the netlist without a partner. The unpartnered
+registers are those that drive a unit's output port (``u_ingest.u_queue.stage_target``,
+``u_merge.count_first``, ``u_outbuf.m_key[3:2]`` and so on): the hierarchical netlist names them after
+the port inside their unit, and the register's output has other names outside it. The lane, which is
+synthesized flat, passes the same check. ``signoff run --only rtl`` on the flat synthesized netlist of
+the same RTL (build folder s9flat, no scan yet, ``[[inserted]]`` as in the project's configuration)
+passed, 7 of 7 items in 281 s, two of 35,854 points resting on random cycles. The flat netlist has
+34,918 cells and 49,885 um2 against 35,807 and 50,212 um2 kept hierarchical. Instances keep the
+units' names as prefixes with dots (``g_lane[0].u_clamp.g_low[0].u_and``); the scan exclusions, the
+clamp placement, the floorplan check and the scan shift script read them so. The final netlist of a
+flat top has not yet been through the ``rtl`` check.
+
+Clamp buffers. Timing-driven global placement keeps the buffers that its resizing puts in, and on
+the flat netlist it had put 421 on the lanes' output nets, ahead of the clamps: only 18 of lane 0's
+150 clamp gates still had the lane pin on their input, and the clamp placement moved only those. A
+buffer there sits on the always-on rail with an input that a lane which is off leaves floating.
+``clamps.tcl`` now removes such buffers before it moves the gates (421 removed, 150 gates moved under
+each lane's pins), and the floorplan check fails when a lane output drives anything but its clamp
+gates: on the placement with the buffers it failed with 132, 132, 1 and 1 other loads, and on the
+placement after the fix it passes. The first version of the fix handed ``remove_buffers`` the list of
+421, and with several instances it removed every buffer of the design, 3,766; the repair at
+placement then inserted 5,382 (1,674 slew and 58 capacitance misses with the 25% slew margin), the
+band's cells rose from about 50-55% to 60-68% of each 10 um square, and global routing did not
+converge: after 60 extra iterations it was still disabling non-default rules on clock nets one at a
+time, with 261 gcells over, most around (80, 25) um among ``u_outbuf``'s count registers and their
+gated clocks. It was stopped there. The buffers now go one call each (421 removed), and the repair
+at placement inserts 1,460 buffers in 516 nets.
+
+V7 vias. The 55 ``V7.AUX.1`` markers of that run's DRC (a fifth of the die's windows) are V7 arrays
+that pdngen put where a channel's M7 stripe starts 0.025 um inside an M8 strap: each 0.032 um cut
+ends 0.007 um outside the strap. ``pdn_vias.tcl`` removes every V7 and V8 via whose cuts are not
+inside a stripe of its net on both layers; on top-p1's database it finds 54 of 12,741, all at
+y = 226.07 um along the channel between the lane rows, and run c9960184's grid loses the same 54.
+
+Port registers' clock. Sign-off measured the ingest port registers 115 ps before the registers' mean
+(limit 55.6 ps, 332 of 668 port registers over). The project's own reading of top-p1's extracted
+wires (flow SDC, SS) gives 444.5 to 621.7 ps at the 673 port registers against a mean of 568.9 ps
+over all 11,284 registers, 337 of them over, so the figure is the mean of all registers. On run
+1fc4f302's tree (placement estimate with the platform's clock wire values) the 985 registers that no
+clock gate drives, the ingest and power port registers among them, arrived at 503 ps and the 10,291
+behind gates at 615 ps: the tree builder balances the ungated registers against the gates' clock
+pins. Two steps now follow the tree builder in ``cts.tcl``:
+
+- ``cts_ungated.tcl`` delays the ungated registers' tree, where it leaves the gates' tree, until
+  the two means are within 15 ps (five buffers on run 1fc4f302's tree, 503 to 620 ps). Run
+  c9960184's trees needed none: 463.7 ps ungated against 461.7 ps gated on the last one.
+- ``cts_ports.tcl`` puts a buffer ahead of the registers of each leaf whose port registers lie more
+  than 20 ps before the mean, a round at a time. Read afterwards with the platform's clock wire
+  values, the tree of the placement with the 3,766 buffers removed had its port registers at 524.0
+  to 638.7 ps against 591.3 ps, 96 of 673 over; on that database three rounds and 59 buffers
+  brought them to 573.3 to 638.7 ps against 593.0 ps. In the tree step itself, which estimates
+  clock wires on M5, the last tree's port registers were at 515.5 to 559.1 ps against 528.9 ps and
+  needed no buffer. The two estimates bracket the extracted wires: on run 1fc4f302's tree the M5
+  estimate put the early end 95.5 ps before the mean, the platform's values 164 ps, and
+  extraction of top-p1 124.4 ps.
+
+The last tree ended at +6.71 ps setup and +10.0 ps hold (margin) by the flow, after 2,306 hold
+endpoints were repaired.
+
+Global routing of the last tree started at 12:05 and had not converged when it was stopped at
+13:02, in its 29th extra iteration: its congestion reports after 5, 10, 15, 20 and 25 extra
+iterations list 533, 231, 371, 336 and 197 gcells over (12,043, 2,191, 5,764, 3,089 and 1,295 tracks),
+most in the band under lane 2 around (60 to 100, 0 to 40) um, where ``u_outbuf``'s count registers
+and their gated clocks sit; run 1fc4f302's global routing needed 7 extra iterations. Against run
+1fc4f302, that placement's repair had run with the 25% slew margin that was meant for the global
+routes (1,460 buffers in 516 nets against 460 in 286), and the band's cells stood at 55-60% of each
+10 um square against 50-55%. The margin is now set for global routing alone (``route.tcl``). Run
+c9960184's global placement repaired without it (build folder top-g) gets 936 buffers in 318 nets;
+its tree and global routing were under way at the end of the session.
+

@@ -19,15 +19,16 @@ The design is not signed off. The lane of run 437cea2a (the lane RTL of commit 7
 straps of commit af99198) went to GDS, and after the slew repair on its routed database (commit 93c2cbb:
 nine copies of the drivers of four long nets, and those nets and the three nets of the last routing
 violations routed again, to no violation) its whole `signoff run` with `--record` (runs/signoff.csv)
-leaves one check open, the static IR drop (0.41% on VDD and 0.38% on VSS against the lane's 0.3%
-share), a signoff/pending row. Every other check passes, among them routing, electrical slew, slack at
-every corner and mode (+7.85 ps setup at SS and +3.30 ps hold at FF), DRC, LVS, equivalence, the RTL
-comparison, gate-level simulation, structure, coverage and the lane-level mutants (90%). The drop
-comes from the thin rails between M5 straps 5.4 um apart, at single clock buffers; `flow/lane/pdn.tcl`
-now puts those straps 2.16 um apart, which an analysis of the routed lane with its grid made again put
-at 0.18% and 0.23% (runs/lane_ir.rst). The lane of record was built with the 5.4 um grid; its netlist,
-placed again with the new one, has reached global routing without overflow and is not yet routed in
-detail.
+left one check open, the static IR drop (0.41% on VDD and 0.38% on VSS against the lane's 0.3%
+share). Every other check passed, among them routing, electrical slew, slack at every corner and mode
+(+7.85 ps setup at SS and +3.30 ps hold at FF), DRC, LVS, equivalence, the RTL comparison, gate-level
+simulation, structure, coverage and the lane-level mutants (90%). The drop came from the thin rails
+between M5 straps 5.4 um apart; `flow/lane/pdn.tcl` puts them 2.16 um apart. The same netlist placed
+and routed with that grid (2 h 42 min of detailed routing, 5 violations left by the router) and taken
+to GDS without the slew repair passes sign-off's `ir` (0.183% on VDD, 0.233% on VSS), `routing`,
+`drc` and `lvs` checks run on their own (runs/lane_ir.rst), so the IR row is gone from
+signoff/pending. That lane's slew repair (14 pins over the limit at SS, 27 at FF before it) was still
+routing at the end of the session, and it has had no whole sign-off run.
 
 The top (run 1fc4f302, the frozen top RTL, tree rebuilt with the scan order fix of commit 197fb42 on
 the views of lane run 437cea2a) was routed again in detail after the port buffer fix, on fourteen
@@ -59,6 +60,20 @@ as a fresh routing. `route.tcl` now times the top's global routes with 1.3 times
 resistance and 1.1 times its capacitance on M2 to M7, which reproduced the extracted -91.2 ps within
 4 ps, so that the next global routing repairs those nets before detailed routing. The top of record
 (build/top) has no GDS, and `make signoff` has not run end to end.
+
+The top is now synthesized flat (run c9960184, commit 84d9447 onwards): the hierarchical netlist named
+each register that drives a unit's output after that port, which the RTL comparison could not pair,
+and the flat synthesized netlist of the same RTL passes that check (7 of 7 items). The same session's
+commits remove the power grid's V7 vias that stick out of an M8 strap (54, the DRC markers' cause),
+remove the placer's buffers from the lanes' output nets ahead of the clamps (421, which the floorplan
+check now rejects), and add two clock tree steps for the port skew: the ungated registers' tree is
+delayed to the gated registers' mean (run c9960184's trees needed no delay), and leaves whose port
+registers lie early get a buffer. None of these has yet been through a sign-off run on a final
+layout. Run c9960184's global routing did not converge: its placement repair had taken the 25% slew
+margin meant for the global routes (1,460 buffers against run 1fc4f302's 460), and the band under
+lane 2 stayed over capacity after 25 extra iterations (runs/top_routing.rst). The margin is now set
+for global routing alone; the placement repaired without it (936 buffers) had not been routed when
+the session ended.
 The project's four-state reset and power-down simulations had found a fault on an earlier tree
 database of the top: its scan re-chaining had moved the read path of `apb_prdata[4]` along with the
 end of scan chain 10 (`ID` read 0x56545821); `scan_order.tcl` is fixed at both levels (commit
@@ -96,7 +111,7 @@ Each figure comes from the run or commit named in its last column.
 | lane utilization and aspect | 54%, at most 1.6:1 | core fixed at 105.30 x 163.35 um (1.55:1), 59% by the final stage | lane 437cea2a |
 | channels between lanes | at most 12 um | 11.77 and 11.88 um (scripts/signoff/utilization.py: lane 59.1%, L 84.9%) | top 1fc4f302 |
 | SLVT share | at most 25% a level | lane 16.55%, top 11.18% (scripts/signoff/slvt_share.py) | lane 437cea2a after the slew repair, top 1fc4f302 with the swaps alone (top-p1) |
-| static IR drop at the workload's power | 2.1% top, 0.3% lane | lane 0.41% VDD and 0.38% VSS at sign-off (estimated 0.18% and 0.23% with the M5 straps 2.16 um apart, placed and routed globally, not yet in detail); top 1.96% VSS, 1.46% VDD_LANE, 1.40% VDD at sign-off | lane 437cea2a, runs/lane_ir.rst, top 1fc4f302 with the swaps alone (top-p1) |
+| static IR drop at the workload's power | 2.1% top, 0.3% lane | lane 0.183% VDD and 0.233% VSS at sign-off with the M5 straps 2.16 um apart (0.41% and 0.38% with them 5.4 um apart); top 1.96% VSS, 1.46% VDD_LANE, 1.40% VDD at sign-off | lane 437cea2a with the 2.16 um grid, routed, no slew repair (build folder lane-g2x, runs/lane_ir.rst); top 1fc4f302 with the swaps alone (top-p1) |
 
 Runs and their records are in runs/, with runs/README.md as the table. All timing rests on typical-only
 SRAM views and is an estimate.

@@ -27,13 +27,14 @@ routing. Every figure rests on typical-only SRAM views and is an estimate. Lane 
 | lane | cf80a464 | GDS and a whole sign-off run (18 checks pass, 10 fail, signoff/pending) | -21.8 placed, +0.2 after the tree, +3.9 final | 0 final | +8.2 SS, +2.6 FF final | 0 | 14 by the router; sign-off routing 13 and one LVS short, sign-off DRC passes | 54,731 final | 10,206 um2, 59% of the core | lane_routing.rst |
 | lane | 437cea2a | GDS and a whole sign-off run with --record (24 checks pass; routing, ir, electrical open) | -7.6 placed (first floorplan), +0.1 after the tree, +0.4 routed globally, -15.7 routed, +8.6 after the swaps | 0 final | +6.0 routed globally, +3.3 FF final | 0 | 3 by the router, in sign-off routing; sign-off DRC and LVS pass | 54,382 final | 8,613 um2 cells, 59% of the core | lane_routing.rst |
 | lane | 437cea2a, slew repair | GDS after the slew repair on the routed database (9 driver copies, 4 nets and 3 violations' nets routed again) and a whole sign-off run with --record (26 checks pass; ir open) | -6.4 routed again, +7.85 after the swaps | 0 final | +3.30 FF final | 0 | 0 by the router; sign-off routing, DRC and LVS pass | 54,391 final | 8,616 um2 cells, 59% of the core | lane_routing.rst |
-| lane | 437cea2a, M5 straps 2.16 um apart | global routing, in a build folder of its own | +0.25 after the tree, +2.0 routed globally (flow's reading) | | +6.02 after the tree, +6.06 routed globally | 0 | not routed | 57,364 at global routing | | lane_ir.rst |
+| lane | 437cea2a, M5 straps 2.16 um apart | detailed routing (5 violations by the router, 2 h 42 min on eight threads); a copy without the slew repair to GDS (build folder lane-g2x) passes sign-off's ir (0.183% VDD, 0.233% VSS), routing, drc and lvs run on their own; the slew repair was still routing at the end of the session | +0.25 after the tree, +2.0 routed globally, +3.23 routed after the swaps (flow's reading) | 0 | +6.02 after the tree, +6.06 routed globally, +3.55 routed at FF | 0 | 5 by the router; sign-off routing 0 | 57,364 at global routing | | lane_ir.rst |
 | top | 222674a0 | clock tree; global routing stopped with 34 to 68 gcells over | +72.4 placed, +2.2 after the tree | 0 | +10.0 | 34 to 68 gcells | not run | 43,850 after the tree | 7,581 um2 cells | top_routing.rst |
 | top | 1fc4f302 | global routing; detailed routing stopped in iteration 1; tree built again after a scan fault | +54.1 placed, +9.0 after the tree, +1.8 routed globally | 0 | +10.0 | 0 (1,722 gcells with the staging SRAMs low, reverted) | 26,497 after iteration 0 | 53,007 at global routing | 8,084 um2 cells | top_routing.rst |
 | top | 1fc4f302, rebuilt tree | detailed routing finished (30 violations, 6 h 19 min); routed setup -107.5 through the scan port buffers; then global routing again with the port buffer fix and a 25% slew margin, detailed routing under way | -28.7 routed globally, -107.5 routed; -23.7 routed globally again, one corner a session | -237.5 routed globally again | -31.5 routed (both corners in a session); -5.2 FF routed globally again | 0 | 30 | 52,033 at global routing again | | top_routing.rst |
 | top | 1fc4f302, port buffer fix | detailed routing finished (23 violations, 5 h 38 min on fourteen threads); read at SS alone on the extracted wires | -91.2 routed (-23.7 on the global routes' estimate of the same database) | -10,509 routed | -6.7 SS routed | 0 | 23 | 52,033 | | top_routing.rst |
 | top | 1fc4f302, swaps alone (build folder top-p1) | GDS and the first whole sign-off run of the top: SIGNOFF FAIL, 20 checks pass; rtl, macros, routing, drc, lvs, slack (hold), clocks (port skew), electrical (slew) and record fail, levels open | +1.57 by the flow, +28.6 at sign-off | 0 | -32.2 FF at sign-off | 0 | 23 by the router; sign-off routing 21 markers, LVS 2 shorts, DRC 55 V7.AUX.1 | 52,033 | 7,936 um2 cells, IR 1.96% VSS | top_routing.rst |
 | top | 1fc4f302, buffering repair | repair on the routed database (429 buffers, 483 cells changed); its detailed routing stopped in iteration 0 twice (DRT-1231, then by hand) | +5.1 by the resizer | 0 by the resizer | +5.1 by the resizer | 0 | not routed | 52,465 | | top_routing.rst |
+| top | c9960184 (flat synthesis) | tree twice, global routing stopped unconverged twice: once on a placement with every buffer removed (261 gcells over after 60 extra iterations), once with the slew margin at placement (197 gcells over after 25); placement repaired without the margin under way (build folder top-g) | +5.4 placed, +6.71 after the tree | 0 | +10.0 after the tree (2,306 endpoints repaired) | not converged | not routed | 42,291 placed | 6,954 um2 cells | top_routing.rst |
 
 Top runs 3 to 5 read a lane LEF written from the lane's placed database and a Liberty view of the lane's
 port budgets, both in the build folder, so their slack leaves out paths inside the lanes.
