@@ -16,6 +16,40 @@ file mkdir $views
 read_db $database
 source $::env(PLATFORM_DIR)/setRC.tcl
 
+# The obstructions that write_abstract_lef gives reach only as far as the shapes of the
+# database that it reads: 106.448 um east on the placed lane, 106.625 um on the routed one. The
+# top's database keeps the lane master that its floorplan read, and sign-off holds it to the
+# lane's final LEF, so an early view would differ from the final one, and the top's router could
+# use the strip between them (top run 1fc4f302: 31 nets there, one shorted into a lane at LVS).
+# Each layer of a fixed list is therefore obstructed over the whole die, whatever the stage, so
+# that every view of one floorplan has the same LEF. The pins stay as written.
+proc fix_obstructions {path} {
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    set dbu [$block getDbUnitsPerMicron]
+    set box [format "%.3f %.3f %.3f %.3f" [expr {double([$die xMin]) / $dbu}] [expr {double([$die yMin]) / $dbu}] \
+        [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
+    set source [open $path]
+    set lines [split [read $source] "\n"]
+    close $source
+    set start [lsearch -exact $lines "  OBS"]
+    if {$start < 0} {
+        utl::error FLW 932 "abstract: no OBS section in $path"
+    }
+    set end [lsearch -exact -start $start $lines "  END"]
+    if {$end < 0} {
+        utl::error FLW 933 "abstract: the OBS section of $path has no END"
+    }
+    set obstruction [list "  OBS"]
+    foreach layer {LVTN LVTP RVTN RVTP SLVTN SLVTP M1 M2 M3 M4 M5 M6} {
+        lappend obstruction "    LAYER $layer ;" "     RECT  $box ;"
+    }
+    set target [open $path w]
+    puts -nonewline $target [join [concat [lrange $lines 0 [expr {$start - 1}]] $obstruction [lrange $lines $end end]] "\n"]
+    close $target
+    puts "Lane abstract: obstructions of $path set to the die, $box um, on [expr {([llength $obstruction] - 1) / 2}] layers"
+}
+
 # Read the constraints without the port drivers, because write_timing_model would count
 # the clock port's driving cell into every arc.
 set source [open $::env(LANE_SDC)]
@@ -51,6 +85,7 @@ set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name volute_lane_$corner $views/volute_lane_$corner.lib
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $views/volute_lane.lef
+    fix_obstructions $views/volute_lane.lef
 }
 
 # The registers' clock arrival from the lane's clock pin, which the top's tree balances
