@@ -21,14 +21,75 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # top's database keeps the lane master that its floorplan read, and sign-off holds it to the
 # lane's final LEF, so an early view would differ from the final one, and the top's router could
 # use the strip between them (top run 1fc4f302: 31 nets there, one shorted into a lane at LVS).
-# Each layer of a fixed list is therefore obstructed over the whole die, whatever the stage, so
-# that every view of one floorplan has the same LEF. The pins stay as written.
-proc fix_obstructions {path} {
+# Each layer of a fixed list is therefore obstructed over a fixed box, whatever the stage, so
+# that every view of one floorplan has the same LEF. The box is the die less its top
+# LANE_OBS_TOP_MARGIN um: the lane's pins are all on its south edge and nothing of its own
+# needs the margin above its core, while the top routes the north ports' links across the
+# lanes' upper edge in it (with the whole die obstructed, top run 2b1880e3's global routing
+# overflowed there, at capacity 0, on 214 gcells). The lane's router may still use the margins,
+# so the abstract fails when any cell, supply wire or signal wire of the database reaches into
+# the one left out. The pins stay as written.
+set obs_top_margin [expr {[info exists ::env(LANE_OBS_TOP_MARGIN)] ? $::env(LANE_OBS_TOP_MARGIN) : 1.0}]
+
+# the highest point of the database's cells, supply wires and signal wire points, with the
+# shape that gives it; a signal wire point is its centreline, so LANE_OBS_WIRE_REACH um is
+# added for the wire's half-width and the vias' enclosure
+proc lane_top_extent {block} {
+    set top 0
+    set what "nothing"
+    foreach inst [$block getInsts] {
+        set y [[$inst getBBox] yMax]
+        if {$y > $top} {
+            set top $y
+            set what "cell [$inst getName]"
+        }
+    }
+    set reach [expr {int(([info exists ::env(LANE_OBS_WIRE_REACH)] ? $::env(LANE_OBS_WIRE_REACH) : 0.1) \
+        * [$block getDbUnitsPerMicron])}]
+    set decoder [odb::dbWireDecoder]
+    foreach net [$block getNets] {
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box yMax] > $top} {
+                    set top [$box yMax]
+                    set what "supply wire of [$net getName]"
+                }
+            }
+        }
+        set wire [$net getWire]
+        if {$wire eq "NULL"} {
+            continue
+        }
+        $decoder begin $wire
+        while {1} {
+            set op [$decoder next]
+            if {$op == $odb::dbWireDecoder_END_DECODE} {
+                break
+            }
+            if {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+                set y [expr {[lindex [$decoder getPoint] 1] + $reach}]
+                if {$y > $top} {
+                    set top $y
+                    set what "signal wire of [$net getName]"
+                }
+            }
+        }
+    }
+    return [list $top $what]
+}
+
+proc fix_obstructions {path top_margin} {
     set block [ord::get_db_block]
     set die [$block getDieArea]
     set dbu [$block getDbUnitsPerMicron]
+    set obs_top [expr {[$die yMax] - int(round($top_margin * $dbu))}]
+    lassign [lane_top_extent $block] top what
+    if {$top > $obs_top} {
+        utl::error FLW 934 [format "abstract: %s reaches %.3f um, above the obstructions' top at %.3f um" \
+            $what [expr {double($top) / $dbu}] [expr {double($obs_top) / $dbu}]]
+    }
     set box [format "%.3f %.3f %.3f %.3f" [expr {double([$die xMin]) / $dbu}] [expr {double([$die yMin]) / $dbu}] \
-        [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
+        [expr {double([$die xMax]) / $dbu}] [expr {double($obs_top) / $dbu}]]
     set source [open $path]
     set lines [split [read $source] "\n"]
     close $source
@@ -47,7 +108,8 @@ proc fix_obstructions {path} {
     set target [open $path w]
     puts -nonewline $target [join [concat [lrange $lines 0 [expr {$start - 1}]] $obstruction [lrange $lines $end end]] "\n"]
     close $target
-    puts "Lane abstract: obstructions of $path set to the die, $box um, on [expr {([llength $obstruction] - 1) / 2}] layers"
+    puts [format "Lane abstract: obstructions of %s set to %s um on %d layers; the highest shape, %s, reaches %.3f um" \
+        $path $box [expr {([llength $obstruction] - 1) / 2}] $what [expr {double($top) / $dbu}]]
 }
 
 # Read the constraints without the port drivers, because write_timing_model would count
@@ -85,7 +147,7 @@ set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name volute_lane_$corner $views/volute_lane_$corner.lib
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $views/volute_lane.lef
-    fix_obstructions $views/volute_lane.lef
+    fix_obstructions $views/volute_lane.lef $obs_top_margin
 }
 
 # The registers' clock arrival from the lane's clock pin, which the top's tree balances
