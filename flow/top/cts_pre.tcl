@@ -1,5 +1,8 @@
 # Clock tree preparation
 
+# Give the clock gates whose few registers lie far apart a copy for each group of them
+source $::env(VOLUTE_ROOT)/flow/top/icg_split.tcl
+
 # Estimate clock wires on M5, which has less than half the resistance of the platform's
 # default clock wire.
 set_wire_rc -clock -layer M5
