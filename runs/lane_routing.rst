@@ -373,7 +373,8 @@ loads, the scan enable of the header FIFO and ``net5761`` (a ``BUFx24`` driving 
 came out longer than repair's estimate before routing. A whole run on the final database before the repair on the routed database failed slack by
 -15.7 ps and -1.5 ps, as the final stage had read, with 45 to 61 pins over the slew limit.
 
-runs/volute_lane_final.png shows this run after the slew repair below.
+runs/volute_lane_final.png showed this run after the slew repair below; it now shows the lane of record
+(runs/lane_signoff.rst).
 
 Slew repair on the routed database of run 437cea2a
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -443,4 +444,5 @@ volute_lane (not signed off): 26 passed; open: ir``. The static IR drop is uncha
 +7.85 ps, hold +3.30 ps, 8,616 um2 of cells, 389,872 um of wire, 44.5 mW; mutants 27 of 30 as before,
 with survivors 5, 6 and 26.
 
-runs/volute_lane_final.png is the final stage's routing view after the slew repair, reduced in size.
+runs/volute_lane_final.png was the final stage's routing view after the slew repair; it now shows the lane
+of record (runs/lane_signoff.rst).

@@ -5,15 +5,15 @@ volute_lane,bench_nullable_fields_per_cycle,3.5867
 volute_lane,bench_power_end_ns,39595
 volute_lane,bench_power_start_ns,36470
 volute_lane,bench_string_bytes_per_cycle,2.727
-volute_lane,cell_area_um2,8616.01
+volute_lane,cell_area_um2,8669.71
 volute_lane,core_area_um2,17200.8
 volute_lane,die_area_um2,17785.7
 volute_lane,excepted_endpoints,0
 volute_lane,exceptions,1
-volute_lane,hold_slack_ns,0.003301
+volute_lane,hold_slack_ns,0.003819
 volute_lane,period_ns,1.111
-volute_lane,power_mw,44.5141
-volute_lane,setup_slack_ns,0.00785
+volute_lane,power_mw,44.603
+volute_lane,setup_slack_ns,0.005299
 volute_lane,synth_cells,53322
 volute_lane,timed_endpoints,56716
-volute_lane,wire_length_um,389872
+volute_lane,wire_length_um,396104

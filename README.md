@@ -15,20 +15,19 @@ failing test, written in its commit. One lane change followed: commit 793b92d ma
 that is shorter than its header says at the bytes that it holds (review row F1), after the bench's `short`
 run failed on the frozen RTL. The top RTL is unchanged since the freeze. Coverage is in CI at both levels.
 
-The design is not signed off. The lane of run 437cea2a (the lane RTL of commit 793b92d, with the SRAM
-straps of commit af99198) went to GDS, and after the slew repair on its routed database (commit 93c2cbb:
-nine copies of the drivers of four long nets, and those nets and the three nets of the last routing
-violations routed again, to no violation) its whole `signoff run` with `--record` (runs/signoff.csv)
-left one check open, the static IR drop (0.41% on VDD and 0.38% on VSS against the lane's 0.3%
-share). Every other check passed, among them routing, electrical slew, slack at every corner and mode
-(+7.85 ps setup at SS and +3.30 ps hold at FF), DRC, LVS, equivalence, the RTL comparison, gate-level
-simulation, structure, coverage and the lane-level mutants (90%). The drop came from the thin rails
-between M5 straps 5.4 um apart; `flow/lane/pdn.tcl` puts them 2.16 um apart. The same netlist placed
-and routed with that grid (2 h 42 min of detailed routing, 5 violations left by the router) and taken
-to GDS without the slew repair passes sign-off's `ir` (0.183% on VDD, 0.233% on VSS), `routing`,
-`drc` and `lvs` checks run on their own (runs/lane_ir.rst), so the IR row is gone from
-signoff/pending. That lane's slew repair (14 pins over the limit at SS, 27 at FF before it) was still
-routing at the end of the session, and it has had no whole sign-off run.
+The lane is signed off; the top is not, so the design is not. The lane of record, run 437cea2a (the
+lane RTL of commit 793b92d), built from a clean build folder by the flow of commit cd1cff1 with the
+M5 straps 2.16 um apart and the slew margin on the global routes, had its whole `signoff run
+signoff/volute_lane.toml --record`: SIGNOFF PASS, 27 checks passed and 7 not applicable
+(runs/lane_signoff.rst; its figures are in runs/signoff.csv). Setup +5.30 ps at SS, hold +3.82 ps at
+FF, no pin over the slew limit, IR 0.183% on VDD and 0.233% on VSS against 0.3%, port skew 53.9 ps
+against 55.55 ps, 0 routing violations, DRC, LVS, equivalence and the RTL comparison pass. Its
+detailed routing took 1 h 05 min on eight threads, and the repair on the routed database had
+nothing to do. The lane's views (LEF, Liberty at SS, TT and FF, netlist, SPEF) are written from it,
+and its LEF obstructs a fixed box (the die less its top 1.0 um, commit 18769d7), so the LEF written
+from the lane's placement is the same file and the top can be floorplanned before the lane is
+routed. The lane's size (55,037 cells against about 24,000 planned) stays a project row in
+signoff/pending.
 
 The top (run 1fc4f302, the frozen top RTL, tree rebuilt with the scan order fix of commit 197fb42 on
 the views of lane run 437cea2a) was routed again in detail after the port buffer fix, on fourteen
@@ -94,24 +93,25 @@ Each figure comes from the run or commit named in its last column.
 | mutants caught at the top, all modules and control logic | 85% and 70% | 86.7% (26 of 30) and 90% (18 of 20) | mutants, commit 397920e |
 | mutants caught at the lane level, all modules and control logic | 85% and 70% | 90% (27 of 30) and 85% (17 of 20) | lane mutants, commit 7fe8ef9 |
 | line and branch coverage | 90% each | lane 98.63% and 98.20%, top 99.10% and 98.52% | signoff coverage, commit 793b92d |
-| lane instances | about 24,000 (ceiling 48,000, synthesis up to 72,000) | 54,391 in the final lane after the slew repair (54,382 before it; 48,060 logic cells by sign-off's count before it) | lane 437cea2a |
+| lane instances | about 24,000 (ceiling 48,000, synthesis up to 72,000) | 55,037 placed in the final lane (48,060 logic cells by sign-off's count) | lane 437cea2a of record, commit cd1cff1 |
 | top instances, own logic | about 13,000 (ceiling 26,000, synthesis up to 39,000) | 41,923 placed with 5,204 physical cells | top 1fc4f302 |
 | lane WNS at placement, SS | no worse than -55 ps | -7.6 ps | lane 437cea2a, first floorplan |
-| lane WNS and hold after the tree, SS | 0 at sign-off | +0.1 ps, hold +6.0 ps | lane 437cea2a, SRAM straps |
-| lane WNS and hold at global routing, SS | 0 at sign-off | +0.4 ps, hold +6.0 ps | lane 437cea2a, SRAM straps |
-| lane slack at sign-off, every corner and mode | 0 | passes (36 of 36 items), +7.85 ps setup, +3.30 ps hold after the slew repair and the threshold-voltage swaps (-6.4 ps and -1.5 ps before the swaps) | lane 437cea2a, slew repair of commit 93c2cbb |
+| lane WNS and hold after the tree, SS | 0 at sign-off | +0.25 ps, hold +6.02 ps | lane 437cea2a of record, commit cd1cff1 |
+| lane WNS at global routing, SS | 0 at sign-off | +2.37 ps | lane 437cea2a of record, commit cd1cff1 |
+| lane slack at sign-off, every corner and mode | 0 | passes (36 of 36 items), +5.30 ps setup at SS, +3.82 ps hold at FF | lane 437cea2a of record, commit cd1cff1 (runs/lane_signoff.rst) |
 | top WNS at placement, SS | no worse than -55 ps | +54.1 ps | top 1fc4f302 |
 | top WNS and hold after the tree, SS | 0 at sign-off | +9.0 ps, hold +10.0 ps, on the views of the final lane 437cea2a, tree rebuilt with the scan order fix | top 1fc4f302 |
-| global routing overflow, lane | 0 | 0 | lane cf80a464, lane 437cea2a |
+| global routing overflow, lane | 0 | 0 | lane 437cea2a of record, commit cd1cff1 |
 | global routing overflow, top | 0 | 0 (with the port buffer fix and the 25% slew margin, read one corner at a time: setup -23.7 ps at SS, hold -5.2 ps at FF, 5 pins over the slew limit) | top 1fc4f302, global routing again |
-| detailed routing violations, lane | 0 | 0 after the slew repair's routing (3 M3 spacings to supply via stacks before it); sign-off routing, DRC and LVS pass | lane 437cea2a, slew repair of commit 93c2cbb |
-| slew at every pin, lane | at most 0.32 ns | none over at SS, TT and FF after the slew repair (41, 29 and 56 over before it) | lane 437cea2a, slew repair of commit 93c2cbb |
+| detailed routing violations, lane | 0 | 0 after six iterations (1 h 05 min on eight threads); sign-off routing, DRC and LVS pass | lane 437cea2a of record, commit cd1cff1 |
+| slew at every pin, lane | at most 0.32 ns | none over at SS, TT and FF (worst 0.2807 ns at SS), with the slew margin on the global routes and no repair on the routed database | lane 437cea2a of record, commit cd1cff1 |
 | detailed routing, top | finished | finished with 23 violations after nine iterations (26,376 after iteration 0), 5 h 38 min on fourteen threads; read at SS on the extracted wires: setup -91.2 ps, hold -6.7 ps, 152 pins over the slew limit | top 1fc4f302, port buffer fix |
+| whole sign-off of the lane | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed, 7 not applicable (runs/lane_signoff.rst, runs/signoff.csv) | lane 437cea2a of record, commit cd1cff1 |
 | whole sign-off of the top | SIGNOFF PASS | SIGNOFF FAIL, 20 checks pass; hold -32.2 ps at FF, 113 slew pins, port skew 115 ps, stale lane obstructions, 2 LVS shorts, 21 routing and 55 DRC markers, RTL comparison (signoff/pending) | top 1fc4f302 with the swaps alone, build folder top-p1 |
-| lane utilization and aspect | 54%, at most 1.6:1 | core fixed at 105.30 x 163.35 um (1.55:1), 59% by the final stage | lane 437cea2a |
+| lane utilization and aspect | 54%, at most 1.6:1 | core fixed at 105.30 x 163.35 um (1.55:1), 59.37% by sign-off | lane 437cea2a of record, commit cd1cff1 |
 | channels between lanes | at most 12 um | 11.77 and 11.88 um (scripts/signoff/utilization.py: lane 59.1%, L 84.9%) | top 1fc4f302 |
-| SLVT share | at most 25% a level | lane 16.55%, top 11.18% (scripts/signoff/slvt_share.py) | lane 437cea2a after the slew repair, top 1fc4f302 with the swaps alone (top-p1) |
-| static IR drop at the workload's power | 2.1% top, 0.3% lane | lane 0.183% VDD and 0.233% VSS at sign-off with the M5 straps 2.16 um apart (0.41% and 0.38% with them 5.4 um apart); top 1.96% VSS, 1.46% VDD_LANE, 1.40% VDD at sign-off | lane 437cea2a with the 2.16 um grid, routed, no slew repair (build folder lane-g2x, runs/lane_ir.rst); top 1fc4f302 with the swaps alone (top-p1) |
+| SLVT share | at most 25% a level | lane 16.35%, top 11.18% (scripts/signoff/slvt_share.py) | lane 437cea2a of record (commit cd1cff1), top 1fc4f302 with the swaps alone (top-p1) |
+| static IR drop at the workload's power | 2.1% top, 0.3% lane | lane 0.183% VDD and 0.233% VSS at sign-off with the M5 straps 2.16 um apart (0.41% and 0.38% with them 5.4 um apart, runs/lane_ir.rst); top 1.96% VSS, 1.46% VDD_LANE, 1.40% VDD at sign-off | lane 437cea2a of record (commit cd1cff1); top 1fc4f302 with the swaps alone (top-p1) |
 
 Runs and their records are in runs/, with runs/README.md as the table. All timing rests on typical-only
 SRAM views and is an estimate.

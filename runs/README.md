@@ -28,6 +28,7 @@ routing. Every figure rests on typical-only SRAM views and is an estimate. Lane 
 | lane | 437cea2a | GDS and a whole sign-off run with --record (24 checks pass; routing, ir, electrical open) | -7.6 placed (first floorplan), +0.1 after the tree, +0.4 routed globally, -15.7 routed, +8.6 after the swaps | 0 final | +6.0 routed globally, +3.3 FF final | 0 | 3 by the router, in sign-off routing; sign-off DRC and LVS pass | 54,382 final | 8,613 um2 cells, 59% of the core | lane_routing.rst |
 | lane | 437cea2a, slew repair | GDS after the slew repair on the routed database (9 driver copies, 4 nets and 3 violations' nets routed again) and a whole sign-off run with --record (26 checks pass; ir open) | -6.4 routed again, +7.85 after the swaps | 0 final | +3.30 FF final | 0 | 0 by the router; sign-off routing, DRC and LVS pass | 54,391 final | 8,616 um2 cells, 59% of the core | lane_routing.rst |
 | lane | 437cea2a, M5 straps 2.16 um apart | detailed routing (5 violations by the router, 2 h 42 min on eight threads); a copy without the slew repair to GDS (build folder lane-g2x) passes sign-off's ir (0.183% VDD, 0.233% VSS), routing, drc and lvs run on their own; the slew repair was still routing at the end of the session | +0.25 after the tree, +2.0 routed globally, +3.23 routed after the swaps (flow's reading) | 0 | +6.02 after the tree, +6.06 routed globally, +3.55 routed at FF | 0 | 5 by the router; sign-off routing 0 | 57,364 at global routing | | lane_ir.rst |
+| lane | 437cea2a of record (clean build, commit cd1cff1) | GDS, views and a whole sign-off run with --record: SIGNOFF PASS (27 checks pass, 7 not applicable) | +0.25 after the tree, +2.37 routed globally, +5.30 at sign-off | 0 | +6.02 after the tree, +3.82 FF at sign-off | 0 | 0 by the router (six iterations, 1 h 05 min); sign-off routing, DRC and LVS pass | 55,037 final | 8,670 um2 cells, 59.37% of the core, IR 0.233% VSS | lane_signoff.rst |
 | top | 222674a0 | clock tree; global routing stopped with 34 to 68 gcells over | +72.4 placed, +2.2 after the tree | 0 | +10.0 | 34 to 68 gcells | not run | 43,850 after the tree | 7,581 um2 cells | top_routing.rst |
 | top | 1fc4f302 | global routing; detailed routing stopped in iteration 1; tree built again after a scan fault | +54.1 placed, +9.0 after the tree, +1.8 routed globally | 0 | +10.0 | 0 (1,722 gcells with the staging SRAMs low, reverted) | 26,497 after iteration 0 | 53,007 at global routing | 8,084 um2 cells | top_routing.rst |
 | top | 1fc4f302, rebuilt tree | detailed routing finished (30 violations, 6 h 19 min); routed setup -107.5 through the scan port buffers; then global routing again with the port buffer fix and a 25% slew margin, detailed routing under way | -28.7 routed globally, -107.5 routed; -23.7 routed globally again, one corner a session | -237.5 routed globally again | -31.5 routed (both corners in a session); -5.2 FF routed globally again | 0 | 30 | 52,033 at global routing again | | top_routing.rst |
@@ -43,5 +44,5 @@ The layout pictures are runs/volute_rtx_place.png (top run f8ae468f; grey: SRAMs
 blue: logic, orange: flops), runs/volute_rtx_cts.png (top run 1fc4f302 after its tree), runs/volute_rtx_final.png (the final stage's routing view of top run 1fc4f302 with the swaps alone, build folder top-p1, reduced in size),
 runs/volute_lane_place.png (lane run b130d041) and runs/volute_lane_route.png
 (lane run cf80a464 at global routing), drawn by scripts/layout_png.py, and runs/volute_lane_final.png, the
-final stage's routing view of lane run 437cea2a after its slew repair, reduced in size. runs/signoff.csv holds the figures
-that `signoff run --record` wrote for lane run 437cea2a after its slew repair.
+final stage's routing view of the lane of record (run 437cea2a, commit cd1cff1), reduced in size. runs/signoff.csv holds the figures
+that `signoff run --record` wrote for the lane of record (run 437cea2a, commit cd1cff1).
