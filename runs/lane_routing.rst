@@ -122,8 +122,8 @@ database as it is, with its 14 violations, to fill and the final stage. The fina
 
 The lane's registers are clocked 242.0 ps after its clock pin on average at SS in the routed
 database (212.4 to 294.1 ps over 11,001 registers), against 261.9 ps estimated from its global routes.
-The picture runs/volute_lane_final.png was then this run's final routing view; it now shows run
-437cea2a after its slew repair.
+The picture runs/volute_lane_final.png was then this run's final routing view; it later showed run
+437cea2a after its slew repair, and it now shows the lane of record (runs/lane_signoff.rst).
 
 Global routing after the repair::
 
