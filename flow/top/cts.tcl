@@ -189,7 +189,10 @@ detailed_placement
 # Balance the two trees at the slow corner. The top's tree gets a root buffer of its own
 # beside the lanes' trunk. Whichever of the top's registers and the lanes' registers is
 # clocked earlier then gets buffers at its root, one at a time, until the two are within
-# half a buffer. The lanes' own mean latency comes from their views' run.
+# 10 ps, or until the last buffer took the earlier tree past the other one: the two are then
+# within one buffer's delay (about 22 ps), and more buffers would only swap them. On top run
+# f0a3039e they stood 11.1 ps apart, and buffers put alternately on either side left them
+# 11.9 and 11.1 ps apart for 24 rounds. The lanes' own mean latency comes from their views' run.
 set lane_latency [expr {[info exists ::env(TOP_LANE_CLOCK_LATENCY)] ? $::env(TOP_LANE_CLOCK_LATENCY) : ""}]
 if {![string is double -strict $lane_latency] || $lane_latency <= 0} {
     utl::error FLW 955 "clock: no lane register latency (TOP_LANE_CLOCK_LATENCY '$lane_latency'), see latency.txt in the lane views"
@@ -206,20 +209,24 @@ set register_root [insert_buffer -buffer_cell $clock_buffer -net [$root_net getN
     -buffer_name clock_register_root -net_name clock_register_root]
 top_output_net $register_root
 set register_root [get_pins -of_objects $register_root -filter "direction == input"]
+set balanced 0
+set previous 0.0
 for {set step 0} {$step < 24} {incr step} {
     lassign [top_clock_arrivals $lane_latency] registers lanes
     puts [format "clock: registers %.1f ps, lanes %.1f ps at the slow corner" $registers $lanes]
     set difference [expr {$registers - $lanes}]
-    if {abs($difference) < 10.0} {
+    if {abs($difference) < 10.0 || ($step > 0 && $difference * $previous < 0 && abs($difference) < 30.0)} {
+        set balanced 1
         break
     }
+    set previous $difference
     set load [expr {$difference > 0 ? [get_pins -of_objects $root -filter "direction == input"] : $register_root}]
     top_output_net [insert_buffer -buffer_cell $clock_buffer \
         -net [get_full_name [get_nets -of_objects $load]] -load_pins $load \
         -location [list [expr {$port_x - 4.0}] [expr {$port_y - 4.0}]] \
         -buffer_name clock_balance -net_name clock_balance]
 }
-if {abs($difference) >= 10.0} {
+if {!$balanced} {
     utl::error FLW 954 "clock: the trees stay [format %.1f $difference] ps apart"
 }
 
