@@ -23,25 +23,35 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # use the strip between them (top run 1fc4f302: 31 nets there, one shorted into a lane at LVS).
 # Each layer of a fixed list is therefore obstructed over a fixed box, whatever the stage, so
 # that every view of one floorplan has the same LEF. The box is the die less its top
-# LANE_OBS_TOP_MARGIN um: the lane's pins are all on its south edge and nothing of its own
-# needs the margin above its core, while the top routes the north ports' links across the
-# lanes' upper edge in it (with the whole die obstructed, top run 2b1880e3's global routing
-# overflowed there, at capacity 0, on 214 gcells). The lane's router may still use the margins,
-# so the abstract fails when any cell, supply wire or signal wire of the database reaches into
-# the one left out. The pins stay as written.
+# LANE_OBS_TOP_MARGIN um and its west LANE_OBS_WEST_MARGIN um: the lane's pins are all on its
+# south edge, and nothing of its own needs the margin above its core or west of it, while the top
+# routes there: the north ports' links cross the upper lanes' top edge toward the column channel
+# (with the whole die obstructed, top run 2b1880e3's global routing overflowed there, at capacity
+# 0, on 214 gcells), and links up the column channel step onto M7 over the lanes east of it (top
+# run 0222f0d1 overflowed at capacity 0 along those lanes' west edges). The lane's router may
+# still use the margins (it routed a clock net to 106.956 um in the east one), so the abstract
+# fails when any cell, supply wire or signal wire of the database reaches into the top or west
+# margin. The pins stay as written.
 set obs_top_margin [expr {[info exists ::env(LANE_OBS_TOP_MARGIN)] ? $::env(LANE_OBS_TOP_MARGIN) : 1.0}]
+set obs_west_margin [expr {[info exists ::env(LANE_OBS_WEST_MARGIN)] ? $::env(LANE_OBS_WEST_MARGIN) : 1.08}]
 
-# the highest point of the database's cells, supply wires and signal wire points, with the
-# shape that gives it; a signal wire point is its centreline, so LANE_OBS_WIRE_REACH um is
-# added for the wire's half-width and the vias' enclosure
-proc lane_top_extent {block} {
+# the highest and the westmost points of the database's cells, supply wires and signal wire
+# points, each with the shape that gives it; a signal wire point is its centreline, so
+# LANE_OBS_WIRE_REACH um is added for the wire's half-width and the vias' enclosure
+proc lane_extent {block} {
     set top 0
-    set what "nothing"
+    set top_what "nothing"
+    set west [[$block getDieArea] xMax]
+    set west_what "nothing"
     foreach inst [$block getInsts] {
-        set y [[$inst getBBox] yMax]
-        if {$y > $top} {
-            set top $y
-            set what "cell [$inst getName]"
+        set box [$inst getBBox]
+        if {[$box yMax] > $top} {
+            set top [$box yMax]
+            set top_what "cell [$inst getName]"
+        }
+        if {[$box xMin] < $west} {
+            set west [$box xMin]
+            set west_what "cell [$inst getName]"
         }
     }
     set reach [expr {int(([info exists ::env(LANE_OBS_WIRE_REACH)] ? $::env(LANE_OBS_WIRE_REACH) : 0.1) \
@@ -52,7 +62,11 @@ proc lane_top_extent {block} {
             foreach box [$swire getWires] {
                 if {[$box yMax] > $top} {
                     set top [$box yMax]
-                    set what "supply wire of [$net getName]"
+                    set top_what "supply wire of [$net getName]"
+                }
+                if {[$box xMin] < $west} {
+                    set west [$box xMin]
+                    set west_what "supply wire of [$net getName]"
                 }
             }
         }
@@ -67,28 +81,37 @@ proc lane_top_extent {block} {
                 break
             }
             if {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
-                set y [expr {[lindex [$decoder getPoint] 1] + $reach}]
-                if {$y > $top} {
-                    set top $y
-                    set what "signal wire of [$net getName]"
+                lassign [$decoder getPoint] x y
+                if {$y + $reach > $top} {
+                    set top [expr {$y + $reach}]
+                    set top_what "signal wire of [$net getName]"
+                }
+                if {$x - $reach < $west} {
+                    set west [expr {$x - $reach}]
+                    set west_what "signal wire of [$net getName]"
                 }
             }
         }
     }
-    return [list $top $what]
+    return [list $top $top_what $west $west_what]
 }
 
-proc fix_obstructions {path top_margin} {
+proc fix_obstructions {path top_margin west_margin} {
     set block [ord::get_db_block]
     set die [$block getDieArea]
     set dbu [$block getDbUnitsPerMicron]
     set obs_top [expr {[$die yMax] - int(round($top_margin * $dbu))}]
-    lassign [lane_top_extent $block] top what
+    set obs_west [expr {[$die xMin] + int(round($west_margin * $dbu))}]
+    lassign [lane_extent $block] top top_what west west_what
     if {$top > $obs_top} {
         utl::error FLW 934 [format "abstract: %s reaches %.3f um, above the obstructions' top at %.3f um" \
-            $what [expr {double($top) / $dbu}] [expr {double($obs_top) / $dbu}]]
+            $top_what [expr {double($top) / $dbu}] [expr {double($obs_top) / $dbu}]]
     }
-    set box [format "%.3f %.3f %.3f %.3f" [expr {double([$die xMin]) / $dbu}] [expr {double([$die yMin]) / $dbu}] \
+    if {$west < $obs_west} {
+        utl::error FLW 935 [format "abstract: %s reaches %.3f um, west of the obstructions' edge at %.3f um" \
+            $west_what [expr {double($west) / $dbu}] [expr {double($obs_west) / $dbu}]]
+    }
+    set box [format "%.3f %.3f %.3f %.3f" [expr {double($obs_west) / $dbu}] [expr {double([$die yMin]) / $dbu}] \
         [expr {double([$die xMax]) / $dbu}] [expr {double($obs_top) / $dbu}]]
     set source [open $path]
     set lines [split [read $source] "\n"]
@@ -108,8 +131,9 @@ proc fix_obstructions {path top_margin} {
     set target [open $path w]
     puts -nonewline $target [join [concat [lrange $lines 0 [expr {$start - 1}]] $obstruction [lrange $lines $end end]] "\n"]
     close $target
-    puts [format "Lane abstract: obstructions of %s set to %s um on %d layers; the highest shape, %s, reaches %.3f um" \
-        $path $box [expr {([llength $obstruction] - 1) / 2}] $what [expr {double($top) / $dbu}]]
+    puts [format "Lane abstract: obstructions of %s set to %s um on %d layers; the highest shape, %s, reaches %.3f um, the westmost, %s, %.3f um" \
+        $path $box [expr {([llength $obstruction] - 1) / 2}] $top_what [expr {double($top) / $dbu}] \
+        $west_what [expr {double($west) / $dbu}]]
 }
 
 # Read the constraints without the port drivers, because write_timing_model would count
@@ -147,7 +171,7 @@ set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name volute_lane_$corner $views/volute_lane_$corner.lib
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $views/volute_lane.lef
-    fix_obstructions $views/volute_lane.lef $obs_top_margin
+    fix_obstructions $views/volute_lane.lef $obs_top_margin $obs_west_margin
 }
 
 # The registers' clock arrival from the lane's clock pin, which the top's tree balances
