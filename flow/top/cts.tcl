@@ -43,6 +43,9 @@ set clock_buffer $::env(CTS_BUF_LIST)
 source /opt/signoff/sdc.tcl
 set_propagated_clock [all_clocks]
 
+# Small gated trees lose their buffers (cts_unbuffer.tcl)
+source $::env(VOLUTE_ROOT)/flow/top/cts_unbuffer.tcl
+
 # Move each clock buffer that drives one load and lies more than 50 um off the way from
 # its driver to that load to the middle of that way, where no macro is. The tree puts the
 # register tree's split buffer over a lane, and legalization then took it to a column
