@@ -3,7 +3,7 @@ Lane of record: run 437cea2a signed off
 
 The lane of record is run 437cea2a (the lane RTL of commit 793b92d) built from a clean build folder
 by the flow of commit cd1cff1, with the M5 straps 2.16 um apart (``flow/lane/pdn.tcl``), and its
-views written by ``flow/lane/abstract.tcl`` of commit 18769d7. Its whole ``signoff run
+views written by ``flow/lane/abstract.tcl`` of commit bde3169. Its whole ``signoff run
 signoff/volute_lane.toml --record -j 8`` ended in ``SIGNOFF PASS volute_lane: 27 passed; not
 applicable: frozen, antenna, rebuilt, levels, goals, faults, record`` after 914 s, and wrote its
 figures to runs/signoff.csv.
@@ -23,12 +23,15 @@ the slew repair on the routed database (``lane-eco-slew``) found nothing and rou
 Obstructions of the abstract. ``write_abstract_lef`` obstructs each layer up to the extent of the
 shapes of the database that it reads (106.448 um east on the placed lane, 106.625 um on the routed
 one), so a view written early differs from the final one. The abstract now obstructs the
-threshold-voltage layers and M1 to M6 over a fixed box, the die less its top 1.0 um (0, 0, 107.460,
-164.510 um), and fails (FLW 934) when a cell, supply wire or signal wire of the lane reaches above
-it. The lane's pins are all on its south edge. On this lane the highest shape is the VDD rail at
-164.453 um; with a 1.5 um margin the abstract stopped with FLW 934 on that rail. The LEF written
-from the global placement equals the final one byte for byte, so the top can be floorplanned
-before the lane is routed.
+threshold-voltage layers and M1 to M6 over a fixed box, the die less its top 1.0 um and its west
+1.08 um (1.080, 0, 107.460, 164.510 um), where the top routes (runs/top_routing.rst), and fails
+(FLW 934, FLW 935) when a cell, supply wire or signal wire of the lane reaches into either margin.
+The lane's pins are all on its south edge. On this lane the highest shape is the VDD rail at
+164.453 um and the westmost the row's edge cell at 1.080 um; with a 1.5 um top margin the abstract
+stopped with FLW 934 on that rail, and with a 1.2 um west margin with FLW 935 on that cell. The LEF
+written from the global placement equals the final one byte for byte, so the top can be
+floorplanned before the lane is routed. The lane's router used the east margin (a clock net to
+106.956 um), so the box keeps the whole width on that side.
 
 Stages
 ------

@@ -737,3 +737,86 @@ routes (1,460 buffers in 516 nets against 460 in 286), and the band's cells stoo
 c9960184's global placement repaired without it (build folder top-g) gets 936 buffers in 318 nets;
 its tree and global routing were under way at the end of the session.
 
+
+Runs 2b1880e3 and 0222f0d1: clock gate split and the lane's fixed obstructions
+------------------------------------------------------------------------------
+
+The build folder was empty at the start of this work, so both levels were built again from the
+committed flow: the lane of record (runs/lane_signoff.rst) and, beside it, the top. The top's
+synthesized netlist is named by the lane views it was synthesized against: run 2b1880e3 on the
+views of the lane's global placement, run 0222f0d1 on the final lane's views.
+
+Run 2b1880e3. Placement as the committed flow gives it (no slew margin at placement): the clamp
+step removed 413 buffers from the lanes' output nets, the repair inserted 977 buffers in 343 nets.
+Its tree ended at +1.50 ps setup and +10.0 ps hold (4,041 hold buffers) on the lane tree's views.
+Its global routing did not converge: 571 gcells over (9,437 tracks) after 5 extra iterations,
+354 (25,221) after 20, almost all in the 20 um square at (60 to 80, 20 to 40) um, where one
+gcell asked for 216 horizontal tracks against 25. That square held 69 BUFx12 and 28 clock gates
+in an 8 x 6 um box: u_outbuf's 128 count entries are twelve registers each, behind a clock gate
+each, and the twelve bits of an entry go to twelve places of the status word's multiplexer, so
+the placer spreads them (50 to 80 um half-perimeter), and every gate, with the root and two
+branch buffers that the tree builder gave it, sat at the centroid of its registers, nearly the
+same point for all 128. ``icg_split.tcl`` (sourced first in ``cts_pre.tcl``) now gives each
+clock gate of at most 16 registers that span more than 20 um a copy for each group of nearby
+registers (k-means on their places), at the group's centroid, sharing the gate's clock, enable
+and test enable. On the same placement it split the 128 count gates into 601 (473 copies); the
+tree then ended at +0.06 ps setup and +10.0 ps hold, and global routing had no overflow in that
+square after 5 extra iterations: 1,105 gcells over (1,191 tracks) in all, 256 after 15, 164
+after 20, most of them now along the upper lanes' top edge, at capacity 0 (below).
+
+The lane's obstructions. Run 2b1880e3 was floorplanned on a lane LEF obstructed over the whole
+die. The north ports (APB, power handshake, interrupt, scan) lie on M7 over the column channel
+and the lanes beside it, and their long-wire buffers sit in the channel's top; the links from the
+ports over the lanes to those buffers need a horizontal path, and over the whole die's
+obstruction none was left above the upper lanes (214 gcells at capacity 0 after 15 extra
+iterations, 133 after 20). The lane's abstract now leaves the die's top 1.0 um out of the box
+(runs/lane_signoff.rst).
+
+Run 0222f0d1, on the final lane's views (register latency 244 ps). The clamp step removed 411
+buffers, the placement's repair inserted 962 in 329 nets, and the floorplan check passed.
+``icg_split.tcl`` split 128 of 214 gates (455 copies). The tree step put 21 buffers ahead of port
+register leaves (port registers at 513.1 to 580.2 ps against a mean of 541.4 ps before, 537.1 to
+580.2 ps against 542.1 ps after, by the tree step's M5 estimate), and the tree and its repair ended
+at +1.04 ps setup and +10.01 ps hold (3,985 hold buffers), the worst setup paths now ending at the
+enables of the gate copies. Global routing: 738 gcells over (762 tracks) after 5 extra
+iterations, 110 after 10, 38 after 15, 24 after 20 and 14 after 25, each 1 track over, most in the
+band at (90 to 100, 24 to 60) um among the count registers' output nets, nothing at the lanes' top
+edge. After its 30 extra iterations the router disabled a non-default rule on a clock net and
+began another 30, in which the count went 17, 67, 27, 19, 21 and 31; it was stopped in the third
+round. Six of the last gcells were at capacity 0 just inside the lanes on either side of the
+lower column channel (x 105.5 to 108.3 um in lane 2, 120.3 to 123.1 um in lane 3, y 167 to
+213 um): links up the channel, ``in_data`` to the upper lanes among them, step there onto M7
+over the lanes, and the obstruction box now reaching each lane's edge leaves no horizontal track
+for the step. The abstract's box now leaves out the lane's west 1.08 um too, which gives the
+lanes east of the channel a strip on their west edge; the lane's own router used its east margin
+(a clock net to 106.956 um), so lanes 0 and 2 keep the box to their east edge.
+
+Run f0a3039e, on the views with the west strip. The clamp step removed 410 buffers, the
+placement's repair inserted 956 in 326 nets. The first tree step stopped with FLW 954: the
+registers' tree and the lanes' trunk stood 11.1 ps apart and the balance loop put a buffer on
+either side in turn for 24 rounds. The loop now stops once a buffer takes the earlier tree past the
+other (commit 276a306); here at registers 513.2 ps against lanes 502.1 ps. ``icg_split.tcl`` split
+128 of 214 gates (465 copies), 22 buffers went ahead of port register leaves (534.5 to
+577.3 ps against a mean of 548.9 ps after), and the tree and its repair ended at +0.04 ps setup and
++10.00 ps hold (1,493 hold buffers).
+Its global routing did not converge either: 910 gcells over (1,018 tracks) after 5 extra
+iterations, then 325, 229, 176 and 119 after 25, and 160 after 5 iterations of the router's
+second round, where it was stopped. Six of the last were still at capacity 0 on lane 2's east
+edge; all but a few of the rest were in the band at (80 to 100, 0 to 60) um, among u_outbuf's count
+registers, where cells stood at 87 to 91% of each 20 um square after the tree. The tree builder
+had given every gate copy of two or more registers a root and two branch buffers: 1,533 BUFx12
+(358 um2) under the 511 gates of at most 16 registers (158 gates of two registers and 328 of four,
+three buffers each), most of them in that band.
+
+``cts_unbuffer.tcl`` (sourced in ``cts.tcl`` right after the tree builder) lets each clock gate
+with at most eight registers behind its tree drive them itself: the registers go onto the gate's
+own net, and the tree's buffers and dummy loads are removed. On run f0a3039e's placement it removed
+1,821 buffers and dummy loads under 507 gates. The registers behind those gates are then clocked
+earlier than the tree builder had them, and the repair after the tree put in 4,043 hold buffers
+(1,493 without the step); the tree ended at +0.04 ps setup and +10.00 ps hold by the flow. Global
+routing: 705 gcells over after 5 extra iterations, then 358, 13, 35 and 7 after 25 (against 910,
+325, 229, 176 and 119 on the same placement without the step). Of the last 7, two were one track
+over in the band at (93, 0 to 3) um, and five at capacity 0 where links step onto M7 over lane 2
+(x 107.7 to 108.3 um) and lane 3 (x 121.4 to 123.1 um) at y 185 um, beside the lower column
+channel. The router had disabled a clock net's non-default rule and begun its second round of 30
+iterations when it was stopped. No detailed routing followed.

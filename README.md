@@ -24,8 +24,8 @@ FF, no pin over the slew limit, IR 0.183% on VDD and 0.233% on VSS against 0.3%,
 against 55.55 ps, 0 routing violations, DRC, LVS, equivalence and the RTL comparison pass. Its
 detailed routing took 1 h 05 min on eight threads, and the repair on the routed database had
 nothing to do. The lane's views (LEF, Liberty at SS, TT and FF, netlist, SPEF) are written from it,
-and its LEF obstructs a fixed box (the die less its top 1.0 um, commit 18769d7), so the LEF written
-from the lane's placement is the same file and the top can be floorplanned before the lane is
+and its LEF obstructs a fixed box (the die less its top 1.0 um and its west 1.08 um, commits
+18769d7 and bde3169), so the LEF written from the lane's placement is the same file and the top can be floorplanned before the lane is
 routed. The lane's size (55,037 cells against about 24,000 planned) stays a project row in
 signoff/pending.
 
@@ -49,38 +49,49 @@ and utilization (lane 59.1%, L 84.9%, channels at most 11.88 um) scripts, the sc
 chains), the four-state reset (3 of 3 orders) and the power-down simulation (473 of 473 lines)
 pass. The flat timing script fails on it as sign-off does: setup +7.8 ps at SS, hold -33.4 ps at FF in `func` (lane status pins into `u_merge`). The clock skew script gives a widest register spread of 191.6 ps and a largest boundary skew of 147.9 ps at SS, and the clock-path slew script finds no SDC limit to judge (worst 58.2 ps).
 
-`flow/common/eco_repair.tcl` is the top's repair with buffering on the routed database: it takes
-the lane's obstructions from the lane's LEF, buffers, sizes and clones against the extracted wires
-(by its own count from -91.2 to +5.1 ps setup, -32.2 to +5.1 ps hold, no slew miss; 429 buffers),
-and routes again the nets that changed. Its detailed routing did not finish in this session: the
-router stopped twice on a flop's pin without an access point (`DRT-1231`, which the stage now
-handles by routing that cell's nets again), and its first iteration left about as many violations
-as a fresh routing. `route.tcl` now times the top's global routes with 1.3 times the platform's
-resistance and 1.1 times its capacitance on M2 to M7, which reproduced the extracted -91.2 ps within
-4 ps, so that the next global routing repairs those nets before detailed routing. The top of record
-(build/top) has no GDS, and `make signoff` has not run end to end.
+The flow has changed since that run in ways that no sign-off run of the top has yet judged: flat
+synthesis (commit 84d9447; the RTL comparison passes on the flat synthesized netlist, 7 of 7 items),
+removal of the grid's V7 vias that stick out of an M8 strap (the DRC markers' cause), removal of
+the placer's buffers ahead of the clamps, two clock tree steps for the port skew (`cts_ungated.tcl`,
+`cts_ports.tcl`), timing of the global routes with 1.3 times the platform's resistance and 1.1
+times its capacitance on M2 to M7 (which reproduced the extracted -91.2 ps within 4 ps) with the
+25% slew margin for that stage alone, the clock gate split (`icg_split.tcl`, commit 755e11c), the
+small gated trees without buffers (`cts_unbuffer.tcl`, commit ef10e60), the trees' balance loop
+(commit 276a306) and the lane's fixed obstruction box. `flow/common/eco_repair.tcl`, a buffering repair on the routed
+database, exists, but its routing never finished on this design (`DRT-1231`, and a first
+iteration as long as a fresh routing).
 
-The top is now synthesized flat (run c9960184, commit 84d9447 onwards): the hierarchical netlist named
-each register that drives a unit's output after that port, which the RTL comparison could not pair,
-and the flat synthesized netlist of the same RTL passes that check (7 of 7 items). The same session's
-commits remove the power grid's V7 vias that stick out of an M8 strap (54, the DRC markers' cause),
-remove the placer's buffers from the lanes' output nets ahead of the clamps (421, which the floorplan
-check now rejects), and add two clock tree steps for the port skew: the ungated registers' tree is
-delayed to the gated registers' mean (run c9960184's trees needed no delay), and leaves whose port
-registers lie early get a buffer. None of these has yet been through a sign-off run on a final
-layout. Run c9960184's global routing did not converge: its placement repair had taken the 25% slew
-margin meant for the global routes (1,460 buffers against run 1fc4f302's 460), and the band under
-lane 2 stayed over capacity after 25 extra iterations (runs/top_routing.rst). The margin is now set
-for global routing alone; the placement repaired without it (936 buffers) had not been routed when
-the session ended.
+The top has been rebuilt from an empty build folder on the final lane's views (runs/top_routing.rst,
+runs 2b1880e3, 0222f0d1 and f0a3039e) and has not been routed in detail with the present flow. The
+flat netlist's global routing had not converged in two earlier runs; the cause was a pile of clock
+gates and tree buffers in the band: u_outbuf's 128 count entries spread their twelve registers
+each over 50 to 80 um, and all 128 gates with their root and branch buffers sat at nearly one
+point (69 buffers and 28 gates in an 8 x 6 um box, 216 tracks asked of 25). `icg_split.tcl` gives
+such gates a copy for each group of nearby registers, which removed that overflow. Run 0222f0d1
+then came down to 14 gcells over, each by one track, but did not reach zero: part of the rest was
+at capacity 0 where links step from the column channel onto M7 over the lanes, which the lane's
+fixed obstruction box had closed, and the box now leaves the lanes' west edge free. Run f0a3039e,
+with that box, did not converge either (119 gcells over after 25 extra iterations) in the band at
+(80 to 100, 0 to 60) um, where the tree builder had put a root and two branch buffers under each
+small gate copy (1,533 BUFx12 under gates of two to sixteen registers). With those buffers removed
+(`cts_unbuffer.tcl`: a gate of at most eight registers drives them itself), the same placement's
+global routing came down to 13 gcells over after 15 extra iterations and 7 after 25, five of them at
+capacity 0 where links step onto M7 over lanes 2 and 3 beside the lower column channel, and was
+stopped in the router's second round. A free strip on the lanes' east edge, as on their west,
+would need the lane's router kept out of its east margin, where it routed a clock net. The top's detailed
+routing took 5 h 38 min on fourteen threads on run 1fc4f302, and no flat top has been routed in
+detail. The top of record (build folder build/top) is run
+f0a3039e at its unconverged global routing; it has no GDS, and `make signoff` has not run end to
+end.
+
 The project's four-state reset and power-down simulations had found a fault on an earlier tree
 database of the top: its scan re-chaining had moved the read path of `apb_prdata[4]` along with the
 end of scan chain 10 (`ID` read 0x56545821); `scan_order.tcl` is fixed at both levels (commit
 197fb42).
 
 Closed: the specification (doc/interface.rst, doc/plan.rst), the review table (doc/design_review.rst),
-the reference model and its self-test, the testbench with 12 runs, both flows through global routing with
-their checks, the clock tree and routing hooks, and `make signoff` with the project's own scripts
+the reference model and its self-test, the testbench with 12 runs, the lane flow to GDS and a whole
+sign-off run, the top flow through its clock tree with its checks, the clock tree and routing hooks, and `make signoff` with the project's own scripts
 (doc/signoff.rst).
 
 Each figure comes from the run or commit named in its last column.
@@ -94,15 +105,15 @@ Each figure comes from the run or commit named in its last column.
 | mutants caught at the lane level, all modules and control logic | 85% and 70% | 90% (27 of 30) and 85% (17 of 20) | lane mutants, commit 7fe8ef9 |
 | line and branch coverage | 90% each | lane 98.63% and 98.20%, top 99.10% and 98.52% | signoff coverage, commit 793b92d |
 | lane instances | about 24,000 (ceiling 48,000, synthesis up to 72,000) | 55,037 placed in the final lane (48,060 logic cells by sign-off's count) | lane 437cea2a of record, commit cd1cff1 |
-| top instances, own logic | about 13,000 (ceiling 26,000, synthesis up to 39,000) | 41,923 placed with 5,204 physical cells | top 1fc4f302 |
+| top instances, own logic | about 13,000 (ceiling 26,000, synthesis up to 39,000) | 41,773 placed with 5,084 physical cells, 51,033 after the tree | top f0a3039e (flat synthesis) |
 | lane WNS at placement, SS | no worse than -55 ps | -7.6 ps | lane 437cea2a, first floorplan |
 | lane WNS and hold after the tree, SS | 0 at sign-off | +0.25 ps, hold +6.02 ps | lane 437cea2a of record, commit cd1cff1 |
 | lane WNS at global routing, SS | 0 at sign-off | +2.37 ps | lane 437cea2a of record, commit cd1cff1 |
 | lane slack at sign-off, every corner and mode | 0 | passes (36 of 36 items), +5.30 ps setup at SS, +3.82 ps hold at FF | lane 437cea2a of record, commit cd1cff1 (runs/lane_signoff.rst) |
 | top WNS at placement, SS | no worse than -55 ps | +54.1 ps | top 1fc4f302 |
-| top WNS and hold after the tree, SS | 0 at sign-off | +9.0 ps, hold +10.0 ps, on the views of the final lane 437cea2a, tree rebuilt with the scan order fix | top 1fc4f302 |
+| top WNS and hold after the tree, SS | 0 at sign-off | +0.04 ps, hold +10.00 ps (margin) by the flow, on the views of the lane of record, with the clock gate split | top f0a3039e, commit 276a306 |
 | global routing overflow, lane | 0 | 0 | lane 437cea2a of record, commit cd1cff1 |
-| global routing overflow, top | 0 | 0 (with the port buffer fix and the 25% slew margin, read one corner at a time: setup -23.7 ps at SS, hold -5.2 ps at FF, 5 pins over the slew limit) | top 1fc4f302, global routing again |
+| global routing overflow, top | 0 | not converged on the flat netlist: 7 gcells over after 25 extra iterations, 5 of them at capacity 0 beside the lower column channel, with the small gated trees unbuffered (119 without); 0 on the hierarchical one (setup -23.7 ps at SS, hold -5.2 ps at FF, 5 pins over the slew limit, one corner at a time) | top f0a3039e; top 1fc4f302, global routing again |
 | detailed routing violations, lane | 0 | 0 after six iterations (1 h 05 min on eight threads); sign-off routing, DRC and LVS pass | lane 437cea2a of record, commit cd1cff1 |
 | slew at every pin, lane | at most 0.32 ns | none over at SS, TT and FF (worst 0.2807 ns at SS), with the slew margin on the global routes and no repair on the routed database | lane 437cea2a of record, commit cd1cff1 |
 | detailed routing, top | finished | finished with 23 violations after nine iterations (26,376 after iteration 0), 5 h 38 min on fourteen threads; read at SS on the extracted wires: setup -91.2 ps, hold -6.7 ps, 152 pins over the slew limit | top 1fc4f302, port buffer fix |

@@ -36,6 +36,10 @@ routing. Every figure rests on typical-only SRAM views and is an estimate. Lane 
 | top | 1fc4f302, swaps alone (build folder top-p1) | GDS and the first whole sign-off run of the top: SIGNOFF FAIL, 20 checks pass; rtl, macros, routing, drc, lvs, slack (hold), clocks (port skew), electrical (slew) and record fail, levels open | +1.57 by the flow, +28.6 at sign-off | 0 | -32.2 FF at sign-off | 0 | 23 by the router; sign-off routing 21 markers, LVS 2 shorts, DRC 55 V7.AUX.1 | 52,033 | 7,936 um2 cells, IR 1.96% VSS | top_routing.rst |
 | top | 1fc4f302, buffering repair | repair on the routed database (429 buffers, 483 cells changed); its detailed routing stopped in iteration 0 twice (DRT-1231, then by hand) | +5.1 by the resizer | 0 by the resizer | +5.1 by the resizer | 0 | not routed | 52,465 | | top_routing.rst |
 | top | c9960184 (flat synthesis) | tree twice, global routing stopped unconverged twice: once on a placement with every buffer removed (261 gcells over after 60 extra iterations), once with the slew margin at placement (197 gcells over after 25); placement repaired without the margin under way (build folder top-g) | +5.4 placed, +6.71 after the tree | 0 | +10.0 after the tree (2,306 endpoints repaired) | not converged | not routed | 42,291 placed | 6,954 um2 cells | top_routing.rst |
+| top | 2b1880e3 (flat, lane views from the lane's placement) | tree, global routing stopped unconverged twice: 354 gcells over after 20 extra iterations on a pile of clock gates and tree buffers at (70, 24) um; with the clock gate split, 164 after 20, most at capacity 0 at the upper lanes' top edge | +1.50 after the tree, +0.06 with the split | 0 | +10.0 after the tree | not converged | not routed | 977 buffers in the placement's repair | | top_routing.rst |
+| top | 0222f0d1 (flat, final lane views) | tree with the clock gate split (455 copies); global routing down to 14 gcells over after 25 extra iterations, then 17 to 67 in a second round, stopped | +1.04 after the tree | 0 | +10.01 after the tree | not converged | not routed | 962 buffers in the placement's repair | | top_routing.rst |
+| top | f0a3039e (flat, lanes' west margin free) | tree (balance loop fix); global routing 119 gcells over after 25 extra iterations, in the band among the count registers (87-91% cells after the tree), stopped | +0.04 after the tree | 0 | +10.00 after the tree | not converged | not routed | 41,773 placed, 51,033 after the tree | | top_routing.rst |
+| top | f0a3039e, small gated trees unbuffered (build folder of record) | tree with cts_unbuffer.tcl (1,821 buffers and dummy loads removed); global routing 13 gcells over after 15 extra iterations, 7 after 25 (5 at capacity 0 beside the lower column channel), stopped in the router's second round | +0.04 after the tree | 0 | +10.00 after the tree (4,043 hold buffers) | not converged | not routed | | | top_routing.rst |
 
 Top runs 3 to 5 read a lane LEF written from the lane's placed database and a Liberty view of the lane's
 port budgets, both in the build folder, so their slack leaves out paths inside the lanes.
