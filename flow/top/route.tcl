@@ -6,8 +6,8 @@ if {$port_buffers > 0} {
     detailed_placement
 }
 
-# Reserve more of M2 and M3 for pin access in the band, and leave M7 nearly whole: over the
-# lanes it is the only layer for the upper lanes' links and the north pins.
+# Reserve more of M2 and M3 for pin access in the band, and leave M7 whole: over the lanes it
+# is the only layer for the upper lanes' links and the north pins, and it holds no pin.
 set_global_routing_layer_adjustment M2 0.40
 set_global_routing_layer_adjustment M3 0.30
 set_global_routing_layer_adjustment M4-M5 0.20
@@ -15,7 +15,36 @@ set_global_routing_layer_adjustment M4-M5 0.20
 # Leave M6 whole: over the SRAMs it is the only east-west layer, and run 222674a0 overflowed
 # there by one or two tracks on 34 to 68 gcells at capacity 6, the 20% reserve taken off.
 set_global_routing_layer_adjustment M6 0.0
-set_global_routing_layer_adjustment M7 0.10
+# With 10% of M7 reserved, the router counted 19.6% of M7 off (872,230 of 1,084,463 tracks'
+# resources) and the links that found no M7 column over a lower lane went up the column channel
+# and stepped onto M7 at the lane's edge, where no horizontal track is left: on top run f0a3039e
+# five of the last seven gcells over were such steps at capacity 0. TOP_GRT_M7_ADJUST sets it.
+set_global_routing_layer_adjustment M7 [expr {[info exists ::env(TOP_GRT_M7_ADJUST)] ? $::env(TOP_GRT_M7_ADJUST) : 0.0}]
+
+# A clock gate's own net routes without the tree's non-default rule (double spacing) when it
+# drives at most TOP_NDR_LOADS loads. After cts_unbuffer.tcl each small gate copy drives its
+# registers itself, and its net kept the rule of a tree's root; 0 keeps every rule.
+set ndr_loads [expr {[info exists ::env(TOP_NDR_LOADS)] ? $::env(TOP_NDR_LOADS) : 8}]
+set ndr_kept 0
+set ndr_cleared 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] eq "NULL"} {
+        continue
+    }
+    set gated 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            set gated 1
+        }
+    }
+    if {$gated && [llength [$net getITerms]] - 1 <= $ndr_loads} {
+        $net setNonDefaultRule NULL
+        incr ndr_cleared
+    } else {
+        incr ndr_kept
+    }
+}
+puts "route: non-default rule taken off $ndr_cleared clock gates' nets of at most $ndr_loads loads, kept on $ndr_kept nets"
 
 # Repair slew to 75% of the limit on the global routes. On run 1fc4f302 the repair after
 # global routing met the limit on the global routes' estimate, yet 496 pins were over it on
