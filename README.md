@@ -63,26 +63,24 @@ iteration as long as a fresh routing).
 
 The top has been rebuilt from an empty build folder on the final lane's views (runs/top_routing.rst,
 runs 2b1880e3, 0222f0d1 and f0a3039e) and has not been routed in detail with the present flow. The
-flat netlist's global routing had not converged in two earlier runs; the cause was a pile of clock
-gates and tree buffers in the band: u_outbuf's 128 count entries spread their twelve registers
-each over 50 to 80 um, and all 128 gates with their root and branch buffers sat at nearly one
-point (69 buffers and 28 gates in an 8 x 6 um box, 216 tracks asked of 25). `icg_split.tcl` gives
-such gates a copy for each group of nearby registers, which removed that overflow. Run 0222f0d1
-then came down to 14 gcells over, each by one track, but did not reach zero: part of the rest was
-at capacity 0 where links step from the column channel onto M7 over the lanes, which the lane's
-fixed obstruction box had closed, and the box now leaves the lanes' west edge free. Run f0a3039e,
-with that box, did not converge either (119 gcells over after 25 extra iterations) in the band at
-(80 to 100, 0 to 60) um, where the tree builder had put a root and two branch buffers under each
-small gate copy (1,533 BUFx12 under gates of two to sixteen registers). With those buffers removed
-(`cts_unbuffer.tcl`: a gate of at most eight registers drives them itself), the same placement's
-global routing came down to 13 gcells over after 15 extra iterations and 7 after 25, five of them at
-capacity 0 where links step onto M7 over lanes 2 and 3 beside the lower column channel, and was
-stopped in the router's second round. A free strip on the lanes' east edge, as on their west,
-would need the lane's router kept out of its east margin, where it routed a clock net. The top's detailed
-routing took 5 h 38 min on fourteen threads on run 1fc4f302, and no flat top has been routed in
-detail. The top of record (build folder build/top) is run
-f0a3039e at its unconverged global routing; it has no GDS, and `make signoff` has not run end to
-end.
+flat netlist's global routing had not converged in four runs. The causes found and fixed in turn: a
+pile of clock gates and tree buffers in the band (u_outbuf's 128 count entries spread their twelve
+registers each over 50 to 80 um, and all 128 gates sat at nearly one point; `icg_split.tcl` gives
+such gates a copy for each group of nearby registers), capacity 0 where links step onto M7 at a
+lane's edge (the lane's fixed obstruction box now leaves the lanes' west edge free), the tree
+builder's root and branch buffers under each small gate copy (1,533 BUFx12 in the band;
+`cts_unbuffer.tcl` lets a gate of at most eight registers drive them itself), and last the router's
+own M7 reserve and the tree's double-spacing rule on those gate copies' nets. With M7 left whole and
+that rule taken off 592 gate nets (`route.tcl`, commit 98b612d), run f0a3039e's global routing had no
+overflow after 12 extra iterations (800,107 um), where it had 7 gcells over after 25. The repairs on those global routes took 4 h 30 min and did not
+meet timing: setup reached +0.311 ps, but the hold repair stopped at -68.9 ps (RSZ-0064) with about
+8,300 more hold buffers, and a fresh global routing of the saved database read -87.1 ps setup and
+-71.5 ps hold (2,266 endpoints): the tree builder's branches span the band (one of 137 um routed over
+274 um), and their global routes, and with them the hold misses, move from one routing to the next.
+The tree needs shorter branches, or its routes fixed before the signals', before detailed routing.
+The top's detailed routing took 5 h 38 min on fourteen threads on run 1fc4f302, and no flat top has
+been routed in detail. The top of record (build folder build/top) is run f0a3039e at global routing;
+it has no GDS, and `make signoff` has not run end to end.
 
 The project's four-state reset and power-down simulations had found a fault on an earlier tree
 database of the top: its scan re-chaining had moved the read path of `apb_prdata[4]` along with the
@@ -113,7 +111,8 @@ Each figure comes from the run or commit named in its last column.
 | top WNS at placement, SS | no worse than -55 ps | +54.1 ps | top 1fc4f302 |
 | top WNS and hold after the tree, SS | 0 at sign-off | +0.04 ps, hold +10.00 ps (margin) by the flow, on the views of the lane of record, with the clock gate split | top f0a3039e, commit 276a306 |
 | global routing overflow, lane | 0 | 0 | lane 437cea2a of record, commit cd1cff1 |
-| global routing overflow, top | 0 | not converged on the flat netlist: 7 gcells over after 25 extra iterations, 5 of them at capacity 0 beside the lower column channel, with the small gated trees unbuffered (119 without); 0 on the hierarchical one (setup -23.7 ps at SS, hold -5.2 ps at FF, 5 pins over the slew limit, one corner at a time) | top f0a3039e; top 1fc4f302, global routing again |
+| global routing overflow, top | 0 | 0 after 12 extra iterations on the flat netlist, with the small gated trees unbuffered, M7 left whole and the gate copies' nets without the tree's rule (7 gcells over after 25 before) | top f0a3039e, commit 98b612d |
+| top WNS and hold at global routing, SS and FF | 0 at sign-off | setup +0.311 ps after the repair (-336.5 ps after the slew repair, links to the upper lanes), hold -68.9 ps at FF where the repair stopped (RSZ-0064); read again on a fresh global routing: -87.1 ps setup, -71.5 ps hold over 2,266 endpoints | top f0a3039e, commit 98b612d |
 | detailed routing violations, lane | 0 | 0 after six iterations (1 h 05 min on eight threads); sign-off routing, DRC and LVS pass | lane 437cea2a of record, commit cd1cff1 |
 | slew at every pin, lane | at most 0.32 ns | none over at SS, TT and FF (worst 0.2807 ns at SS), with the slew margin on the global routes and no repair on the routed database | lane 437cea2a of record, commit cd1cff1 |
 | detailed routing, top | finished | finished with 23 violations after nine iterations (26,376 after iteration 0), 5 h 38 min on fourteen threads; read at SS on the extracted wires: setup -91.2 ps, hold -6.7 ps, 152 pins over the slew limit | top 1fc4f302, port buffer fix |

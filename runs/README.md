@@ -39,7 +39,8 @@ routing. Every figure rests on typical-only SRAM views and is an estimate. Lane 
 | top | 2b1880e3 (flat, lane views from the lane's placement) | tree, global routing stopped unconverged twice: 354 gcells over after 20 extra iterations on a pile of clock gates and tree buffers at (70, 24) um; with the clock gate split, 164 after 20, most at capacity 0 at the upper lanes' top edge | +1.50 after the tree, +0.06 with the split | 0 | +10.0 after the tree | not converged | not routed | 977 buffers in the placement's repair | | top_routing.rst |
 | top | 0222f0d1 (flat, final lane views) | tree with the clock gate split (455 copies); global routing down to 14 gcells over after 25 extra iterations, then 17 to 67 in a second round, stopped | +1.04 after the tree | 0 | +10.01 after the tree | not converged | not routed | 962 buffers in the placement's repair | | top_routing.rst |
 | top | f0a3039e (flat, lanes' west margin free) | tree (balance loop fix); global routing 119 gcells over after 25 extra iterations, in the band among the count registers (87-91% cells after the tree), stopped | +0.04 after the tree | 0 | +10.00 after the tree | not converged | not routed | 41,773 placed, 51,033 after the tree | | top_routing.rst |
-| top | f0a3039e, small gated trees unbuffered (build folder of record) | tree with cts_unbuffer.tcl (1,821 buffers and dummy loads removed); global routing 13 gcells over after 15 extra iterations, 7 after 25 (5 at capacity 0 beside the lower column channel), stopped in the router's second round | +0.04 after the tree | 0 | +10.00 after the tree (4,043 hold buffers) | not converged | not routed | | | top_routing.rst |
+| top | f0a3039e, small gated trees unbuffered | tree with cts_unbuffer.tcl (1,821 buffers and dummy loads removed); global routing 13 gcells over after 15 extra iterations, 7 after 25 (5 at capacity 0 beside the lower column channel), stopped in the router's second round | +0.04 after the tree | 0 | +10.00 after the tree (4,043 hold buffers) | not converged | not routed | | | top_routing.rst |
+| top | f0a3039e, M7 whole and gate nets without the tree's rule (build folder of record) | global routing converged after 12 extra iterations (800,107 um); repairs on the global routes: 1,333 slew buffers, setup repair, hold repair stopped (RSZ-0064); 4 h 30 min in all, not detail-routed | -336.5 after the slew repair, +0.311 after the setup repair | -66,723 before, 0 after | -138.1 before the repair, -68.9 after (TNS -3.26 ns); -71.5 on a fresh global routing (2,266 endpoints) | 0 | not routed | 53,660 in the placement after the hold repair (58,752 with taps, lanes and SRAMs; 12,344 hold buffers) | | top_routing.rst |
 
 Top runs 3 to 5 read a lane LEF written from the lane's placed database and a Liberty view of the lane's
 port budgets, both in the build folder, so their slack leaves out paths inside the lanes.
