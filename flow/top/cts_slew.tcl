@@ -8,6 +8,8 @@
 # from their leaf buffer (186 and 147 ps). Here each clock pin over TOP_CLOCK_SLEW_PS at the
 # slow corner gets a buffer at the centre of the pins over the limit within 15 um of it on
 # its net, a round at a time, for at most four rounds, and a fifth reading counts what is left.
+# Pins and nets are kept as objects, since their names hold brackets that a pattern would
+# read as a character class.
 
 proc top_clock_slew_over {limit} {
     set over [dict create]
@@ -17,7 +19,7 @@ proc top_clock_slew_over {limit} {
         }
         set slew [get_property $pin slew_max]
         if {[string is double -strict $slew] && $slew > $limit} {
-            dict lappend over [get_full_name [get_nets -of_objects $pin]] [list [get_full_name $pin] $slew]
+            dict lappend over [get_nets -of_objects $pin] [list $pin $slew]
         }
     }
     return $over
@@ -45,12 +47,13 @@ proc top_repair_clock_slew {clock_buffer label} {
             set places {}
             foreach entry $pins {
                 set pin [lindex $entry 0]
-                set slash [string last / $pin]
-                set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-                set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+                set iterm [sta::sta_to_db_pin $pin]
+                if {$iterm eq "NULL"} {
+                    utl::error FLW 1033 "clock slew ($label): [get_full_name $pin] is no instance pin"
+                }
                 lassign [$iterm getAvgXY] found x y
                 if {!$found} {
-                    lassign [$inst getLocation] x y
+                    lassign [[$iterm getInst] getLocation] x y
                 }
                 lappend places [list $pin $x $y]
             }
@@ -64,7 +67,7 @@ proc top_repair_clock_slew {clock_buffer label} {
                 foreach place $places {
                     lassign $place pin x y
                     if {abs($x - $fx) + abs($y - $fy) <= $reach} {
-                        lappend group [get_pins $pin]
+                        lappend group $pin
                         set sx [expr {$sx + $x}]
                         set sy [expr {$sy + $y}]
                     } else {
