@@ -60,17 +60,17 @@
     "instance": "dut.u_lane0",
     "plusargs": [
       "+test=workload",
-      "+test=mixed",
-      "+test=strings",
-      "+test=nullable",
-      "+test=errors",
-      "+test=power",
-      "+test=descriptors",
-      "+test=reset_core",
-      "+test=reset_apb",
-      "+test=reset_min",
-      "+test=stress +seed=1",
-      "+test=short"
+      "+test=mixed,nullable",
+      "+test=strings,short",
+      "+test=errors,power",
+      "+test=descriptors,reset_apb",
+      "+test=reset_core,reset_min,stress +seed=1",
+      "+test=status_counts",
+      "+test=reset_read_race",
+      "+test=string_rate",
+      "+test=write_capacity",
+      "+test=copy_fairness",
+      "+test=reset_start +verilator+rand+reset+2 +verilator+seed+34"
     ]
   },
   "spec": "doc/plan.rst",

@@ -277,6 +277,7 @@ module volute_rtx_tb;
   longint first_accept_cycle = -1;
   longint last_progress_cycle = 0;
   real block_start_ns [0:MAX_STATUS];
+  longint block_start_cycle [0:MAX_STATUS];
   bit axis_one_block = 1'b0;
 
   int wr_stall_percent = 0;
@@ -305,9 +306,12 @@ module volute_rtx_tb;
   longint first_error_status_cycle = -1;
   logic [3:0] error_lanes = '0;
   longint line_cycle [0:MAX_LINES];
+  longint status_cycle [0:MAX_STATUS];
   longint lane_write_cycle [4];
   longint any_write_cycle = 0;
   longint last_write_cycle = 0;
+  longint wr_beat_count = 0;
+  logic [41:0] line_unit [0:MAX_LINES];
 
   // a held line, and the lines of its lane that were sent after it and must leave wr_* after it
   int order_line = -1;
@@ -475,6 +479,7 @@ module volute_rtx_tb;
         first_error_status_cycle = cycle;
     end
     lane_status_block[lane] = longint'(status[31:0]);
+    status_cycle[index] = cycle;
     if (status[31:0] < 32'(phase1_blocks)) begin
       phase1_statuses++;
       if (phase1_statuses == phase1_blocks)
@@ -548,6 +553,8 @@ module volute_rtx_tb;
     any_write_cycle = cycle;
     lane_write_cycle[e >= COLUMN_ENTRIES ? e - COLUMN_ENTRIES : e / 32] = cycle;
     check_address(e, unit);
+    if (e < COLUMN_ENTRIES && expect_index[e] >= 0)
+      line_unit[expect_index[e]] = unit;
     if (e >= COLUMN_ENTRIES)
       check_status_line(e, data, strobes, beats);
     else
@@ -569,6 +576,7 @@ module volute_rtx_tb;
       stalled_last = wr_last;
       if (wr_valid && wr_ready) begin
         last_write_cycle = cycle;
+        wr_beat_count++;
 
         // a line of at most 32 bytes is its first beat alone, with wr_last
         if (!first_half_held) begin
@@ -619,8 +627,10 @@ module volute_rtx_tb;
           if (received[COLUMN_ENTRIES + (blocks_started + block_offset) % 4]
               >= lane_blocks_accepted((blocks_started + block_offset) % 4))
             lane_write_cycle[(blocks_started + block_offset) % 4] = cycle;
-          if (blocks_started <= MAX_STATUS)
+          if (blocks_started <= MAX_STATUS) begin
             block_start_ns[blocks_started] = $realtime;
+            block_start_cycle[blocks_started] = cycle;
+          end
           blocks_started++;
         end
         in_packet = !s_axis_tlast;
@@ -2822,6 +2832,348 @@ module volute_rtx_tb;
     endtask
 
     // ---------------------------------------------------------------------------
+    // Runs of several tests
+
+    // Return the bench to its defaults before the next test of a run
+    task automatic restart_bench();
+      axis_enable = 1'b0;
+      axis_one_block = 1'b0;
+      axis_gap_percent = 0;
+      wr_stall_percent = 0;
+      wr_hold = 1'b0;
+      irq_allowed = 1'b0;
+      starve_check = 1'b1;
+      order_line = -1;
+      pgood_input_window = 1'b0;
+      pgood_write_window = 1'b0;
+      apb_back_to_back = 1'b1;
+      irq_enable_value = 32'hFFF;
+      pm_req = 1'b0;
+      pm_pgood = 1'b1;
+      wait_core_cycles(100);
+      source_restart();
+      for (int e = 0; e < ENTRIES; e++)
+        versions[e] = 0;
+    endtask
+
+    // Every core register that software can read holds its reset value, IRQ_ENABLE aside
+    task automatic check_core_registers(string what);
+      apb_expect(REG_CTRL, 32'h0, 32'h7, {"CTRL ", what});
+      apb_expect(REG_IRQ_STATUS, 32'h0, 32'hFFF, {"IRQ_STATUS ", what});
+      apb_expect(REG_BLOCKS, 32'h0, '1, {"BLOCKS ", what});
+      apb_expect(REG_STATE, 32'h400, 32'h500, {"STATE ", what});
+      apb_expect(REG_HELD, 32'h0, '1, {"HELD ", what});
+      for (int i = 0; i < 4; i++)
+        apb_expect(REG_SYNC0 + 12'(4 * i), 32'h0, '1, {"SYNC ", what});
+      apb_expect(REG_STATUS_DESC, 32'h0, '1, {"STATUS_DESC 0 ", what});
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // Status-line counts after pm_pgood falls
+
+    // Each block of the counts case writes one line to each of slots 0 to 3. Lane 0's slot 1 and lane 1's slot 3
+    // are given no room, so that block 0's slot 1 to 3 lines and block 1's slot 3 line and status line wait in the
+    // top when pm_pgood falls. Block 0 is lost, its waiting lines still leave once the two descriptors get room,
+    // and the lanes come up only after that. Every status line counts its own block's lines, and NEXT of each
+    // descriptor shows where the lines went, so blocks 4 and 5 start there.
+    task automatic test_status_counts();
+      int held_column [2];
+      logic [63:0] value;
+      logic [41:0] read_next [64];
+      longint start;
+      load_case("counts", 1'b0, 0);
+      if (block_count != 6 || used_slots != 32'hF)
+        give_up("the counts case is not six blocks of four int fields");
+      bring_up(case_page, 1'b0, 1'b1);
+      irq_allowed = 1'b1;
+      starve_check = 1'b0;
+      held_column[0] = 1;
+      held_column[1] = 32 + 3;
+      for (int i = 0; i < 2; i++)
+        entry_write(held_column[i], add_version(held_column[i], 0));
+
+      // send blocks 0 and 1 and let every line that has room leave
+      start_traffic(block_first_beat[2] - 1, 0, 0);
+      start = cycle;
+      while (!(received[0] == 1 && received[32] == 1 && received[33] == 1 && received[34] == 1)) begin
+        @(posedge core_clk);
+        if (cycle - start > longint'(IDLE_LIMIT))
+          give_up($sformatf("lines with room of blocks 0 and 1: lane 0 slot 0 %0d, lane 1 slots 0 to 2 %0d %0d %0d",
+                            received[0], received[32], received[33], received[34]));
+      end
+      wait_irq_status(0, "line of lane 0 slot 1 held");
+      wait_irq_status(1, "line of lane 1 slot 3 held");
+      wait_core_cycles(500);
+      if (received[1] + received[2] + received[3] + received[35] + received[COLUMN_ENTRIES + 1] != 0)
+        fail("a line behind a held line left before its descriptor was given room");
+      note("lane 0 slot 1 and lane 1 slot 3 held, pm_pgood falls");
+
+      // pm_pgood falls with lines in the top; block 0 has no status line
+      pgood_write_window = 1'b1;
+      pm_pgood = 1'b0;
+      wait_pm_ack(1'b1, 200, "pm_pgood fall with lines held");
+      block_lost[0] = 1'b1;
+      expect_index[COLUMN_ENTRIES] = status_next[expect_index[COLUMN_ENTRIES]];
+      received[COLUMN_ENTRIES]++;
+      lost_statuses++;
+      wait_core_cycles(200);
+      pm_pgood = 1'b1;
+      wait_core_cycles(200);
+      note($sformatf("pm_pgood rose 200 cycles ago; pm_ack %0d", pm_ack));
+
+      // room for the held lines: they leave, then the lanes come up
+      for (int i = 0; i < 2; i++)
+        entry_write(held_column[i], add_version(held_column[i], 100));
+      wait_lines(8, 1, IDLE_LIMIT, "held lines after their descriptors were given room");
+      wait_state(32'h100, 32'h100, 400, "lanes up after the held lines left");
+      wait_pm_ack(1'b0, 4000, "lanes up after the held lines left");
+      pgood_write_window = 1'b0;
+      note("held lines left and the lanes are up");
+
+      // NEXT of every column descriptor of lanes 0 and 1 follows the lines that left
+      for (int e = 0; e < 64; e++) begin
+        logic [41:0] next;
+        int left;
+        int v;
+        entry_read(e, value);
+        read_next[e] = value[41:0];
+        if (!entry_used(e))
+          continue;
+        v = has_last[e] ? current_version[e] : versions[e] - 1;
+        next = has_last[e] ? last_unit[e] + 42'd1 : version_unit[e][v];
+        left = version_left[e][v] - (has_last[e] ? used_lines[e] : 0);
+        if (value[41:0] != next || int'(value[63:42]) != left)
+          fail($sformatf("%s reads NEXT %h LEFT %0d after the lines of blocks 0 and 1, expected %h and %0d",
+                         entry_name(e), value[41:0], value[63:42], next, left));
+      end
+
+      // blocks 2 to 5; the first lines of lanes 0 and 1 go to the NEXT read back
+      start_traffic(beat_count, 0, 0);
+      wait_all("counts");
+      for (int i = 1; i <= line_count; i++)
+        if ((line_block(i) == 4 || line_block(i) == 5) && line_unit[i] != read_next[32 * line_lane(i) + line_slot(i)])
+          fail($sformatf("lane %0d slot %0d: block %0d's line at %h, where NEXT read %h", line_lane(i), line_slot(i),
+                         line_block(i), line_unit[i], read_next[32 * line_lane(i) + line_slot(i)]));
+      check_end(block_offset + block_count, 32'h3);
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // APB read raced by a core reset
+
+    // A read of ID with core_rst_n asserted for 40 ns at offsets from 20 to 50 ns after apb_psel rises (the start of
+    // the setup phase at the pins), and at 30.6 ns. It completes with apb_pslverr, or returns the ID. After each
+    // reset the registers answer again, and after every eighth the lanes come up and run the small case.
+    task automatic test_reset_read_race();
+      real offsets [$];
+      int errors_seen;
+      int values_seen;
+      for (int k = 0; k <= 30; k++)
+        offsets.push_back(20.0 + real'(k));
+      offsets.push_back(30.6);
+      load_case("small", 1'b0, 0);
+      bring_up(case_page, 1'b0, 1'b1);
+      start_traffic(beat_count, 0, 0);
+      wait_all("small");
+      errors_seen = 0;
+      values_seen = 0;
+      foreach (offsets[i]) begin
+        logic [31:0] data;
+        bit slave_error;
+        bit completed;
+        wait_apb_cycles(2);
+        fork
+          apb_access(1'b0, REG_ID, 32'h0, data, slave_error, completed);
+          begin
+            wait (apb_psel);
+            #(offsets[i]);
+            pulse_reset(1'b1, 1'b0, 40.0);
+          end
+        join
+        if (!completed)
+          fail($sformatf("ID read with core_rst_n asserted %0.1f ns after apb_psel rose does not complete",
+                         offsets[i]));
+        else if (slave_error)
+          errors_seen++;
+        else if (data == ID_VALUE)
+          values_seen++;
+        else
+          fail($sformatf("ID read with core_rst_n asserted %0.1f ns after apb_psel rose returns %h without apb_pslverr",
+                         offsets[i], data));
+
+        // the block works again; every eighth reset and the last, it runs the small case
+        apb_expect(REG_ID, ID_VALUE, '1, "ID after a core reset that raced a read");
+        apb_expect(REG_CTRL, 32'h0, 32'h7, "CTRL after a core reset that raced a read");
+        apb_write(REG_IRQ_ENABLE, 32'(i));
+        apb_expect(REG_IRQ_ENABLE, 32'(i), 32'hFFF, "IRQ_ENABLE after a core reset that raced a read");
+        if (i % 8 == 7 || i == offsets.size() - 1) begin
+          source_restart();
+          bring_up_again(case_page);
+          start_traffic(beat_count, 0, 0);
+          wait_all("small after a core reset that raced a read");
+        end
+      end
+      note($sformatf("%0d reads raced by a core reset: %0d with apb_pslverr, %0d returned the ID", offsets.size(),
+                     errors_seen, values_seen));
+      check_end(block_offset + block_count, 32'h0);
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // Core reset alone from the start state
+
+    // At power-on core_rst_n alone is asserted for 40 ns and apb_rst_n never, so that the apb_clk registers keep
+    // their start state: random with +verilator+rand+reset+2, and in the gate-level runs. Software's first write
+    // must be carried out as made, and no other access. An APB reset alone and both resets follow, each of 40 ns,
+    // and the block then runs the small case.
+    task automatic test_reset_start();
+      reset_applied = 1'b0;
+      core_rst_n = 1'b0;
+      #(40.0);
+      core_rst_n = 1'b1;
+      reset_applied = 1'b1;
+      note("core reset alone released, the APB side in its start state");
+      wait_apb_cycles(4);
+      apb_write(REG_IRQ_ENABLE, 32'hABC);
+      apb_expect(REG_IRQ_ENABLE, 32'hABC, 32'hFFF, "IRQ_ENABLE written after a core reset alone");
+      check_core_registers("after a core reset alone");
+
+      // APB reset alone keeps the core's registers, both resets clear them
+      wait_async_point(40.0);
+      pulse_reset(1'b0, 1'b1, 40.0);
+      apb_expect(REG_IRQ_ENABLE, 32'hABC, 32'hFFF, "IRQ_ENABLE after an APB reset alone");
+      check_core_registers("after an APB reset alone");
+      wait_async_point(40.0);
+      pulse_reset(1'b1, 1'b1, 40.0);
+      apb_expect(REG_IRQ_ENABLE, 32'h0, 32'hFFF, "IRQ_ENABLE after both resets");
+      check_core_registers("after both resets");
+
+      // the block runs a case
+      check_registers();
+      load_case("small", 1'b0, 0);
+      bring_up(case_page, 1'b0, 1'b1);
+      start_traffic(beat_count, 20, 20);
+      wait_all("small");
+      check_end(block_offset + block_count, 32'h0);
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // String rate
+
+    // Each group of 12 blocks gives blocks 0, 4 and 8 to one lane, 16 strings of one length each, and the other
+    // lanes one empty string a block. The lane's status lines leave wr_* a fixed time after it ends a block, so the
+    // cycles from the status line of its first block to that of its third are the lane's cycles for its second and
+    // third blocks. They may exceed the rate table by STRING_BLOCK_SLACK a block. The span from the first block's
+    // first beat at s_axis is shown as well, unchecked, since it holds the way from s_axis into the lane.
+    localparam int STRING_BLOCK_SLACK = 4;
+
+    task automatic time_string_groups(bit flagged);
+      if (block_count % 12 != 0 || block_offset % 4 != 0)
+        give_up($sformatf("the %s case is not in groups of 12 blocks from lane 0", case_name));
+      for (int g = 0; g < block_count / 12; g++) begin
+        int first;
+        int length;
+        longint rated;
+        longint measured;
+        longint whole;
+        longint bound;
+        first = 12 * g;
+        for (int b = first; b < first + 12; b++)
+          if (int'(status_mem[block_status[b]][63:32]) != (b % 4 == 0 ? 16 : 1))
+            give_up($sformatf("%s block %0d holds %0d records", case_name, b, status_mem[block_status[b]][63:32]));
+        axis_limit = block_first_beat[first + 12] - 1;
+        axis_enable = 1'b1;
+        wait_lines(0, first + 12, IDLE_LIMIT, $sformatf("%s group %0d", case_name, g));
+        rated = longint'(rate_mem[first + 5]) + longint'(rate_mem[first + 9]);
+        measured = status_cycle[block_status[first + 8]] - status_cycle[block_status[first]];
+        whole = status_cycle[block_status[first + 8]] - block_start_cycle[first] + 1;
+        bound = rated + 2 * STRING_BLOCK_SLACK;
+
+        // string length from the record's payload bytes: the length's varint, the string and the BOOL
+        length = int'(status_mem[block_status[first]][95:64]) / 16 - (flagged ? 1 : 0) - 1;
+        if (length > 64)
+          length--;
+        note($sformatf("%s, %0d-byte strings: blocks 2 and 3 in %0d cycles, rate table %0d, bound %0d; 3 blocks from the first beat in %0d, rate table %0d",
+                       case_name, length, measured, rated, bound, whole, rated + longint'(rate_mem[first + 1])));
+        if (show_detail)
+          for (int b = first; b < first + 12; b++)
+            $display("  block %0d: first beat at cycle %0d, status line at %0d, rate table %0d", b,
+                     block_start_cycle[b], status_cycle[block_status[b]], rate_mem[b + 1]);
+        if (measured > bound)
+          fail($sformatf("%s, %0d-byte strings: the lane's second and third blocks take %0d cycles, over the rate table's %0d plus %0d",
+                         case_name, length, measured, rated, 2 * STRING_BLOCK_SLACK));
+      end
+    endtask
+
+    task automatic test_string_rate();
+      load_case("rate_text", 1'b0, 0);
+      bring_up(case_page, 1'b0, 1'b1);
+      axis_limit = 0;
+      time_string_groups(1'b0);
+      chain_case("rate_flag", 0, 0);
+      axis_limit = 0;
+      time_string_groups(1'b1);
+      check_end(block_offset + block_count, 32'h0);
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // Write-path capacity
+
+    // A record of four longs: a block of 16 records sends eight 64-byte lines and a status line. With wr_ready
+    // held at 0 until ingest stands still, the lines of all four lanes fill the top. In the first
+    // CAPACITY_WINDOW cycles with wr_ready at 1, wr_* must carry CAPACITY_BEATS beats or more: the interface's
+    // capacities allow a beat a cycle (the descriptor port and wr_* both take a 64-byte line every two cycles),
+    // less a start-up of four.
+    localparam int CAPACITY_WINDOW = 120;
+    localparam int CAPACITY_BEATS = 116;
+
+    task automatic test_write_capacity();
+      longint first_beat;
+      int beats;
+      load_case("capacity", 1'b0, 0);
+      bring_up(case_page, 1'b0, 1'b1);
+      start_traffic(beat_count, 0, 0);
+      for (int round = 0; round < 2; round++) begin
+        wr_hold = 1'b1;
+        hold_until_full();
+        wait (wr_ready == 1'b0);
+        wr_hold = 1'b0;
+        wait (wr_ready == 1'b1);
+        first_beat = wr_beat_count;
+        repeat (CAPACITY_WINDOW) @(posedge core_clk);
+        #(0.1);
+        beats = int'(wr_beat_count - first_beat);
+        note($sformatf("round %0d: %0d wr_* beats in the first %0d cycles with wr_ready at 1 (at least %0d)", round,
+                       beats, CAPACITY_WINDOW, CAPACITY_BEATS));
+        if (beats < CAPACITY_BEATS)
+          fail($sformatf("round %0d: wr_* carries %0d beats in the first %0d cycles after the top filled, fewer than %0d",
+                         round, beats, CAPACITY_WINDOW, CAPACITY_BEATS));
+        if (beats_accepted == beat_count)
+          break;
+      end
+      wait_all("capacity");
+      check_end(block_offset + block_count, 32'h0);
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // Copy arbiter traffic
+
+    // Every lane busy with mixed records at full rate, then descriptor races that hold lines, then error blocks.
+    // The copy arbiter's grant properties are checked by the assertions in rtx_merge. The bench reaches no signal
+    // inside the design, so this test gives those assertions their traffic and checks the streams.
+    task automatic test_copy_fairness();
+      load_case("mixed", 1'b0, 0);
+      bring_up(case_page, 1'b0, 1'b1);
+      start_traffic(beat_count, 0, 0);
+      wait_all("mixed");
+      chain_case("mixed", 0, 0);
+      descriptor_races(8);
+      wait_all("mixed again");
+      chain_case("errors", 0, 0);
+      irq_allowed = 1'b1;
+      error_case_checks("errors");
+      irq_allowed = 1'b0;
+    endtask
+
+    // ---------------------------------------------------------------------------
     // Rate checks
 
     bit show_detail = 1'b0;
@@ -3057,10 +3409,46 @@ module volute_rtx_tb;
   // ---------------------------------------------------------------------------
   // Main
 
-  // The watchdog is about twice a run's length, and far above it for runs with a seed
+  // The watchdog is about twice a test's length, and far above it for tests with a seed
+  function automatic longint test_watchdog_ns(string name);
+    case (name)
+      "workload": return 90000;
+      "mixed": return 200000;
+      "strings": return 80000;
+      "nullable": return 40000;
+      "errors": return 90000;
+      "power": return 60000;
+      "descriptors": return 80000;
+      "reset_core": return 80000;
+      "reset_apb": return 60000;
+      "reset_min": return 180000;
+      "stress": return 120000;
+      "short": return 30000;
+      "status_counts": return 60000;
+      "reset_read_race": return 100000;
+      "string_rate": return 120000;
+      "write_capacity": return 60000;
+      "copy_fairness": return 200000;
+      "reset_start": return 60000;
+      default: return 10000;
+    endcase
+  endfunction
+
+  // Seed the generator from the seed and the test's name, so that a test draws the same in a run of its own
+  function automatic void seed_test(int seed, string name);
+    random_state = 32'h9E37_79B9 ^ 32'(seed) * 32'h0101_0101;
+    for (int i = 0; i < name.len(); i++)
+      random_state = random_state * 33 + 32'(name[i]);
+    if (random_state == 0)
+      random_state = 1;
+  endfunction
+
+  // A run may name several tests (+test=mixed,nullable); each starts from a power-on reset
   initial begin
     int seed;
     longint watchdog_ns;
+    string names [$];
+    int start;
     verdict = new;
     apb_master = new;
     tests = new;
@@ -3071,29 +3459,19 @@ module volute_rtx_tb;
     tests.show_detail = $test$plusargs("detail");
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
-    random_state = 32'h9E37_79B9 ^ 32'(seed) * 32'h0101_0101;
-    for (int i = 0; i < test_name.len(); i++)
-      random_state = random_state * 33 + 32'(test_name[i]);
-    if (random_state == 0)
-      random_state = 1;
     for (int e = 0; e < ENTRIES; e++)
       versions[e] = 0;
 
-    case (test_name)
-      "workload": watchdog_ns = 90000;
-      "mixed": watchdog_ns = 200000;
-      "strings": watchdog_ns = 80000;
-      "nullable": watchdog_ns = 40000;
-      "errors": watchdog_ns = 90000;
-      "power": watchdog_ns = 60000;
-      "descriptors": watchdog_ns = 80000;
-      "reset_core": watchdog_ns = 80000;
-      "reset_apb": watchdog_ns = 60000;
-      "reset_min": watchdog_ns = 180000;
-      "stress": watchdog_ns = 120000;
-      "short": watchdog_ns = 30000;
-      default: watchdog_ns = 10000;
-    endcase
+    // split the list
+    start = 0;
+    for (int i = 0; i <= test_name.len(); i++)
+      if (i == test_name.len() || test_name[i] == ",") begin
+        names.push_back(test_name.substr(start, i - 1));
+        start = i + 1;
+      end
+    watchdog_ns = 0;
+    foreach (names[i])
+      watchdog_ns += test_watchdog_ns(names[i]);
     fork
       begin
         #(watchdog_ns * 1.0);
@@ -3101,24 +3479,40 @@ module volute_rtx_tb;
       end
     join_none
 
-    tests.power_on_reset();
-    note("reset released");
-    tests.check_registers();
-    case (test_name)
-      "workload": tests.test_workload();
-      "mixed": tests.test_mixed();
-      "strings": tests.test_strings();
-      "nullable": tests.test_nullable();
-      "errors": tests.test_errors();
-      "power": tests.test_power();
-      "descriptors": tests.test_descriptors();
-      "reset_core": tests.test_reset_core();
-      "reset_apb": tests.test_reset_apb();
-      "reset_min": tests.test_reset_min();
-      "stress": tests.test_stress(seed);
-      "short": tests.test_short();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    foreach (names[i]) begin
+      test_name = names[i];
+      seed_test(seed, test_name);
+      if (i > 0)
+        tests.restart_bench();
+      if (test_name == "reset_start") begin
+        tests.test_reset_start();
+        continue;
+      end
+      tests.power_on_reset();
+      note("reset released");
+      tests.check_registers();
+      case (test_name)
+        "workload": tests.test_workload();
+        "mixed": tests.test_mixed();
+        "strings": tests.test_strings();
+        "nullable": tests.test_nullable();
+        "errors": tests.test_errors();
+        "power": tests.test_power();
+        "descriptors": tests.test_descriptors();
+        "reset_core": tests.test_reset_core();
+        "reset_apb": tests.test_reset_apb();
+        "reset_min": tests.test_reset_min();
+        "stress": tests.test_stress(seed);
+        "short": tests.test_short();
+        "status_counts": tests.test_status_counts();
+        "reset_read_race": tests.test_reset_read_race();
+        "string_rate": tests.test_string_rate();
+        "write_capacity": tests.test_write_capacity();
+        "copy_fairness": tests.test_copy_fairness();
+        default: fail($sformatf("unknown test %s", test_name));
+      endcase
+      note("test done");
+    end
     finish_run();
   end
 

@@ -671,6 +671,64 @@ def case_short():
     return builder.finish("short")
 
 
+COUNTS_SCHEMA = {"type": "record", "name": "Quad", "fields": [{"name": f"q{i}", "type": "int"} for i in range(4)]}
+
+LONGS_SCHEMA = {"type": "record", "name": "Wide", "fields": [{"name": f"w{i}", "type": "long"} for i in range(4)]}
+
+FLAGGED_SCHEMA = {
+    "type": "record", "name": "Tagged",
+    "fields": [{"name": "text", "type": "string"}, {"name": "flag", "type": "boolean"}],
+}
+
+RATE_LENGTHS = (16, 32, 64, 128, 255, 256, 1, 17, 100, 200)
+FLAGGED_LENGTHS = (255, 256)
+
+
+def case_counts():
+    rng = random.Random(15)
+    builder = Builder([assemble(COUNTS_SCHEMA, LANE_COLUMNS), None], 0)
+    encoder = Encoder(COUNTS_SCHEMA)
+    for count in (16, 16, 16, 16, 3, 16):
+        builder.records_block(encoder, [{f"q{i}": rng.randint(*INT32) for i in range(4)} for _ in range(count)])
+    return builder.finish("counts")
+
+
+def case_capacity():
+    rng = random.Random(16)
+    builder = Builder([assemble(LONGS_SCHEMA, LANE_COLUMNS), None], 0)
+    encoder = Encoder(LONGS_SCHEMA)
+    for _ in range(40):
+        builder.records_block(encoder, [{f"w{i}": rng.randint(-(1 << 40), 1 << 40) for i in range(4)}
+                                        for _ in range(16)])
+    return builder.finish("capacity")
+
+
+def rate_groups(name, schema, lengths, seed):
+    """Groups of 12 blocks, one for each length: blocks 0, 4 and 8 of a group hold 16 strings of that length and
+    go to one lane, and the other blocks hold one empty string each."""
+    rng = random.Random(seed)
+    builder = Builder([assemble(schema, LANE_COLUMNS), None], 0)
+    encoder = Encoder(schema)
+    flagged = len(schema["fields"]) > 1
+    for length in lengths:
+        for block in range(12):
+            count, size = (16, length) if block % 4 == 0 else (1, 0)
+            records = [{"text": text(rng, size, size, 0.0)} for _ in range(count)]
+            if flagged:
+                for record in records:
+                    record["flag"] = rng.random() < 0.5
+            builder.records_block(encoder, records)
+    return builder.finish(name)
+
+
+def case_rate_text():
+    return rate_groups("rate_text", STRINGS_SCHEMA, RATE_LENGTHS, 17)
+
+
+def case_rate_flag():
+    return rate_groups("rate_flag", FLAGGED_SCHEMA, FLAGGED_LENGTHS, 18)
+
+
 def main():
     global CASES
     arguments = [argument for argument in sys.argv[1:] if argument != "--check"]
@@ -720,6 +778,10 @@ GENERATORS = {
     "nest": case_nest,
     "wide": case_wide,
     "frames": case_frames,
+    "counts": case_counts,
+    "capacity": case_capacity,
+    "rate_text": case_rate_text,
+    "rate_flag": case_rate_flag,
 }
 
 if __name__ == "__main__":
