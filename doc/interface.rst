@@ -187,7 +187,8 @@ Lane link (top to lane)
      - beat data, formats below
    * - `in_bytes`
      - 5
-     - DATA beats: bytes of the beat that lie in the block, counted from byte 0 (1 to 16); 16 otherwise
+     - DATA beats: the packet's bytes in the beat, counted from byte 0 (1 to 16), or on the last DATA beat
+       the bytes up to the payload's end. 16 on other beats
    * - `in_first`
      - 1
      - HEADER beats and the first SCHEMA beat
@@ -295,8 +296,9 @@ has `out_status`, `out_last` and `out_beat` 0, and its `out_slot` and `out_bytes
    * - 127:106
      - zero
 
-Every line of a block leaves ahead of the block's status beat. A lane sends a full line as soon as it is
-full, in the order in which lines fill, and a block's partial lines after all of its full lines.
+A slot's lines leave in the order in which they fill, and the lines of different slots leave in any
+order. Every line of a block leaves ahead of the block's status beat, and every line of the next block
+after it.
 
 Other lane ports
 ----------------
@@ -557,6 +559,11 @@ A lane retires one field a cycle when its FIFO holds the bytes. The costs are th
    * - end of a record, start of a block, end of a block
      - 0
 
+An ARRAY item that reads no bytes (a null item, or a record without fields) still costs its cycles, so
+a block count of *n* such items holds its lane for at least *n* cycles, and no error ends it. The lane runs
+at most 2^32-1 items for one block count, so a count above 2^32-1 whose items read no bytes has no defined
+outcome.
+
 These rates hold while the lane's output keeps up. With `wr_ready` at 1, the top keeps the following
 capacities for the four lanes together:
 
@@ -628,6 +635,8 @@ On its first error the lane stops decoding, sends the block's partly written lin
 the block's beats up to the TRAILER, and sends the status beat. The status carries the lane's own
 error if it found one, and otherwise the trailer's. Records written counts the complete records
 before the error, and payload bytes decoded is the payload offset at which the failing field starts.
+The rows after the records written are free, since the failing instruction may have appended part of
+its row, and the status line's counts count the lines actually written.
 Only the block in error is affected, since the next block starts a new batch. A BOOL byte other than 0
 reads as true, and is no error.
 
@@ -665,8 +674,10 @@ Each line, full or partial, goes to `NEXT`, and then `NEXT` rises by one and `LE
 status line takes 64 bytes at its lane's status descriptor, with every strobe set: the 16 bytes of the
 status beat, then 32 line counts of 12 bits. The count for slot s lies in bits 12s+139:12s+128 of the
 line and gives the lines, full and partial, that the block wrote to that slot, modulo 4096. With these
-counts you find where every buffer of the next batch starts, even after a block that ended in error. A line whose descriptor has `LEFT` equal to 0 is held, sets
-its lane's bit in `IRQ_STATUS`, and stops its lane's lines until software writes the descriptor.
+counts you find where every buffer of the next batch starts, even after a block that ended in error,
+but not after `pm_pgood` falls, since no status line counts the lines of lost blocks (see Power
+sequence). A line whose descriptor has `LEFT` equal to 0 is held, sets its lane's bit in `IRQ_STATUS`,
+and stops its lane's lines until software writes the descriptor.
 `HELD` shows held column lines. A held status line shows only in `IRQ_STATUS`. Other
 lanes go on. A held line reads its descriptor again after every descriptor write.
 
@@ -691,11 +702,14 @@ with `apb_pslverr` and has no effect. A read that gets `apb_pslverr` returns 0.
    * - 0x004
      - `CTRL`
      - RW
-     - bit 0 `ENABLE`; bit 1 `PAGE` (active schema page); bit 2 `RELOAD` (write 1 to reload the lanes from `PAGE`, reads 1 until done)
+     - bit 0 `ENABLE`; bit 1 `PAGE` (active schema page); bit 2 `RELOAD` (write 1 to reload the lanes from
+       `PAGE`, including a `PAGE` value written in the same access; reads 1 until done)
    * - 0x008
      - `STATE`
      - RO
-     - bits 3:0 lane idle; 7:4 lane reload done; 8 lanes up; 9 ingest stopped; 10 `pm_ack`
+     - bits 3:0 lane idle; 7:4 lane reload done; 8 lanes up; 9 ingest stopped (no packet is open and
+       ingest takes no new packet, because `ENABLE` is 0, the lanes are not up, a reload is requested or
+       under way, or `pm_req` is 1 or has started a power-down); 10 `pm_ack`
    * - 0x00C
      - `IRQ_STATUS`
      - RW1C
@@ -715,7 +729,8 @@ with `apb_pslverr` and has no effect. A read that gets `apb_pslverr` returns 0.
    * - 0x028
      - `HELD`
      - RO
-     - for lane *L*: bits 8L+4:8L the held slot, bit 8L+7 a line is held
+     - for lane *L*: bits 8L+4:8L the held slot, bit 8L+7 a line is held. While bit 8L+7 is 0, bits 8L+4:8L
+       keep the last held slot (0 after a core reset)
    * - 0x040 + 8L
      - `STATUS_DESC` L, low and high word
      - RW
@@ -729,7 +744,15 @@ with `apb_pslverr` and has no effect. A read that gets `apb_pslverr` returns 0.
      - RW
      - master schema store; page p holds instruction i in word 128p + i/2, the low word for even i
 
-`irq` is 1 while any bit of `IRQ_STATUS` is set with its enable.
+A block-error bit of `IRQ_STATUS` is set when the lane's status beat reaches the top. That can be well
+before the block's status line leaves `wr_*` (for instance while the status descriptor is full), and
+you wait for the status line before you read it. A held-line bit (bits 7:0) is set each time a line's
+look-up finds `LEFT` 0.
+`irq` is 1 while any bit of `IRQ_STATUS` is set with its enable, and rises within 3 `apb_clk` cycles of
+such a bit being set.
+
+`apb_clk` may stop between APB accesses while the core runs. `irq` then holds its value until the clock
+runs again.
 
 64-bit entries (descriptors, status descriptors and schema words) are written and read in two
 accesses. A write to the low word goes to a holding register. A write to the high word writes the high
@@ -827,9 +850,10 @@ Power sequence
 `rtx_power` synchronizes `pm_req` and `pm_pgood` into `core_clk`. After a core reset the lanes are
 clamped and in reset, and `pm_ack` is 1.
 
-The lanes come up when `ENABLE` is 1, `pm_pgood` is 1 and `pm_req` is 0. `rtx_power` then holds
-`lane_rst_n` low for 16 cycles, opens the clamps, releases the reset, reloads the schema page `PAGE`
-into every lane, waits until every lane reports reload done, lowers `pm_ack`, and lets ingest start.
+The lanes come up when `ENABLE` is 1, `pm_pgood` is 1, `pm_req` is 0 and the top holds no line.
+`rtx_power` then holds `lane_rst_n` low for 16 cycles, opens the clamps, releases the reset, reloads the
+schema page `PAGE` into every lane, waits until every lane reports reload done, lowers `pm_ack`, and lets
+ingest start.
 
 When `pm_req` rises, `rtx_power` stops ingest after the packet in progress, waits until every
 accepted block has had its status line leave `wr_*` (a count of blocks accepted less status lines
@@ -841,10 +865,17 @@ own, no partly written line is left in a lane when it goes down.
 If `pm_pgood` falls while the lanes are up, the clamps close and `lane_rst_n` is asserted at once. The
 rest of a packet in progress is accepted and dropped, and it and the blocks in the lanes are lost and get
 no status line. A line that was only partly in the top is dropped, and whole lines already in the top
-still leave, at the write path's rates, with `pm_ack` at 1. `s_axis_tready` is 0 once the packet in
-progress has ended. Lost blocks keep their block numbers, so the next status line shows the gap. `pm_ack`
-rises once the lanes are clamped and in reset. A reload under way when `pm_pgood` falls or the core is
-reset is replaced by the reload of the next power-up, and `RELOAD` reads 0 after it.
+still leave and advance their descriptors, at the write path's rates, with `pm_ack` at 1. A status line
+still in the top counts its block's lines as before, and no status line counts the lines of lost blocks.
+The lanes come up again only once the top holds no line, so a held line, even one of a lost block, keeps
+the lanes down and `pm_ack` at 1 until software writes its descriptor. `s_axis_tready` is 0 once the
+packet in progress has ended. Lost blocks keep their block numbers, so the next status line shows the
+gap. `pm_ack` rises once the lanes are clamped and in reset. A reload under way when `pm_pgood` falls or
+the core is reset is replaced by the reload of the next power-up, and `RELOAD` reads 0 after it.
+
+After `pm_pgood` falls you find where each buffer of a lane's next batch starts from the column
+descriptors. Read them once `STATE` shows the lanes up (bit 8) and before you send the next block. Each
+`NEXT` is then where that buffer's next batch starts.
 
 A `pm_req` that rises during the power-up sequence takes effect when the sequence ends. A `pm_req` that
 falls before `pm_ack` rises does not stop the power-down, and the lanes come up again afterwards.

@@ -63,8 +63,9 @@ A short session shows the normal use. Run it from the repository root.
    result = top.send(container_block(2, Encoder(schema).records(values), sync))
    assert read_batch(program, result.lines, result.status.records) == values
 
-`result.lines` holds the block's lines in the order in which the lane sends them, each with its lane,
-slot (`out_slot`), byte count, block number and 64 data bytes. `result.status` holds the status beat.
+`result.lines` holds the block's lines in one order that the lane may send them in, each slot's lines in
+the order in which they fill. Each line has its lane, slot (`out_slot`), byte count, block number and 64
+data bytes. `result.status` holds the status beat.
 
 The assembler
 -------------
@@ -164,7 +165,10 @@ Each instruction reads its bytes as one unit: a nullable field's branch byte wit
 length with its bytes, and an array's block count with the byte size of a negative count. When a read
 fails, the instruction appends nothing, and the status reports as bytes decoded the payload offset at
 which that instruction began. A block count that is read when an array frame closes is a unit of its own.
-Records written counts the top-level records that ended before the error.
+Records written counts the top-level records that ended before the error. The design may have appended
+part of the failing instruction's row, which the interface allows, since the rows after the records
+written are free. So the model's lines of a block in error give the design's rows only up to the records
+written.
 
 The model also counts the cycles of the rate table for each block (`BlockResult.cycles`). The count
 leaves out every stall, so it is the least number of cycles that a lane can take. The fields figure
