@@ -64,7 +64,7 @@ each line into the staging SRAMs as its beats arrive and looks up the staged lin
        records, and ends a block in error
    * - `lane_columns`
      - slot state and appends into the four column SRAMs (two 64-byte lines for each slot, one filling while
-       the other drains), with no two writes on one port in a cycle
+       the other drains, the fill following the drain row by row), with no two writes on one port in a cycle
    * - `lane_drain`
      - reads full lines, and at the end of a block the partial ones, onto `out_*` as four 16-byte beats, then
        the status beat
@@ -172,6 +172,12 @@ bitmaps, and the string pair as many for string bytes. The string pair is interl
 carry register in front of it realigns the bytes, so that every write is an aligned pair of words and a string
 streams at 16 bytes a cycle at any alignment. The carry is written with its mask when the line ends or the
 block ends.
+
+The drain reads a line one 16-byte row a cycle, from the cycle after a string line is handed over, or after a
+fixed-width line's last value is written. An append may go into a line that is still draining once the drain
+has read the rows it writes in an earlier cycle, so a slot fills and drains its two lines at 16 bytes a cycle.
+A line's last row is written only when the whole line has left, and a bitmap line whose last byte is partly
+filled is not entered until it has left.
 
 The lane loop
 -------------

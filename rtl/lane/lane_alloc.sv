@@ -37,6 +37,9 @@ module lane_alloc #(
   input  logic                      free_string,
   input  logic [3:0]                free_slot,
   input  logic                      free_line,
+  input  logic [2*LANE_COLUMNS-1:0] fixed_reading,
+  input  logic [2*LANE_COLUMNS-1:0] string_reading,
+  input  logic [2:0]                rows_read,
 
   input  logic                      status_sent,
   output logic                      block_room,
@@ -79,31 +82,53 @@ module lane_alloc #(
   end
 
   // Room is judged from registers alone, for the largest append a slot can take in one cycle (9 bytes of a fixed slot,
-  // 16 of a string slot): either that much is left in the line, or the next line is free. This stalls an append that
-  // would still fit only when the next line is still draining.
+  // 16 of a string slot), row by row: a row is free when its line is not handed over, or when the drain is reading
+  // the line and read that row in an earlier cycle. Appends land in the memories one cycle later or after, so every
+  // write stays behind the read even when the drain stalls. The last row leaves only with its whole line, and a
+  // bitmap line with a partly filled byte is never overlapped, since that byte is put in from the gather register.
   logic [LC-1:0] fixed_room;
   logic [LC-1:0] string_room;
   logic [LC-1:0] fixed_asked;
   logic [LC-1:0] string_asked;
 
+  function automatic logic fixed_row_free(input int l, input logic [1:0] row);
+    fixed_row_free = ~fixed_handed[l] | (fixed_reading[l] & ~fixed_overlay[l] & (row != 2'd3) & rows_read[row]);
+  endfunction
+
+  function automatic logic string_row_free(input int l, input logic [1:0] row);
+    string_row_free = ~string_handed[l] | (string_reading[l] & (row != 2'd3) & rows_read[row]);
+  endfunction
+
   always_comb begin
     for (int s = 0; s < LC; s++) begin
-      logic line;
-      logic other;
+      logic       line;
+      logic       other;
+      logic [1:0] row;
+      logic       spill;
+      logic       spill_free;
       line            = fixed_pointer[s][9];
       other           = ~line;
-      fixed_room[s]   = ~fixed_handed[2 * s + int'(line)]
-                      & ((fixed_pointer[s][8:0] <= 9'd440) | ~fixed_handed[2 * s + int'(other)]);
+      row             = fixed_pointer[s][8:7];
+      spill           = (fixed_pointer[s][6:0] >= 7'd57);
+      spill_free      = (row == 2'd3) ? fixed_row_free(2 * s + int'(other), 2'd0)
+                                      : fixed_row_free(2 * s + int'(line), row + 2'd1);
+      fixed_room[s]   = fixed_row_free(2 * s + int'(line), row) & (~spill | spill_free);
       fixed_asked[s]  = (bit_request & (bit_slot == 4'(s))) | (bool_request & (bool_slot == 4'(s)))
                       | (value_request & (value_slot == 4'(s)));
     end
     for (int s = 0; s < LC; s++) begin
-      logic line;
-      logic other;
+      logic       line;
+      logic       other;
+      logic [1:0] row;
+      logic       spill;
+      logic       spill_free;
       line            = string_pointer[s][6];
       other           = ~line;
-      string_room[s]  = ~string_handed[2 * s + int'(line)]
-                      & ((string_pointer[s][5:0] <= 6'd48) | ~string_handed[2 * s + int'(other)]);
+      row             = string_pointer[s][5:4];
+      spill           = (string_pointer[s][3:0] != 4'd0);
+      spill_free      = (row == 2'd3) ? string_row_free(2 * s + int'(other), 2'd0)
+                                      : string_row_free(2 * s + int'(line), row + 2'd1);
+      string_room[s]  = string_row_free(2 * s + int'(line), row) & (~spill | spill_free);
       string_asked[s] = chunk_request & (chunk_slot == 4'(s)) & (chunk_length != 5'd0);
     end
   end
@@ -262,22 +287,36 @@ module lane_alloc #(
     end
   end
 
-  // Line states: handed to the drain until it has read the line
+  // Line states: handed to the drain until it has read the line. A block end may hand over a line whose earlier
+  // contents the drain is still reading, so that line is handed again when the drain frees it.
+  logic [2*LC-1:0] fixed_again;
+  logic [2*LC-1:0] string_again;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fixed_handed  <= '0;
       string_handed <= '0;
+      fixed_again   <= '0;
+      string_again  <= '0;
     end else begin
       for (int l = 0; l < 2 * LC; l++) begin
+        logic fixed_free;
+        logic string_free;
+        fixed_free  = free_valid & ~free_string & ({free_slot, free_line} == 5'(l));
+        string_free = free_valid & free_string & ({free_slot, free_line} == 5'(l));
         if (fixed_handed_now[l]) begin
           fixed_handed[l] <= 1'b1;
-        end else if (free_valid && !free_string && ({free_slot, free_line} == 5'(l))) begin
-          fixed_handed[l] <= 1'b0;
+          fixed_again[l]  <= fixed_handed[l] & ~fixed_free;
+        end else if (fixed_free) begin
+          fixed_handed[l] <= fixed_again[l];
+          fixed_again[l]  <= 1'b0;
         end
         if (string_handed_now[l]) begin
           string_handed[l] <= 1'b1;
-        end else if (free_valid && free_string && ({free_slot, free_line} == 5'(l))) begin
-          string_handed[l] <= 1'b0;
+          string_again[l]  <= string_handed[l] & ~string_free;
+        end else if (string_free) begin
+          string_handed[l] <= string_again[l];
+          string_again[l]  <= 1'b0;
         end
       end
     end

@@ -66,6 +66,9 @@ module lane_columns #(
   input  logic                      free_string,
   input  logic [3:0]                free_slot,
   input  logic                      free_line,
+  input  logic [2*LANE_COLUMNS-1:0] fixed_reading,
+  input  logic [2*LANE_COLUMNS-1:0] string_reading,
+  input  logic [2:0]                rows_read,
   input  logic [3:0]                overlay_slot,
   input  logic                      overlay_line,
   output logic [7:0]                overlay_byte,
@@ -122,6 +125,9 @@ module lane_columns #(
     .free_string       (free_string),
     .free_slot         (free_slot),
     .free_line         (free_line),
+    .fixed_reading     (fixed_reading),
+    .string_reading    (string_reading),
+    .rows_read         (rows_read),
     .status_sent       (status_sent),
     .block_room        (block_room),
     .fixed_handed      (fixed_handed),
@@ -226,7 +232,6 @@ module lane_columns #(
     .span_data           (span_data),
     .span_bytes          (span_bytes),
     .fixed_ready_now     (fixed_ready_now),
-    .string_ready_now    (string_ready_now),
     .status_valid        (status_valid),
     .status              (status),
     .fixed_even_write    (fixed_even_write),
@@ -246,7 +251,6 @@ module lane_columns #(
     .string_odd_data     (string_odd_data),
     .string_odd_mask     (string_odd_mask),
     .fixed_ready         (fixed_ready),
-    .string_ready        (string_ready),
     .free_valid          (free_valid),
     .free_string         (free_string),
     .free_slot           (free_slot),
@@ -257,6 +261,10 @@ module lane_columns #(
     .status_data         (status_data),
     .pending             (pending)
   );
+
+  // A string line is offered to the drain from the cycle after it is handed over, since the drain then reads each
+  // of its rows at least a cycle after the row's last write
+  assign string_ready = string_handed;
 
   // Nothing held: no line handed over, no write or status on its way
   assign idle = (fixed_handed == '0) & (string_handed == '0) & ~pending & ~status_valid & ~status_push

@@ -20,6 +20,9 @@ module lane_drain #(
   output logic                      free_string,
   output logic [3:0]                free_slot,
   output logic                      free_line,
+  output logic [2*LANE_COLUMNS-1:0] fixed_reading,
+  output logic [2*LANE_COLUMNS-1:0] string_reading,
+  output logic [2:0]                rows_read,
 
   output logic [3:0]                overlay_slot,
   output logic                      overlay_line,
@@ -62,8 +65,8 @@ module lane_drain #(
   logic arrive_status;
   logic status_leaving;
 
-  // Status of ended blocks, in block order. The push is held one cycle so that a string line whose carry was written
-  // last is already marked ready.
+  // Status of ended blocks, in block order. The push is held one cycle, so that the lines handed over at the block
+  // end are offered ahead of it.
   logic                    status_push_late;
   logic [103:0]            status_late;
   wire  [103:0]            status_selected [STATUS_DEPTH];
@@ -131,19 +134,22 @@ module lane_drain #(
   logic [LC-1:0] string_next;
   logic [1:0]    drain_gen;
 
-  // The line whose last beat is read in this cycle is not offered again
+  // A slot whose line is read to its end in this cycle offers its other line, so that the lines of one slot can
+  // leave back to back
+  logic [LC-1:0] fixed_offer;
+  logic [LC-1:0] string_offer;
   logic [LC-1:0] fixed_waiting;
   logic [LC-1:0] string_waiting;
   logic          finishing;
 
   always_comb begin
     for (int s = 0; s < LC; s++) begin
-      fixed_waiting[s]  = fixed_ready[2 * s + int'(fixed_next[s])]
-                        & (fixed_gen[2 * s + int'(fixed_next[s])] == drain_gen)
-                        & ~(finishing & ~line_string & (line_slot == 4'(s)));
-      string_waiting[s] = string_ready[2 * s + int'(string_next[s])]
-                        & (string_gen[2 * s + int'(string_next[s])] == drain_gen)
-                        & ~(finishing & line_string & (line_slot == 4'(s)));
+      fixed_offer[s]    = fixed_next[s] ^ (finishing & ~line_string & (line_slot == 4'(s)));
+      string_offer[s]   = string_next[s] ^ (finishing & line_string & (line_slot == 4'(s)));
+      fixed_waiting[s]  = fixed_ready[2 * s + int'(fixed_offer[s])]
+                        & (fixed_gen[2 * s + int'(fixed_offer[s])] == drain_gen);
+      string_waiting[s] = string_ready[2 * s + int'(string_offer[s])]
+                        & (string_gen[2 * s + int'(string_offer[s])] == drain_gen);
     end
   end
 
@@ -167,9 +173,9 @@ module lane_drain #(
         pick_any     = 1'b1;
         pick_string  = 1'b0;
         pick_slot    = 4'(s);
-        pick_line    = fixed_next[s];
-        pick_bytes   = fixed_bytes[2 * s + int'(fixed_next[s])];
-        pick_overlay = fixed_overlay[2 * s + int'(fixed_next[s])];
+        pick_line    = fixed_offer[s];
+        pick_bytes   = fixed_bytes[2 * s + int'(fixed_offer[s])];
+        pick_overlay = fixed_overlay[2 * s + int'(fixed_offer[s])];
       end
     end
     for (int s = LC - 1; s >= 0; s--) begin
@@ -177,8 +183,8 @@ module lane_drain #(
         pick_any     = 1'b1;
         pick_string  = 1'b1;
         pick_slot    = 4'(s);
-        pick_line    = string_next[s];
-        pick_bytes   = string_bytes[2 * s + int'(string_next[s])];
+        pick_line    = string_offer[s];
+        pick_bytes   = string_bytes[2 * s + int'(string_offer[s])];
         pick_overlay = 1'b0;
       end
     end
@@ -235,6 +241,16 @@ module lane_drain #(
   assign free_slot   = line_slot;
   assign free_line   = line_line;
 
+  // Line being read and its rows read in earlier cycles
+  always_comb begin
+    for (int l = 0; l < 2 * LC; l++) begin
+      fixed_reading[l]  = reading & ~line_string & ({line_slot, line_line} == 5'(l));
+      string_reading[l] = reading & line_string & ({line_slot, line_line} == 5'(l));
+    end
+  end
+
+  assign rows_read = {line_beat == 2'd3, line_beat >= 2'd2, line_beat != 2'd0};
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fixed_next  <= '0;
@@ -273,7 +289,9 @@ module lane_drain #(
       end
       if (status_leaving) begin
         status_read <= {status_read[STATUS_DEPTH-2:0], status_read[STATUS_DEPTH-1]};
-        drain_gen   <= drain_gen + 2'd1;
+      end
+      if (send_status) begin
+        drain_gen <= drain_gen + 2'd1;
       end
       status_count <= status_count + {2'd0, status_push_late} - {2'd0, status_leaving};
     end

@@ -19,7 +19,6 @@ module lane_write #(
   input  logic [255:0]              span_data,
   input  logic [31:0]               span_bytes,
   input  logic [2*LANE_COLUMNS-1:0] fixed_ready_now,
-  input  logic [2*LANE_COLUMNS-1:0] string_ready_now,
   input  logic                      status_valid,
   input  logic [103:0]              status,
 
@@ -41,7 +40,6 @@ module lane_write #(
   output logic [63:0]               string_odd_mask,
 
   output logic [2*LANE_COLUMNS-1:0] fixed_ready,
-  output logic [2*LANE_COLUMNS-1:0] string_ready,
   input  logic                      free_valid,
   input  logic                      free_string,
   input  logic [3:0]                free_slot,
@@ -66,23 +64,19 @@ module lane_write #(
   logic [7:0]      r_word_bytes;
   logic [1:0]      r_done_valid;
   logic [18:0]     r_done_entry [2];
-  logic [2*LC-1:0] r_fixed_ready_now;
   logic            r_span_write;
   logic [6:0]      r_span_row_low;
   logic [6:0]      r_span_row_high;
   logic [255:0]    r_span_data;
   logic [31:0]     r_span_bytes;
-  logic [2*LC-1:0] r_string_ready_now;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      r_word_write      <= 1'b0;
-      r_done_valid      <= 2'd0;
-      r_fixed_ready_now <= '0;
+      r_word_write <= 1'b0;
+      r_done_valid <= 2'd0;
     end else begin
-      r_word_write      <= word_write;
-      r_done_valid      <= done_valid;
-      r_fixed_ready_now <= fixed_ready_now;
+      r_word_write <= word_write;
+      r_done_valid <= done_valid;
     end
   end
 
@@ -100,7 +94,6 @@ module lane_write #(
   assign r_span_row_high    = span_row_high;
   assign r_span_data        = span_data;
   assign r_span_bytes       = span_bytes;
-  assign r_string_ready_now = string_ready_now;
   assign status_push        = status_valid;
   assign status_data        = status;
 
@@ -179,8 +172,9 @@ module lane_write #(
     end
   end
 
-  // Three appends may be in flight ahead of this queue, each with up to two bytes
-  assign queue_empty = (queue_count == 4'd0);
+  // Three appends may be in flight ahead of this queue, each with up to two bytes. A byte on its way into the queue
+  // counts, since a fixed line is offered to the drain before that byte reaches the queue.
+  assign queue_empty = (queue_count == 4'd0) & (r_done_valid == 2'd0);
   assign queue_room  = (queue_count <= 4'd2);
 
   logic [63:0] head_data;
@@ -272,34 +266,30 @@ module lane_write #(
   assign string_odd_data     = unit_data[127:64];
   assign string_odd_mask     = bit_mask(unit_bytes[15:8]);
 
-  // A line may be drained once its bytes are written. String lines wait one more cycle when the carry still holds
-  // bytes of this chunk.
-  logic [2*LC-1:0] string_ready_late;
+  // A fixed line is offered to the drain in the cycle in which its last value is written, so the drain reads its
+  // first row a cycle later. A line handed over again while the drain still reads its earlier contents stays ready.
+  logic [2*LC-1:0] fixed_again;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      fixed_ready       <= '0;
-      string_ready      <= '0;
-      string_ready_late <= '0;
+      fixed_ready <= '0;
+      fixed_again <= '0;
     end else begin
-      string_ready_late <= spill ? r_string_ready_now : '0;
       for (int l = 0; l < 2 * LC; l++) begin
-        if (free_valid && !free_string && ({free_slot, free_line} == 5'(l))) begin
-          fixed_ready[l] <= 1'b0;
-        end else if (r_fixed_ready_now[l]) begin
+        logic fixed_free;
+        fixed_free = free_valid & ~free_string & ({free_slot, free_line} == 5'(l));
+        if (fixed_ready_now[l]) begin
           fixed_ready[l] <= 1'b1;
-        end
-        if (free_valid && free_string && ({free_slot, free_line} == 5'(l))) begin
-          string_ready[l] <= 1'b0;
-        end else if ((r_string_ready_now[l] && !spill) || string_ready_late[l]) begin
-          string_ready[l] <= 1'b1;
+          fixed_again[l] <= fixed_ready[l] & ~fixed_free;
+        end else if (fixed_free) begin
+          fixed_ready[l] <= fixed_again[l];
+          fixed_again[l] <= 1'b0;
         end
       end
     end
   end
 
   // Writes still on their way to the memories
-  assign pending = r_word_write | (r_done_valid != 2'd0) | r_span_write | carry_valid | ~queue_empty
-                 | (string_ready_late != '0) | (r_fixed_ready_now != '0);
+  assign pending = r_word_write | (r_done_valid != 2'd0) | r_span_write | carry_valid | ~queue_empty;
 
 endmodule

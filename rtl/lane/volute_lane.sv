@@ -310,6 +310,9 @@ module volute_lane #(
   logic            free_string;
   logic [3:0]      free_slot;
   logic            free_line;
+  logic [2*LC-1:0] fixed_reading;
+  logic [2*LC-1:0] string_reading;
+  logic [2:0]      rows_read;
   logic [3:0]      overlay_slot;
   logic            overlay_line;
   logic [7:0]      overlay_byte;
@@ -380,6 +383,9 @@ module volute_lane #(
     .free_string         (free_string),
     .free_slot           (free_slot),
     .free_line           (free_line),
+    .fixed_reading       (fixed_reading),
+    .string_reading      (string_reading),
+    .rows_read           (rows_read),
     .overlay_slot        (overlay_slot),
     .overlay_line        (overlay_line),
     .overlay_byte        (overlay_byte),
@@ -463,6 +469,9 @@ module volute_lane #(
     .free_string      (free_string),
     .free_slot        (free_slot),
     .free_line        (free_line),
+    .fixed_reading    (fixed_reading),
+    .string_reading   (string_reading),
+    .rows_read        (rows_read),
     .overlay_slot     (overlay_slot),
     .overlay_line     (overlay_line),
     .overlay_byte     (overlay_byte),
