@@ -57,6 +57,7 @@ module rtx_outbuf #(
   output logic [3:0]   status_held_event,
   output logic [31:0]  held,
 
+  input  logic         merge_empty,
   output logic         outbuf_empty
 );
 
@@ -381,16 +382,29 @@ module rtx_outbuf #(
   // Count the lines of each lane and slot since the lane's last status line,
   // with one shared incrementer, since at most one line is decided a cycle.
   // A status line copies its lane's counts into its two words once every
-  // line before it has been accepted. Counts of lines written while the
-  // lanes are down belong to lost blocks and are not kept.
+  // line before it has been accepted. Lines that are in the top when the
+  // lanes go down still leave and are counted, so that a status line among
+  // them gets its own block's counts.
   logic [3:0][383:0]  lane_counts;
   logic [127:0]       count_select;
   logic [11:0]        count_read;
   logic [11:0]        count_write;
   logic               count_bump;
   logic               count_clear;
+  logic               lost_clear;
   logic [255:0]       count_data;
   logic [255:0]       staging_data;
+
+  // Clear every count once the lanes are down and the top holds no line.
+  // What is left then belongs to lost blocks, whose lines came after their
+  // lane's last status line. The lanes stay down until the top is empty.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lost_clear <= 1'b0;
+    end else begin
+      lost_clear <= flush && merge_empty && outbuf_empty;
+    end
+  end
 
   // A status line clears its lane's counts when it is accepted, which is
   // never a cycle that counts a line
@@ -405,7 +419,7 @@ module rtx_outbuf #(
     end
   end
 
-  assign count_write = (count_bump && !flush) ? count_read + 12'd1 : 12'd0;
+  assign count_write = count_bump ? count_read + 12'd1 : 12'd0;
 
   for (genvar e = 0; e < 128; e++) begin : g_count
     logic        count_clk;
@@ -413,7 +427,7 @@ module rtx_outbuf #(
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (count_select[e] || (count_clear && w_lane == 2'(e / 32)) || flush || !rst_n),
+      .enable      (count_select[e] || (count_clear && w_lane == 2'(e / 32)) || lost_clear || !rst_n),
       .test_enable (scan_en),
       .gclk        (count_clk)
     );

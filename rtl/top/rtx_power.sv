@@ -123,8 +123,10 @@ module rtx_power (
   always_comb begin
     state_next = state;
     case (state)
+      // Lines of lost blocks still in the top must leave, and their line
+      // counts be cleared, before the lanes send new ones
       Down: begin
-        if (enable && power_good && !request) begin
+        if (enable && power_good && !request && outbuf_empty) begin
           state_next = Hold;
         end
       end

@@ -512,6 +512,7 @@ module volute_rtx (
     .line_held_event   (line_held_event),
     .status_held_event (status_held_event),
     .held              (held),
+    .merge_empty       (merge_empty),
     .outbuf_empty      (outbuf_empty)
   );
 
