@@ -461,14 +461,21 @@ module rtx_outbuf #(
   // ------------------------------------------------------------------ staging
 
   // A line's two words sit at the same index in the two memories. Word 0
-  // goes to the memory that does not hold the next word to be read, word 1
-  // to the other one, and the line keeps a bit for word 0's memory. Reads go
-  // in order and give way only to a word 1 that needs their memory. A line
-  // of at most 32 bytes leaves as its first word alone.
+  // goes to the memory that is not being read, and word 1 to the other one.
+  // A line of at most 32 bytes leaves as its first word alone.
+  //
+  // Reads take a line's words one after the other, and each line starts in
+  // the memory that was read last, so that the reads follow the pattern 0,
+  // 1, 1, 0. A word 0 staged in one cycle then has its word 1, which the
+  // merger copies two cycles later, land in the memory that is not read in
+  // that cycle. A line whose word 1 comes first is put back in order before
+  // the write stream. A read still gives way to a word 1 that needs its
+  // memory, which the pattern makes rare.
   typedef struct packed {
     logic [41:0] next;
     logic [6:0]  bytes;
     logic        status;
+    logic        single;
     logic        bank0;
     logic [5:0]  index;
   } line_info_t;
@@ -483,44 +490,65 @@ module rtx_outbuf #(
   line_info_t              issue_info;
   logic [IndexWidth-1:0]   write_index;
   logic [IndexWidth-1:0]   issue_index;
+  logic                    issue_second;
+  logic                    issue_swap;
+  logic                    start_swap;
+  logic                    start_bank;
+  logic                    last_bank;
   logic                    issue_word;
   logic                    issue_bank;
   logic                    issue_single;
   logic                    issue;
   logic                    issue_ready;
+  logic                    issue_pending;
   logic                    read_yield;
   logic                    issued_line;
+  logic [1:0]              issue_order;
+  logic [1:0]              load_order;
   logic [31:0]             issue_strobes;
   beat_info_t              issue_beat;
   beat_info_t              flight_beat;
-  beat_info_t              spare_beat;
-  beat_info_t              load_beat;
+  logic [1:0]              flight_order;
   logic                    in_flight;
   logic                    in_flight_bank;
   logic [255:0]            bank0_data;
   logic [255:0]            bank1_data;
   logic [255:0]            arriving;
   logic                    head_valid;
-  logic                    spare_valid;
-  logic                    spare_load;
-  logic [255:0]            spare_data;
-  logic [255:0]            spare;
   logic [255:0]            head_data;
-  logic                    spare_clk;
   logic                    head_free;
   logic                    load;
+  logic                    load_arriving;
+  logic [1:0]              load_spare;
+  logic [1:0]              spare_match;
+  logic                    arriving_match;
   logic [255:0]            load_data;
-  logic [1:0]              occupancy;
+  beat_info_t              load_beat;
+  logic [1:0]              spare_valid;
+  logic [1:0]              spare_load;
+  logic [1:0][255:0]       spare;
+  beat_info_t              spare_beat [2];
+  logic [1:0][1:0]         spare_order;
+  logic [2:0]              occupancy;
   logic                    accept_line;
+  logic                    incoming_second;
   logic                    head_clk;
   logic                    flight_clk;
 
   assign accept_line = w_valid && w_accept;
 
-  // Choose the memories without the write stream's ready, which reaches only
-  // the read enables
-  assign read_yield = stage_write && stage_second && (stage_bank == issue_bank);
-  assign write_bank = stage_second ? stage_bank : !issue_bank;
+  // Start a line in the memory read last, or in the other one when a word 1
+  // needs that memory in this cycle. Choose the memories without the write
+  // stream's ready, which reaches only the read enables. The one-word flag
+  // of an entry is not reset, so it is used only while a line waits there.
+  assign incoming_second = stage_write && stage_second;
+  assign issue_pending   = (unread != (IndexWidth+1)'(issued_line));
+  assign start_bank      = incoming_second ? !stage_bank : last_bank;
+  assign start_swap      = issue_pending && !issue_single && (start_bank != issue_info.bank0);
+  assign issue_word      = issue_second ? !issue_swap : start_swap;
+  assign issue_bank      = issue_info.bank0 ^ issue_word;
+  assign read_yield      = incoming_second && (stage_bank == issue_bank);
+  assign write_bank      = stage_second ? stage_bank : !issue_bank;
 
   mem_staging u_bank0 (
     .clk        (clk),
@@ -553,8 +581,9 @@ module rtx_outbuf #(
       .gclk        (info_clk)
     );
 
+    // Keep the one-word flag with the line, since the read enables wait on it
     always_ff @(posedge info_clk) begin
-      stored <= {w_next, w_bytes, w_status, w_place};
+      stored <= {w_next, w_bytes, w_status, !w_status && (w_bytes <= 7'd32), w_place};
     end
 
     // Reset the bank bit, because a line's first word is staged opposite the entry at the
@@ -567,7 +596,7 @@ module rtx_outbuf #(
       end
     end
 
-    assign info[i] = {stored.next, stored.bytes, stored.status, stored_bank0, stored.index};
+    assign info[i] = {stored.next, stored.bytes, stored.status, stored.single, stored_bank0, stored.index};
   end
 
   // Look up the line when its word is read, and carry the beat's address
@@ -575,7 +604,7 @@ module rtx_outbuf #(
   // multiplexer before the stream registers. Bytes without a strobe carry
   // no meaning.
   assign issue_info   = info[issue_index];
-  assign issue_single = !issue_info.status && (issue_info.bytes <= 7'd32);
+  assign issue_single = issue_info.single;
 
   always_comb begin
     for (int k = 0; k < 32; k++) begin
@@ -585,20 +614,23 @@ module rtx_outbuf #(
 
   assign issue_beat = {issue_info.next, issue_word, 5'd0, issue_strobes, issue_word || issue_single};
 
-  // Read a word only when the head and the spare will have room for it
+  // Read a word only when the head and the two spares will have room for it
   // however the write stream's ready falls in the next cycle. The line
   // counts take a finished line off one cycle late, and the read check
   // allows for it.
-  assign occupancy  = 2'(head_valid) + 2'(spare_valid) + 2'(in_flight) - 2'(head_valid && wr_ready);
-  assign issue_ready = (unread != (IndexWidth+1)'(issued_line)) && (occupancy <= 2'd1);
-  assign issue_bank  = issue_info.bank0 ^ issue_word;
+  assign occupancy   = 3'(head_valid) + 3'(spare_valid[0]) + 3'(spare_valid[1]) + 3'(in_flight) -
+                       3'(head_valid && wr_ready);
+  assign issue_ready = issue_pending && (occupancy <= 3'd2);
   assign issue       = issue_ready && !read_yield;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_index    <= '0;
       issue_index    <= '0;
-      issue_word     <= 1'b0;
+      issue_second   <= 1'b0;
+      issue_swap     <= 1'b0;
+      last_bank      <= 1'b0;
+      issue_order    <= '0;
       unread         <= '0;
       issued_line    <= 1'b0;
       in_flight      <= 1'b0;
@@ -610,18 +642,22 @@ module rtx_outbuf #(
         write_index <= write_index + 1'b1;
       end
       if (issue) begin
-        if (issue_word || issue_single) begin
-          issue_word  <= 1'b0;
-          issue_index <= issue_index + 1'b1;
+        last_bank <= issue_bank;
+        if (issue_second || issue_single) begin
+          issue_second <= 1'b0;
+          issue_index  <= issue_index + 1'b1;
+          issue_order  <= issue_order + (issue_single ? 2'd1 : 2'd2);
         end else begin
-          issue_word <= 1'b1;
+          issue_second <= 1'b1;
+          issue_swap   <= start_swap;
         end
       end
-      issued_line <= issue && (issue_word || issue_single);
+      issued_line <= issue && (issue_second || issue_single);
       unread      <= unread + (IndexWidth+1)'(accept_line) - (IndexWidth+1)'(issued_line);
     end
   end
 
+  // Tag each word with its place in the stream
   clock_gate u_flight_gate (
     .clk         (clk),
     .enable      (issue),
@@ -630,29 +666,52 @@ module rtx_outbuf #(
   );
 
   always_ff @(posedge flight_clk) begin
-    flight_beat <= issue_beat;
+    flight_beat  <= issue_beat;
+    flight_order <= issue_order + 2'(issue_word);
   end
 
-  // Drive the write stream from registers, the oldest word first: the head,
-  // then the spare and the arriving word. Both keep their word inverted,
-  // since the scan flops have only an inverted output, which then drives
-  // the port and the select without an inverter for each bit.
-  assign arriving   = in_flight_bank ? bank1_data : bank0_data;
-  assign head_free  = !head_valid || wr_ready;
-  assign load       = head_free && (spare_valid || in_flight);
-  assign load_beat  = spare_valid ? spare_beat : flight_beat;
-  assign load_data  = spare_valid ? spare : arriving;
-  assign spare_load = in_flight && !(head_free && !spare_valid);
+  // Drive the write stream from registers, in stream order: the head takes
+  // the spare or the arriving word whose tag is next. A word that is not
+  // next waits in a spare. Both keep their word inverted, since the scan
+  // flops have only an inverted output, which then drives the port and the
+  // select without an inverter for each bit.
+  assign arriving       = in_flight_bank ? bank1_data : bank0_data;
+  assign head_free      = !head_valid || wr_ready;
+  assign spare_match[0] = spare_valid[0] && (spare_order[0] == load_order);
+  assign spare_match[1] = spare_valid[1] && (spare_order[1] == load_order);
+  assign arriving_match = in_flight && (flight_order == load_order);
+  assign load           = head_free && ((|spare_match) || arriving_match);
+  assign load_spare     = {2{head_free}} & spare_match;
+  assign load_arriving  = head_free && !(|spare_match) && arriving_match;
+  assign load_data      = spare_match[0] ? spare[0] : (spare_match[1] ? spare[1] : arriving);
+  assign load_beat      = spare_match[0] ? spare_beat[0] : (spare_match[1] ? spare_beat[1] : flight_beat);
+
+  // Put an arriving word that does not go to the head in the first spare
+  // that is free after this cycle
+  always_comb begin
+    spare_load = 2'b00;
+    if (in_flight && !load_arriving) begin
+      if (!spare_valid[0] || load_spare[0]) begin
+        spare_load[0] = 1'b1;
+      end else begin
+        spare_load[1] = 1'b1;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_valid  <= 1'b0;
-      spare_valid <= 1'b0;
+      spare_valid <= '0;
+      load_order  <= '0;
     end else begin
       if (head_free) begin
-        head_valid <= spare_valid || in_flight;
+        head_valid <= load;
       end
-      spare_valid <= (spare_valid && !head_free) || spare_load;
+      if (load) begin
+        load_order <= load_order + 2'd1;
+      end
+      spare_valid <= (spare_valid & ~load_spare) | spare_load;
     end
   end
 
@@ -680,23 +739,40 @@ module rtx_outbuf #(
 
   assign wr_data = ~head_data;
 
-  clock_gate u_spare_gate (
-    .clk         (clk),
-    .enable      (spare_load),
-    .test_enable (scan_en),
-    .gclk        (spare_clk)
-  );
+  for (genvar k = 0; k < 2; k++) begin : g_spare
+    logic         spare_clk;
+    logic [255:0] stored;
+    beat_info_t   stored_beat;
+    logic [1:0]   stored_order;
 
-  always_ff @(posedge spare_clk) begin
-    spare_data <= ~arriving;
-    spare_beat <= flight_beat;
+    clock_gate u_spare_gate (
+      .clk         (clk),
+      .enable      (spare_load[k]),
+      .test_enable (scan_en),
+      .gclk        (spare_clk)
+    );
+
+    always_ff @(posedge spare_clk) begin
+      stored       <= ~arriving;
+      stored_beat  <= flight_beat;
+      stored_order <= flight_order;
+    end
+
+    assign spare[k]       = ~stored;
+    assign spare_beat[k]  = stored_beat;
+    assign spare_order[k] = stored_order;
   end
-
-  assign spare = ~spare_data;
 
   assign wr_valid = head_valid;
 
   assign outbuf_empty = !line_valid && !m_valid && !d_valid && !w_valid && (unread == '0) &&
-                        !head_valid && !spare_valid && !in_flight;
+                        !head_valid && !(|spare_valid) && !in_flight;
+
+  // Check that a word is never put where another waits
+  always_ff @(posedge clk) begin
+    if (rst_n && in_flight && !load_arriving) begin
+      assert (!(spare_valid[0] && !load_spare[0] && spare_valid[1] && !load_spare[1]));
+    end
+  end
 
 endmodule
