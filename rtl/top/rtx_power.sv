@@ -221,7 +221,7 @@ module rtx_power (
   end
 
   assign reload_finished = (state == Settle) && quiet_done;
-  assign ingest_allow    = (state == Up) && enable && !reload_request && !request;
+  assign ingest_allow    = (state == Up) && power_good && enable && !reload_request && !request;
   assign lanes_up        = (state == Up) || (state == Quiesce) || (state == Drain);
   assign lanes_live      = clamp_open_reg;
   assign lane_rst_n      = lane_reset_reg;
