@@ -97,7 +97,6 @@ module rtx_merge (
   logic [3:0] word1_ready;
   logic [3:0] two_words;
   logic [3:0] copy_request;
-  logic [3:0] copy_chosen;
   logic [3:0] copy_first;
   logic [3:0] copy_second;
   logic [3:0][1:0] flights;
@@ -105,27 +104,31 @@ module rtx_merge (
   logic [3:0] waiting;
   logic [3:0] decided;
   logic [3:0] lookup_request;
-  logic [3:0] lookup_ready;
+  logic [3:0] lookup_staged;
   logic [3:0] column_ready;
   logic [3:0] status_ready;
 
   // copy arbiter
-  logic [1:0] copy_last;
-  logic [3:0] copy_rotated;
-  logic [1:0] copy_offset;
-  logic       copy_grant;
-  logic [1:0] copy_lane;
-  logic [3:0] copy_vector;
-  logic       copy_clk;
+  logic [1:0]      copy_last;
+  logic [3:0]      copy_favoured;
+  logic [3:0][3:0] copy_passed_by;
+  logic [3:0]      copy_eligible;
+  logic [3:0]      copy_choice;
+  logic            copy_grant;
+  logic [1:0]      copy_lane;
+  logic [3:0]      copy_vector;
+  logic            copy_clk;
 
   // look-up arbiter
-  logic [1:0] lookup_last;
-  logic [3:0] lookup_rotated;
-  logic [1:0] lookup_offset;
-  logic       lookup_grant;
-  logic [1:0] lookup_lane;
-  logic [3:0] lookup_vector;
-  logic       lookup_clk;
+  logic [1:0]      lookup_last;
+  logic [3:0]      lookup_favoured;
+  logic [3:0][3:0] lookup_passed_by;
+  logic [3:0]      lookup_eligible;
+  logic [3:0]      lookup_choice;
+  logic            lookup_grant;
+  logic [1:0]      lookup_lane;
+  logic [3:0]      lookup_vector;
+  logic            lookup_clk;
 
   // word transfer
   logic [3:0] select_low;
@@ -373,18 +376,20 @@ module rtx_merge (
     // Ask for a look-up of the next staged line. Two column lines of a lane
     // can be in flight, and the second is cancelled when the first is held.
     // The second must be for another slot, since it reads the table before
-    // the first writes it back. A column line needs the descriptor port's
-    // read slot, a status line only its own register, so a status line gives
-    // way to column lines in the cycles of the read slot.
+    // the first writes it back. A status line waits for its lane's look-ups
+    // to end. A column line can be served only in the descriptor port's read
+    // slot, a status line in any cycle.
     assign decided[lane]       = decision_valid && (decision_lane == 2'(lane));
-    assign lookup_ready[lane]  = (queued[lane] > flights[lane]) && (flights[lane] != 2'd2) && !waiting[lane] &&
+    assign lookup_staged[lane] = (queued[lane] > flights[lane]) && (flights[lane] != 2'd2) && !waiting[lane] &&
                                  (!blocked[lane] || flights[lane] == 2'd0) &&
-                                 (flights[lane] == 2'd0 || queue_second.slot != queue_first.slot) && room;
-    assign column_ready[lane]  = lookup_ready[lane] && !queue_head[lane].status && column_enable;
-    assign status_ready[lane]  = lookup_ready[lane] && queue_head[lane].status && (flights[lane] == 2'd0);
+                                 (flights[lane] == 2'd0 || queue_second.slot != queue_first.slot) &&
+                                 (!queue_head[lane].status || flights[lane] == 2'd0);
+    assign column_ready[lane]  = lookup_staged[lane] && room && !queue_head[lane].status && column_enable;
+    assign status_ready[lane]  = lookup_staged[lane] && room && queue_head[lane].status;
   end
 
-  assign lookup_request = column_ready | (status_ready & {4{!(|column_ready)}});
+  // Hold every look-up while the accepted lines have no room
+  assign lookup_request = lookup_staged & {4{room}};
 
   // Register the lane status after the clamps
   always_ff @(posedge clk) begin
@@ -403,39 +408,81 @@ module rtx_merge (
 
   assign block_error_event = block_end_seen & error_seen;
 
-  // Copy word 1 first, since it completes a line and lets the line be
-  // looked up
-  assign copy_chosen = (|(copy_request & building)) ? (copy_request & building) : copy_request;
-
   // Grant round robin, in both arbiters. Each request blocks every request
   // below it, as in the simple priority arbiter of the priority arbiter
   // article (Listado 1, the three-input arbiter), and the chain starts after
   // the previous winner, which is how the Arbiter Formal Property Library
   // builds a round robin arbiter from a priority arbiter (section II, Table
-  // 1, ASSUME_WINNER_AS_PREV_CYCLE_GNT). The checks at the end of this file
-  // are that table's ASSERT_ONE_GNT_AT_A_TIME, ASSERT_GNT_ONLY_ON_REQ and
-  // ASSERT_RR_GNT_WITHIN_N_CYCLES, with N counted as four grants.
-  always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      copy_rotated[i]   = copy_chosen[2'(copy_last + 2'd1 + 2'(i))];
-      lookup_rotated[i] = lookup_request[2'(lookup_last + 2'd1 + 2'(i))];
-    end
-    copy_offset   = 2'd0;
-    lookup_offset = 2'd0;
+  // 1, ASSUME_WINNER_AS_PREV_CYCLE_GNT).
+  function automatic logic [2:0] first_after(input logic [3:0] request, input logic [1:0] last);
+    logic [2:0] pick;
+    pick = 3'd0;
     for (int i = 3; i >= 0; i--) begin
-      if (copy_rotated[i]) begin
-        copy_offset = 2'(i);
-      end
-      if (lookup_rotated[i]) begin
-        lookup_offset = 2'(i);
+      if (request[2'(last + 2'd1 + 2'(i))]) begin
+        pick = {1'b1, 2'(last + 2'd1 + 2'(i))};
       end
     end
-    copy_grant    = |copy_chosen;
-    copy_lane     = copy_last + 2'd1 + copy_offset;
-    copy_vector   = copy_grant ? (4'b0001 << copy_lane) : 4'b0000;
-    lookup_grant  = |lookup_request;
-    lookup_lane   = lookup_last + 2'd1 + lookup_offset;
-    lookup_vector = lookup_grant ? (4'b0001 << lookup_lane) : 4'b0000;
+    return pick;
+  endfunction
+
+  // Leave a lane out of the round once it has been granted while another
+  // lane waits, until that lane is served. Each waiting lane is then passed
+  // at most once by each other lane, so it is served within four grants
+  // (Arbiter Formal Property Library, section II, Table 1,
+  // ASSERT_RR_GNT_WITHIN_N_CYCLES). The lane that has waited longest is never
+  // left out, so the copy arbiter still grants in every cycle with a request.
+  function automatic logic [3:0] in_round(input logic [3:0] request, input logic [3:0] waiting_lanes,
+                                          input logic [3:0][3:0] passed_by);
+    logic [3:0] eligible;
+    for (int lane = 0; lane < 4; lane++) begin
+      eligible[lane] = request[lane];
+      for (int other = 0; other < 4; other++) begin
+        if (waiting_lanes[other] && passed_by[other][lane]) begin
+          eligible[lane] = 1'b0;
+        end
+      end
+    end
+    return eligible;
+  endfunction
+
+  // Favour word 1 within the round, since it completes a line for look-up,
+  // and a column line in the read slot, which a status line does not need.
+  // A column line waits for the read slot, and the cycle goes unused when
+  // the round holds no other lane that can be served.
+  assign copy_favoured   = copy_request & building;
+  assign copy_eligible   = in_round(copy_request, copy_request, copy_passed_by);
+  assign copy_choice     = (|(copy_eligible & copy_favoured)) ? (copy_eligible & copy_favoured) : copy_eligible;
+  assign lookup_favoured = column_ready | (status_ready & {4{!(|(lookup_eligible & column_ready))}});
+  assign lookup_eligible = in_round(lookup_request, lookup_staged, lookup_passed_by);
+  assign lookup_choice   = lookup_eligible & lookup_favoured;
+
+  always_comb begin
+    {copy_grant, copy_lane}     = first_after(copy_choice, copy_last);
+    copy_vector                 = copy_grant ? (4'b0001 << copy_lane) : 4'b0000;
+    {lookup_grant, lookup_lane} = first_after(lookup_choice, lookup_last);
+    lookup_vector               = lookup_grant ? (4'b0001 << lookup_lane) : 4'b0000;
+  end
+
+  // Note the lanes granted while each lane waits. A look-up request keeps
+  // its note while every look-up is held for room.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      copy_passed_by   <= '0;
+      lookup_passed_by <= '0;
+    end else begin
+      for (int lane = 0; lane < 4; lane++) begin
+        if (!copy_request[lane] || copy_vector[lane]) begin
+          copy_passed_by[lane] <= 4'd0;
+        end else begin
+          copy_passed_by[lane] <= copy_passed_by[lane] | copy_vector;
+        end
+        if (!lookup_staged[lane] || lookup_vector[lane]) begin
+          lookup_passed_by[lane] <= 4'd0;
+        end else begin
+          lookup_passed_by[lane] <= lookup_passed_by[lane] | lookup_vector;
+        end
+      end
+    end
   end
 
   // Copy the granted word in the next cycle, through one-hot selects, since
@@ -546,7 +593,11 @@ module rtx_merge (
 
   assign merge_empty = !(|position_valid) && !(|building) && (queued == '0) && !stage_write;
 
-  // Check the grant properties of both arbiters
+  // Check the grant properties of both arbiters on the lanes' requests:
+  // ASSERT_ONE_GNT_AT_A_TIME, ASSERT_GNT_ONLY_ON_REQ and
+  // ASSERT_RR_GNT_WITHIN_N_CYCLES of the Arbiter Formal Property Library
+  // (section II, Table 1), with N counted as four grants. A look-up request
+  // keeps its count while every look-up is held for room.
   logic [3:0][1:0] copies_passed;
   logic [3:0][1:0] lookups_passed;
 
@@ -556,12 +607,12 @@ module rtx_merge (
       lookups_passed <= '0;
     end else begin
       for (int lane = 0; lane < 4; lane++) begin
-        if (!copy_chosen[lane] || copy_vector[lane]) begin
+        if (!copy_request[lane] || copy_vector[lane]) begin
           copies_passed[lane] <= 2'd0;
         end else if (copy_grant) begin
           copies_passed[lane] <= copies_passed[lane] + 2'd1;
         end
-        if (!lookup_request[lane] || lookup_vector[lane]) begin
+        if (!lookup_staged[lane] || lookup_vector[lane]) begin
           lookups_passed[lane] <= 2'd0;
         end else if (lookup_grant) begin
           lookups_passed[lane] <= lookups_passed[lane] + 2'd1;
@@ -573,16 +624,18 @@ module rtx_merge (
   always_ff @(posedge clk) begin
     if (rst_n && copy_grant) begin
       assert ((copy_vector & (copy_vector - 4'd1)) == 4'd0);
-      assert ((copy_vector & ~copy_chosen) == 4'd0);
+      assert ((copy_vector & ~copy_request) == 4'd0);
       for (int lane = 0; lane < 4; lane++) begin
-        assert (!(copy_chosen[lane] && !copy_vector[lane] && copies_passed[lane] == 2'd3));
+        assert (!(copy_request[lane] && !copy_vector[lane] && copies_passed[lane] == 2'd3))
+          else $error("copy lane %0d passed by four grants, copy_request %b", lane, copy_request);
       end
     end
     if (rst_n && lookup_grant) begin
       assert ((lookup_vector & (lookup_vector - 4'd1)) == 4'd0);
       assert ((lookup_vector & ~lookup_request) == 4'd0);
       for (int lane = 0; lane < 4; lane++) begin
-        assert (!(lookup_request[lane] && !lookup_vector[lane] && lookups_passed[lane] == 2'd3));
+        assert (!(lookup_request[lane] && !lookup_vector[lane] && lookups_passed[lane] == 2'd3))
+          else $error("look-up lane %0d passed by four look-ups, lookup_request %b", lane, lookup_request);
       end
     end
   end
