@@ -70,10 +70,12 @@ each line into the staging SRAMs as its beats arrive and looks up the staged lin
        the status beat
 
 The merger's two arbiters, one for copies into staging and one for look-ups, follow the round-robin scheme
-of the reference documents. The copy arbiter serves word 1 first, since it completes a line. The testbench
-carries three grant properties of the paper on a formal property library for arbiters (section II, Table 1)
-as assertions on both arbiters: one
-grant at a time, a grant only on request, and each lane served within four grants.
+of the reference documents. A lane that has been granted while another lane waits is left out of the round
+until that lane is served. Within the round, the copy arbiter favours word 1, since it completes a line, and
+the look-up arbiter favours a column line in the read slot. The testbench carries three grant properties of
+the paper on a formal property library for arbiters (section II, Table 1) as assertions on both arbiters,
+taken on the lanes' requests: one grant at a time, a grant only on request, and each lane served within four
+grants.
 
 Clocking and resets
 -------------------
