@@ -137,7 +137,7 @@ reason = "address, write data and direction are held in apb_clk while the reques
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb.core_rdata", "u_apb.core_error"]
-reason = "read data and error are held in core_clk until the request falls, and apb_clk takes them into apb_prdata and apb_pslverr only after the synchronized acknowledge (u_ack_sync)"
+reason = "read data and error are loaded in core_clk with the acknowledge and change only when the core starts its next access, after the request has fallen and risen again; core_rst_n leaves them as they are, so they are stable whenever apb_clk takes them into apb_prdata and apb_pslverr after the synchronized acknowledge (u_ack_sync), including in the cycles before the core reset reaches apb_clk"
 
 [[mode]]
 name = "func"

@@ -146,7 +146,6 @@ module rtx_apb (
         BusWaitAck: begin
           if (!core_alive && apb_penable) begin
             bus_state   <= BusRespond;
-            request     <= 1'b0;
             apb_pready  <= 1'b1;
             apb_pslverr <= 1'b1;
           end else if (ack_seen && apb_penable) begin
@@ -161,6 +160,17 @@ module rtx_apb (
           bus_state <= BusIdle;
         end
       endcase
+
+      // Withdraw the request while the core is in reset, and drop a waiting
+      // state that no access phase holds. Power-on or a scan session can leave
+      // an access in these registers with nothing on the bus, and the core
+      // would carry it out when its reset ends.
+      if (!core_alive) begin
+        request <= 1'b0;
+        if (!apb_penable) begin
+          bus_state <= BusIdle;
+        end
+      end
     end
   end
 
@@ -254,13 +264,12 @@ module rtx_apb (
   // Clear the written registers with a value that they all share in reset
   assign write_data_cleared = core_reset_n ? held_wdata : 32'd0;
 
-  // Serve the access
+  // Serve the access. The reset leaves core_rdata and core_error as they are,
+  // since apb_clk may still take them in the cycles before the reset reaches it.
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
       core_state   <= CoreIdle;
       core_ack     <= 1'b0;
-      core_error   <= 1'b0;
-      core_rdata   <= '0;
       desc_start   <= 1'b0;
       schema_start <= 1'b0;
       unit_schema  <= 1'b0;
