@@ -788,7 +788,8 @@ The logic behind it then resets synchronously.
      - what it resets
    * - `core_rst_n`
      - 40 ns (36 `core_clk` and 4 `apb_clk` cycles)
-     - every `core_clk` register of the top, and the lanes through `lane_rst_n`
+     - every `core_clk` register of the top but the read data and error of the last APB access, and the
+       lanes through `lane_rst_n`
    * - `apb_rst_n`
      - 40 ns
      - the APB slave and the `apb_clk` side of its crossing
@@ -797,8 +798,9 @@ The logic behind it then resets synchronously.
      - every register of one lane
 
 No port accepts a transfer while the logic behind it is in reset, as the table below gives, from the
-first rising edge of its clock after the reset is asserted. An access in the first cycle after a reset
-ends is served normally.
+first rising edge of its clock after the reset is asserted. An access that starts in the first cycle of
+its own clock after the reset pin is released is served normally. An APB access that starts then
+waits for the synchronizers to release and does not get `apb_pslverr`.
 
 .. list-table::
    :header-rows: 1
@@ -812,14 +814,19 @@ ends is served normally.
    * - `lane_rst_n` asserted
      - the lane's `in_ready` and `out_valid` 0, `sts_idle` 1
 
-At power-on every register is undefined, so the two resets must overlap there: `apb_rst_n` must be
-asserted before `core_rst_n` is released, because the core side of the APB crossing samples the APB
-side's request as soon as its own reset ends. Later, each reset can be applied alone.
+At power-on every register is undefined. Apply both resets there, together or one after the other in
+either order. Later, each reset can be applied alone.
 
 A reset of `core_rst_n` alone clears the core registers and the lanes. The descriptor table and the
 master schema store are SRAMs and keep their contents, which are undefined after power-on, so software
-writes them before it sets `ENABLE`. A reset of `apb_rst_n` alone clears only the APB slave. An access
-that was in flight may or may not have taken effect.
+writes them before it sets `ENABLE`. While the core is in reset the APB slave withdraws its request to
+the core, so an access that power-on or a scan session leaves in the slave's registers is never carried
+out, and the next access after the reset is served normally. The read data and error of the last
+access are kept through the reset, so an access that completes without `apb_pslverr` after the reset
+is asserted, as Where requests meet allows, returns the value that it read.
+
+A reset of `apb_rst_n` alone clears only the APB slave. An access that was in flight may or may not
+have taken effect.
 
 Power sequence
 --------------
