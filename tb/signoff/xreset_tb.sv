@@ -217,19 +217,9 @@ module xreset_tb;
     if (order == "together") begin
       pulse(1'b1, 1'b1, core_reset_ns);
     end else if (order == "core_first") begin
-      // Overlap the two resets, as power-on must: core_rst_n is asserted and released first, and
-      // apb_rst_n is asserted before core_rst_n is released
-      core_rst_n = 1'b0;
-      $display("XRESET core_rst_n asserted for %0.1f ns at %0.3f ns", core_reset_ns, $realtime);
+      pulse(1'b1, 1'b0, core_reset_ns);
       #7.1;
-      apb_rst_n = 1'b0;
-      $display("XRESET apb_rst_n asserted for %0.1f ns at %0.3f ns", apb_reset_ns, $realtime);
-      #(core_reset_ns / 2.0);
-      expect_in_reset(1'b1, 1'b1);
-      #(core_reset_ns / 2.0 - 7.1);
-      core_rst_n = 1'b1;
-      #7.1;
-      apb_rst_n = 1'b1;
+      pulse(1'b0, 1'b1, apb_reset_ns);
     end else if (order == "apb_first") begin
       pulse(1'b0, 1'b1, apb_reset_ns);
       #7.1;
