@@ -248,10 +248,16 @@ Write path
 
 The merger registers each beat straight into one of four beat registers of its lane and copies a 32-byte
 word into staging as soon as both of its beats are there. A line's two words sit at the same index of the two
-staging SRAMs, in a ring of 16 entries for each lane. Word 0 goes to the SRAM that does not hold the next word
-to be read, and word 1 to the other one, so reads wait only when a word 1 needs the SRAM being read. A status
-line waits until every earlier line of its lane has been accepted, so that its counts are complete, and its
-counts are cleared when it is accepted.
+staging SRAMs, in a ring of 16 entries for each lane. Word 0 goes to the SRAM that is not being read, and
+word 1, which is usually copied two cycles later, to the other one. The staging reads take a line's two words
+back to back and start each line in the SRAM that was read last, or in the other one when a word 1 needs that
+SRAM in the cycle. The reads then follow the pattern 0, 1, 1, 0, and a word 1 lands in the SRAM that is not
+being read. A line that starts in the SRAM of its word 1 is read word 1 first. Each word carries its place in
+the stream, and two spare registers ahead of `wr_*` hold a word that is read ahead of its turn, so the lines
+leave in order. A read goes ahead when the head register and the spares have room for one more word,
+whatever `wr_ready` does next. A read still gives way to a word 1 that needs its SRAM, which the pattern
+makes rare. A status line waits until every earlier line of its lane has been accepted, so that its counts
+are complete, and its counts are cleared when it is accepted.
 
 Each lane keeps two staged lines for look-up. A column line is looked up in a read slot of the descriptor
 port and written back in the following write slot. A status line uses its lane's status descriptor register

@@ -344,3 +344,10 @@ these runs. The script now names them apart.
 The failures in the first column came from the design, not from the scripts. The top's scan
 re-chaining had moved the read path of `apb_prdata[4]` with the end of scan chain 10
 (runs/top_routing.rst), and the reset and power-down simulations were the checks that showed it.
+
+The ``XRESET`` figures in both tables, the "3 of 3 orders" among them, came from the reset simulation as it
+stood then, whose core-first order overlapped the two resets (`apb_rst_n` was asserted before `core_rst_n`
+was released). That order no longer applies. The core-first order now applies `core_rst_n` alone and then
+`apb_rst_n`, so that it checks on the netlists that a core reset alone leaves no access in the APB crossing.
+Both tables' netlists predate the present RTL of the crossing, and the core-first order has not yet run on
+netlists of the present RTL.

@@ -56,7 +56,8 @@ register keeping its value from one high-word write to the next.
        lanes are writing
    * - lane order
      - in the column hold of the `descriptors` run, no line of the held lane leaves while its line is held,
-       and every line that the lane sent after the held line leaves `wr_*` after it (see below)
+       and every line of that lane that follows the held line in ``lines.hex`` leaves `wr_*` after it (see
+       below)
 
 Other checks run beside the traffic. While `core_rst_n` is low (from the second clock edge on), the bench
 requires `s_axis_tready` and `wr_valid` at 0 and `pm_ack` at 1. While `apb_rst_n` is low (from the second
@@ -69,41 +70,50 @@ the run expects no held line and no block error. Every APB access must end withi
 read that gets `apb_pslverr` must return 0. At the end of a case the bench reads `STATE` (all lanes idle,
 lanes up, `pm_ack` 0), `BLOCKS`, `IRQ_STATUS` and `HELD`.
 
-Every run starts with the same register checks: `ID`, `apb_pslverr` for writes to `ID`, `STATE`,
-`BLOCKS` and `HELD` and for accesses to unlisted addresses, a write and read-back of `IRQ_ENABLE`, and
-`BLOCKS` at 0. Two descriptor entries (126 and 127) then test the holding registers. One low-word write
-is followed by the high words of both entries, and both must read back that low word. A read of the high
-word of entry 126 after the low word of entry 127 must return the high word of entry 127. Schema word 126
-of page 0 (instructions 252 and 253, which no program reaches) is then written with 0x55555555 and
-0xAAAAAAAA in its two words and read back, then with the two patterns swapped, and left at 0, so that
-every data bit of the schema store is seen at 0 and at 1. The APB master issues back-to-back transfers
-(`apb_psel` stays high between them) wherever the bench makes one access after another, and an idle cycle
-elsewhere.
+Every test except `reset_start` starts from a power-on reset with the same register checks: `ID`,
+`apb_pslverr` for writes to `ID`, `STATE`, `BLOCKS` and `HELD` and for accesses to unlisted addresses, a
+write and read-back of `IRQ_ENABLE`, and `BLOCKS` at 0. Two descriptor entries (126 and 127) then test the
+holding registers. One low-word write is followed by the high words of both entries, and both must read back
+that low word. A read of the high word of entry 126 after the low word of entry 127 must return the high
+word of entry 127. Schema word 126 of page 0 (instructions 252 and 253, which no program reaches) is then
+written with 0x55555555 and 0xAAAAAAAA in its two words and read back, then with the two patterns swapped,
+and left at 0, so that every data bit of the schema store is seen at 0 and at 1. The APB master issues
+back-to-back transfers (`apb_psel` stays high between them) wherever the bench makes one access after
+another, and an idle cycle elsewhere.
 
 Each reload by `CTRL.RELOAD` is followed through `STATE`. `CTRL.RELOAD` must read 1 right after it is
 written, since a reload takes at least 256 cycles. The lanes' reload-done bits must then fall and rise
 again, and at the first read that shows them low, every accepted block must already have its status
 line. After the reload `CTRL` must read the new page with `RELOAD` at 0.
 
-The merger's grant properties (one grant at a time, a grant only on request, each requesting lane served
-within four grants) are immediate assertions inside `rtx_merge`. Verilator evaluates them in every run,
-with or without ``--assert``, and a failed one ends the run. At the ports the bench adds the starvation
-check above, and in the hold tests it requires the lanes that are not held to finish every block that
-was accepted.
+The grant properties of the merger's two arbiters (one grant at a time, a grant only on request, each
+requesting lane served within four grants) are immediate assertions inside `rtx_merge`, taken on the
+lanes' requests (`copy_request` and `lookup_request`). Verilator evaluates them in every run, with or
+without ``--assert``, and a failed one ends the run. The bench itself cannot check them, because the
+sign-off design check fails a bench that reaches inside the design. The `copy_fairness` test therefore
+only drives traffic for these assertions and checks the write stream. At the ports the bench adds the
+starvation check above, and in the hold tests it requires the lanes that are not held to finish every
+block that was accepted.
 
 The column hold of the `descriptors` run is set up so that a held line has a line of another slot of its
-lane right behind it. The bench lets every lane go idle, gives slot 0 of lane 0 (the record's first field)
-room for exactly the lines ahead of the first full line of one block, and sends that block alone, with
-`wr_ready` held at 0 until the lane has had time to send it. It takes the block with the most lines of lane
-0 ahead of that line, to fill the write path in front of it. While the line is held, the bench writes its
-entry four times with `LEFT` at 0. A held line reads its entry again after every descriptor write, so each
-write makes it look up again with the next line staged behind it and no other lane requesting, and no line
-of lane 0 may leave. Then the other lanes get blocks and must finish them, and the entry is given room by
-two writes. A full line of the first field fills before the rest of its record is decoded, and a lane sends
-a full line as soon as it is full and its partial lines when the block ends. Every line that the case files
-put after the held line in lane 0 was therefore sent after it, and it must leave `wr_*` after it. The
-address check requires the held line at the `NEXT` written after the hold and every other line at its own
-entry. The bench cannot see at the ports whether a look-up was in flight when the line was held.
+lane right behind it in ``lines.hex``. The bench lets every lane go idle, gives slot 0 of lane 0 (the
+record's first field) room for exactly the lines ahead of the first full line of one block, and sends that
+block alone, with `wr_ready` held at 0 until the lane has had time to send it. It takes the block with the
+most lines of lane 0 ahead of that line, to fill the write path in front of it. While the line is held, the
+bench writes its entry four times with `LEFT` at 0. A held line reads its entry again after every descriptor
+write, so each write makes it look up again with the next line staged behind it and no other lane
+requesting, and no line of lane 0 may leave. Then the other lanes get blocks and must finish them, and the
+entry is given room by two writes. The bench takes every line of lane 0 that follows the held line in
+``lines.hex`` as sent after it, and since the top keeps the order in which a lane sent its lines, each of
+them must leave `wr_*` after the held line. By the interface document (section Lane link) a slot's lines
+leave the lane in the order in which they fill and every line of a block leaves ahead of its status beat, so
+this holds for the later lines of the held line's slot and for every line of the later blocks. It does not
+hold for the lines of the other slots of the same block, which the lane may send before or after the held
+line. For those lines the check rests on the order of the present lane and not on the interface, so a
+lane that keeps the interface can fail it. The same goes for the set-up, whose line of another slot is right
+behind the held line in ``lines.hex`` but not necessarily in the lane's order. The address check requires
+the held line at the `NEXT` written after the hold and every other line at its own entry. The bench cannot
+see at the ports whether a look-up was in flight when the line was held.
 
 Five cases are chained behind others in one run without a core reset (`edges`, `deep`, `nest` and
 `wide` in turn behind `mixed`, `faults` behind `errors`). The bench then renumbers the chained case's
@@ -152,19 +162,34 @@ all ones before it reads the file.
 Test plan
 ---------
 
-Every run is one entry of the bench's plusargs. The sign-off command appends ``+period_ns=1.111``, and
-the bench runs `apb_clk` at 10 ns. The twelve runs below are the sign-off runs, which is as many as the
-sign-off bench check takes.
+Every run is one entry of the bench's plusargs, and it may name several tests (``+test=mixed,nullable``).
+Each test starts from a power-on reset of 100 ns on both reset pins, with the bench's gaps, stalls, holds
+and windows back at their defaults, except `reset_start`, which applies its own resets. The sign-off
+command appends ``+period_ns=1.111``, and the bench runs `apb_clk` at 10 ns. The sign-off bench check
+takes at most twelve runs, and these are the twelve:
+
+* ``+test=workload``
+* ``+test=mixed,nullable``
+* ``+test=strings,short``
+* ``+test=errors,power``
+* ``+test=descriptors,reset_apb``
+* ``+test=reset_core,reset_min,stress +seed=1``
+* ``+test=status_counts``
+* ``+test=reset_read_race``
+* ``+test=string_rate``
+* ``+test=write_capacity``
+* ``+test=copy_fairness``
+* ``+test=reset_start +verilator+rand+reset+2 +verilator+seed+34``
 
 .. list-table::
    :header-rows: 1
    :widths: 14 40 14 32
 
-   * - run
+   * - test
      - what it covers
      - finding or case
      - pass criteria
-   * - ``+test=workload``
+   * - `workload`
      - phase 1 (512 blocks of full-range int32 records) with `s_axis_tvalid` at 1 in every cycle and
        `wr_ready` at 1, then a page switch by `CTRL.RELOAD` once every lane is idle, with `RELOAD` written
        a second time during the reload, then the mixed phase on page 1. Prints `fields_per_cycle` and
@@ -173,7 +198,7 @@ sign-off bench check takes.
      - R4, `workload`
      - all checks, `fields_per_cycle` of at least 3.95 (phase 1 fields over the cycles from the first
        accepted beat to the last status line of phase 1), and one reload only
-   * - ``+test=mixed``
+   * - `mixed`
      - nullable strings, nullable ints, a nullable nested record, a list and a map, with 30% gaps on
        `s_axis` and 30% stalls on `wr_ready`; then the `edges` case (sparse unions, nested maps, empty
        blocks) behind it, with the reload written while the last `mixed` blocks are in the lanes, and the
@@ -185,7 +210,7 @@ sign-off bench check takes.
      - R2, `mixed`, `edges`, `deep`, `nest`, `wide`
      - all checks, the reload starts only after every accepted block has its status line, and `STATE`
        shows a lane busy while ingest stands still (see below)
-   * - ``+test=strings``
+   * - `strings`
      - strings of every length 0 to 40 at every alignment, one block in flight at a time. For every full
        line of the string slot the bench compares the cycle at which it leaves with the cycle at which the
        rate table (1 + ceil(*L*/16) for a string of *L* bytes) puts its last byte. Prints
@@ -196,14 +221,14 @@ sign-off bench check takes.
      - all checks, each block's rate-table count equal to ``rate.hex``, and within each block the gap
        between measured and predicted cycle wanders by at most 12 cycles, for the string lines and for
        the `frames` lines
-   * - ``+test=nullable``
+   * - `nullable`
      - eight nullable ints per record, blocks of 16 records, at full rate. Prints
        `nullable_fields_per_cycle`, every term of the least time, and how far apart the column lines
        leave `wr_*`
      - R5, `nullable`
      - all checks, and the run takes at most 1.04 times its least time plus 40 cycles (see the next
        section)
-   * - ``+test=errors``
+   * - `errors`
      - one block of each error class, each followed by a good block, then the `faults` case chained
        behind it. `faults` also holds a string length, a block count and a branch index of
        2\ :sup:`31` + 3, 2\ :sup:`47` - 1 and 2\ :sup:`63` - 1, which give `PAST_END` or `BRANCH`. Each
@@ -213,7 +238,7 @@ sign-off bench check takes.
      - R7, `errors`, `faults`
      - all checks (error code, records written, bytes decoded and line counts in each status line), `irq`
        and `IRQ_STATUS` as above, and `HEADER` for every header-only block
-   * - ``+test=power``
+   * - `power`
      - the lanes first load the other page; a `RELOAD` written while the lanes are down; `pm_req` raised
        while the first beats of a block are accepted; `pm_pgood` falling at the second beat of a block
        with the lanes up, with `wr_ready` held at 0 for the 200 cycles before it, so that whole lines wait
@@ -230,7 +255,7 @@ sign-off bench check takes.
        its lines in each slot, and the next blocks keep their numbers. After the fall in a reload, no
        beat is accepted, the schema store reads back as written, `RELOAD` reads 1 until the power-up and 0
        after it, and the rest of the case runs on the page set while the lanes were down
-   * - ``+test=descriptors``
+   * - `descriptors`
      - a low-word write alone changes nothing; a full line of lane 0 held with a line of another slot
        right behind it (see above), shown by `irq`, `IRQ_STATUS` bit 0 and `HELD`, written four times
        with `LEFT` 0 and moved by two writes; the status line of a block of lane 1 held, written twice with
@@ -240,27 +265,27 @@ sign-off bench check takes.
      - R8, D3, `mixed`
      - all checks, no line at a half-written address, no line left held after its entry was given room,
        a held line leaves only after the high word, no line of a held lane leaves while it is held, the
-       lines sent after the held column line leave after it, a held status line shows in `IRQ_STATUS`
+       lines that follow the held column line in ``lines.hex`` leave after it, a held status line shows in `IRQ_STATUS`
        bit 5 and not in `HELD`, the lanes that are not held finish every accepted block, and at least 6
        rewrites under traffic
-   * - ``+test=reset_core``
+   * - `reset_core`
      - `core_rst_n` alone (200 ns) in mid-traffic with an APB read inside the reset; an APB access and an
        `s_axis` beat offered in the first cycle after it
      - `mixed`
      - the read in reset gets `apb_pslverr`, the access after it is served normally, the core registers
        read 0, the descriptor entry and schema words are kept, and the case then runs whole
-   * - ``+test=reset_apb``
+   * - `reset_apb`
      - `apb_rst_n` alone (60 ns) in mid-traffic, and in mid access to an unused descriptor entry
      - `mixed`
      - the core keeps its registers and traffic, the access in the first cycle after the reset is served
        normally, and the cut write has taken effect whole or not at all
-   * - ``+test=reset_min``
+   * - `reset_min`
      - 40 ns resets of `core_rst_n`, `apb_rst_n` and both, each at a random point of a fresh pass of the
        case; then each kind at every `core_clk` cycle of an APB write that crosses into `core_clk`
      - `small`
-     - as for the two runs above; the swept entry holds the old or the new value; a write completes with
+     - as for the two tests above; the swept entry holds the old or the new value; a write completes with
        `apb_pslverr` when it ends more than 3 `apb_clk` cycles (30 ns) after `core_rst_n` was asserted
-   * - ``+test=stress +seed=N``
+   * - `stress`
      - gap and stall rates drawn from the seed, on `small`, then a core reset while the lanes load the
        `small` program from the other page after a `RELOAD`, and `mixed` on the first page, with
        `CTRL.ENABLE` cleared at the first beat of a block of eight beats or more and set again
@@ -269,12 +294,67 @@ sign-off bench check takes.
        `pm_ack` 1, and both pages of the schema store read back as written. With `ENABLE` at 0, the
        packet in progress is accepted whole, no other beat is accepted for 300 cycles while the source
        offers one, every accepted block is written, and the lanes stay up
-   * - ``+test=short``
+   * - `short`
      - 24 packets cut at spread bytes of their payload or marker, each followed by a good block (see Short
        packets)
      - R7, F1, `short`
      - all checks, and each cut packet's status line with `LENGTH` and the records and bytes that the model
        decodes from the bytes that the packet holds
+   * - `status_counts`
+     - four int fields, so that every block writes one line to each of slots 0 to 3. Lane 0 slot 1 and
+       lane 1 slot 3 get `LEFT` 0, and blocks 0 and 1 are sent. Once their lines with room have left and
+       both holds show in `IRQ_STATUS`, `pm_pgood` falls 500 cycles later and rises 200 cycles after
+       `pm_ack`. Block 0 is lost, and block 1's status line waits in the top behind its held line. The two
+       descriptors then get `LEFT` 100, the held lines leave and the lanes come up. The bench reads back
+       `NEXT` and `LEFT` of every column descriptor of lanes 0 and 1 and sends blocks 2 to 5
+     - `counts`
+     - all checks, among them the line counts of block 1's status line and of lane 0's first status line
+       after the power-up (block 4). No line behind a held line leaves before its descriptor gets room,
+       `pm_ack` rises within 200 cycles, all eight lines of blocks 0 and 1 and block 1's status line leave,
+       and then `STATE` bit 8 rises and `pm_ack` falls. Each descriptor reads the `NEXT` and `LEFT` that
+       the lines that left give, and the first lines of blocks 4 and 5 go to the `NEXT` read back
+   * - `reset_read_race`
+     - 32 reads of `ID`, each raced by a 40 ns `core_rst_n` asserted 20 to 50 ns (in 1 ns steps) and
+       30.6 ns after `apb_psel` rises. After each reset the bench reads `ID` and `CTRL` and writes and reads
+       `IRQ_ENABLE`. After every eighth reset and the last, the lanes come up and run the case
+     - `small`
+     - every read completes, with `apb_pslverr` or with the `ID` value. `ID`, `CTRL` (0) and `IRQ_ENABLE`
+       are right after each reset, and the case runs whole
+   * - `string_rate`
+     - groups of 12 blocks from lane 0, in which blocks 0, 4 and 8 (lane 0) hold 16 strings of one length
+       and the others one empty string, at full rate with `wr_ready` at 1. The lengths are 16, 32, 64, 128,
+       255, 256, 1, 17, 100 and 200 bytes in `rate_text`, and 255 and 256 with a BOOL after each string in
+       `rate_flag`, which is chained behind it. Prints for each group the lane's cycles and the span from
+       the first beat, which is not checked
+     - `rate_text`, `rate_flag`
+     - all checks, and for each group the cycles from the status line of lane 0's first block to that of
+       its third are at most the ``rate.hex`` entries of its second and third blocks plus 4 cycles a block
+   * - `write_capacity`
+     - four long fields, 40 blocks of 16 records, each block eight 64-byte lines and a status line. The
+       bench holds `wr_ready` at 0 until ingest stands still (as in `wide`, with the busy check of `STATE`),
+       and then at 1. It does this twice, unless every beat has been accepted after the first round
+     - `capacity`
+     - all checks, and at least 116 `wr_*` beats in the first 120 cycles with `wr_ready` at 1 in each round
+       (a beat a cycle, which the interface document's capacities allow for 64-byte lines, less four for the
+       start)
+   * - `copy_fairness`
+     - `mixed` at full rate with every lane busy, then `mixed` chained behind it with 8 descriptor races,
+       then the `errors` case chained behind that. The test only drives traffic for the grant assertions in
+       `rtx_merge` (see The bench)
+     - `mixed`, `errors`
+     - all checks, no failed assertion, the races' outcome as in `descriptors`, and the error checks of
+       `errors`
+   * - `reset_start`
+     - at the start, `core_rst_n` alone for 40 ns and `apb_rst_n` not at all, from Verilator's random
+       initial values (``+verilator+rand+reset+2``, seed 34). Then a write of 0xABC to `IRQ_ENABLE`, an
+       `apb_rst_n` alone of 40 ns, both resets for 40 ns, the register checks of every test, and the case
+       with 20% gaps and 20% stalls. The random start does not reproduce an access left in the `apb_clk`
+       registers of the APB crossing, which the bench cannot deposit (see the four-state reset simulation
+       in the sign-off guide)
+     - `small`
+     - `IRQ_ENABLE` reads 0xABC after the core reset and after the APB reset, and 0 after both. After each
+       reset `CTRL`, `IRQ_STATUS`, `BLOCKS`, `HELD`, the sync marker and status descriptor 0 read 0, and
+       `STATE` shows the lanes down with `pm_ack` 1. The case runs whole
 
 Least time of the nullable run
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -351,11 +431,20 @@ The bench leaves these points unchecked:
 
 * the scan ports, which it holds at 0 (the scan shift simulation covers them),
 * an APB write to the active page during a reload (the interface document leaves its order free),
-* bytes of `wr_data` whose strobe is 0, and `STATE` bit 9 (ingest stopped), whose exact meaning the
-  interface document does not give,
+* bytes of `wr_data` whose strobe is 0,
+* `STATE` bit 9 (ingest stopped), which every read of `STATE` masks,
 * unknown values, since Verilator simulates two states,
 * the exact latency of `irq`, which must only follow within four `apb_clk` cycles of a register write and
-  eight of a status line.
+  eight of a status line,
+* the grant properties of the merger's arbiters, which only the assertions in `rtx_merge` check,
+* a core reset alone from an access left in the `apb_clk` registers of the APB crossing. The bench cannot
+  deposit that state, and `reset_start` starts from one random draw of Verilator's initial values, which
+  does not reproduce it. The four-state reset simulation's core-first order (`core_rst_n` alone, then
+  `apb_rst_n`) checks it on the netlists, and it has not yet run on netlists of the present RTL.
+
+The order check of the column hold rests in part on a false premise. For the lines of the other slots of
+the held line's block it requires an order that the interface does not give (see the column hold above),
+so it can fail a lane that keeps the interface.
 
 Hangs and the watchdog
 ----------------------
@@ -364,12 +453,13 @@ Every wait of the bench ends the run with ``BENCH FAIL`` once it makes no progre
 `core_clk` cycles in which no beat is accepted and no line is written, after 40 `apb_clk` cycles without
 `apb_pready`, after 60 reads of `STATE` that do not show the awaited value, or after a stated number of
 cycles for `pm_ack`. A run also ends at its 100th error. Over all of this a watchdog ends each
-run at a fixed simulated time, about twice its normal length.
+run at a fixed simulated time, the sum of the times below for the tests that it names. Each is about
+twice the test's normal length.
 
 .. list-table::
    :header-rows: 1
 
-   * - run
+   * - test
      - watchdog (us)
    * - ``workload``
      - 90
@@ -389,8 +479,16 @@ run at a fixed simulated time, about twice its normal length.
      - 120
    * - ``short``
      - 30
+   * - ``status_counts``, ``write_capacity``, ``reset_start``
+     - 60
+   * - ``reset_read_race``
+     - 100
+   * - ``string_rate``
+     - 120
+   * - ``copy_fairness``
+     - 200
 
-A run prints ``BENCH PASS`` only at its end, after every check of its test, and only with no error
+A run prints ``BENCH PASS`` only at its end, after every check of its tests, and only with no error
 counted. A test that cannot make one of its checks, because the case offers no block, slot or entry that
 the check needs, fails instead of leaving the check out.
 
@@ -406,7 +504,9 @@ word, fail on the holding-register checks. The reload check failed on earlier RT
 done never fell), and the `nullable` bound failed on the RTL before the write path was reworked. A copy
 of the `frames` case with the ``rate.hex`` entry of its block 0 raised by one fails with ``frames block 0:
 48 records in 1153 cycles of the rate table, not one cost a record``, and the rate check of `frames`
-fails on lane mutant 27 (see Lane-level mutants).
+fails on lane mutant 27 (see Lane-level mutants). Five of the six tests added last (`status_counts`,
+`reset_read_race`, `string_rate`, `write_capacity` and `reset_start`) failed on the RTL before the faults
+that they test were mended. `copy_fairness` has no check of its own beyond the stream checks.
 
 The checks on the lane order, the power windows and the replay were seen to fail on copies of the bench,
 each with one change:
@@ -452,26 +552,14 @@ minute with two threads instead of many.
 Results
 -------
 
-The table gives the runs made by
-``signoff run signoff/volute_rtx.toml --only lock,design,bench -j 3 --out build/tb7/sig2`` against the
-RTL of this checkout, with the wall time of each on the shared build machine. The lock, design and bench
-checks passed, the bench check with all 16 of its items. Together the twelve runs took 35.7 s of wall
-time, within the 40 s that sign-off allows. The same command on ``signoff/volute_lane.toml``
-(``build/tb7/sig_lane2``), which runs this bench with the lane as the design under test, passed its lock,
-design and bench (15 of 15 items) checks with the same figures, and its twelve runs took 33.8 s. The load
-average of the machine's 15 cores was about 17 during both. The first runs of this bench, before a change
-to one message and to the watchdog of the `strings` run (``build/tb7/sig`` and ``build/tb7/sig_lane``),
-passed in the same way and took 31.3 s and 39.2 s, the second at a load average of 12. Over these four
-runs the `strings` run took 2.5 s to 4.3 s, against 1.7 s before the `frames` case, and the `mixed` run
-5.1 s to 6.8 s. The wall time follows the load of the machine, so the twelve runs can pass 40 s when it is
-loaded. In every one of these runs ingest stood still in `wide` after 164 beats, before a packet, so the
-busy check of `STATE` was made in its weaker form (``STATE`` read 0x1F0).
-
-The coverage check was not run with the `nest` and `wide` cases. Before them,
-``signoff run signoff/volute_rtx.toml --only lock,design,bench,coverage -j 3`` gave 99.1% of the RTL's
-lines (2,303 of 2,324) and 98.5% of its branches (1,001 of 1,016), and the same command on
-``signoff/volute_lane.toml`` gave 98.6% of the lane's lines (1,370 of 1,389) and 98.2% of its branches
-(601 of 612).
+The table gives the runs of the bench at commit 8e315e5, made by
+``signoff run signoff/volute_rtx.toml --only lock,design,bench --out build/bench``. The lock and design
+checks passed. The bench check passed 14 of its 16 items and failed two runs, `string_rate` and
+`write_capacity`, so the present RTL misses the bench's bounds on the string rate and on the write path's
+capacity. The check ran several runs at a time, and the twelve took 48.4 s in all. The wall time of each
+run is Verilator's and follows the load of the machine. The lane level (``signoff/volute_lane.toml``),
+the coverage and mutant checks, and seed sweeps of the `power`, `descriptors`, `errors`, `stress` and
+`short` tests were not run with this bench and RTL.
 
 .. list-table::
    :header-rows: 1
@@ -483,93 +571,104 @@ lines (2,303 of 2,324) and 98.5% of its branches (1,001 of 1,016), and the same 
      - figures
    * - ``+test=workload``
      - pass
-     - 36,242
-     - 3.7
-     - `fields_per_cycle` 3.9647 (the rate table allows 4.0), `power_start_ns` 36,470, `power_end_ns` 39,595
-   * - ``+test=mixed``
+     - 36,224
+     - 5.8
+     - `fields_per_cycle` 3.9652 (the rate table allows 4.0), `power_start_ns` 36,470, `power_end_ns` 39,584
+   * - ``+test=mixed,nullable``
      - pass
-     - 74,289
-     - 5.1
-     -
-   * - ``+test=strings``
+     - 90,581
+     - 11.8
+     - ingest stood still in `wide` after 164 beats, before a packet, so the busy check of `STATE` was made
+       in its weaker form (`STATE` read 0x1F0). `nullable_fields_per_cycle` 3.6136, 2,267 cycles against a
+       least time of 2,168 (limit 2,295), the column lines 2.042 cycles apart
+   * - ``+test=strings,short``
      - pass
-     - 35,099
-     - 4.3
-     - `string_bytes_per_cycle` 2.727 against 2.727 by the rate table; widest wander 4 cycles. `frames`: 4
-       blocks timed, widest wander 2 cycles
-   * - ``+test=nullable``
+     - 50,932
+     - 8.3
+     - `string_bytes_per_cycle` 2.723 against 2.727 by the rate table over 261 timed lines, widest wander 5
+       cycles. `frames`: 4 blocks timed, widest wander 4 cycles
+   * - ``+test=errors,power``
      - pass
-     - 16,359
-     - 1.6
-     - `nullable_fields_per_cycle` 3.5867; 2,284 cycles against a least time of 2,168 (limit 2,295). The
-       column lines left `wr_*` 2.06 cycles apart
-   * - ``+test=errors``
+     - 63,740
+     - 8.3
+     - replays of 145 and 189 blocks. 21 lines left `wr_*` after `pm_pgood` fell, the last 43 cycles after
+       it, and 6 blocks were lost with 98 of their lines not written
+   * - ``+test=descriptors,reset_apb``
      - pass
-     - 42,372
-     - 5.0
-     - replays of 145 and 189 blocks, each with 73 header-only blocks
-   * - ``+test=power``
+     - 48,537
+     - 8.2
+     - column hold in block 16 with 18 lines of the block behind the held line, 9 rewrites under traffic
+   * - ``+test=reset_core,reset_min,stress +seed=1``
      - pass
-     - 21,265
-     - 1.9
-     - 21 lines left `wr_*` after `pm_pgood` fell, the last 37 cycles after it; 6 blocks lost with 98 of
-       their lines not written
-   * - ``+test=descriptors``
-     - pass
-     - 27,403
-     - 1.9
-     - column hold in block 16 with 18 lines of the block behind the held line; 8 rewrites under traffic
-   * - ``+test=reset_core``
-     - pass
-     - 34,316
-     - 2.3
-     -
-   * - ``+test=reset_apb``
-     - pass
-     - 21,103
-     - 1.5
-     -
-   * - ``+test=reset_min``
-     - pass
-     - 78,537
-     - 5.3
-     -
-   * - ``+test=stress +seed=1``
-     - pass
-     - 30,968
-     - 2.2
+     - 143,947
+     - 16.3
      - `ENABLE` cleared with a packet in progress
-   * - ``+test=short``
+   * - ``+test=status_counts``
      - pass
-     - 15,765
-     - 1.5
-     - 48 status lines as the model gives them, 24 of them `LENGTH`
+     - 20,212
+     - 2.4
+     -
+   * - ``+test=reset_read_race``
+     - pass
+     - 41,751
+     - 7.5
+     - of the 32 reads, 5 got `apb_pslverr` and 27 returned the `ID` value
+   * - ``+test=string_rate``
+     - fail
+     - 19,455
+     - 4.5
+     - 9 of 12 groups over the bound (see below)
+   * - ``+test=write_capacity``
+     - fail
+     - 15,405
+     - 2.5
+     - 115 and 111 beats in the first 120 cycles, against at least 116
+   * - ``+test=copy_fairness``
+     - pass
+     - 45,792
+     - 8.3
+     - no failed grant assertion
+   * - ``+test=reset_start +verilator+rand+reset+2 +verilator+seed+34``
+     - pass
+     - 14,397
+     - 3.0
+     -
 
-The `power`, `descriptors`, `errors`, `stress` and `short` runs were also made with seeds 1 to 8, from a
-plain Verilator build of the same sources. In every `power` run 21 lines left `wr_*` after `pm_pgood` fell,
-the last 36 to 44 cycles after it, and every `descriptors` run made 8 or 9 rewrites under traffic.
+The `string_rate` run gave these cycles for the second and third blocks of lane 0 in each group, against
+the rate table's and the bound (the rate table plus 8):
 
 .. list-table::
    :header-rows: 1
 
-   * - run
-     - seeds that pass
-     - seeds that fail
-   * - ``+test=power``
-     - 1 to 8
-     - none
-   * - ``+test=descriptors``
-     - 1 to 8
-     - none
-   * - ``+test=errors``
-     - 1 to 8
-     - none
-   * - ``+test=stress``
-     - 1 to 8
-     - none
-   * - ``+test=short``
-     - 1 to 8
-     - none
+   * - case
+     - string length (bytes)
+     - cycles
+     - rate table
+     - result
+   * - `rate_text`
+     - 1, 16, 17
+     - 65, 69, 100
+     - 64, 64, 96
+     - within the bound
+   * - `rate_text`
+     - 32, 64, 100, 128
+     - 106, 176, 272, 312
+     - 96, 160, 256, 288
+     - over
+   * - `rate_text`
+     - 200, 255, 256
+     - 476, 576, 570
+     - 448, 544, 544
+     - over
+   * - `rate_flag`
+     - 255, 256
+     - 616, 612
+     - 576, 576
+     - over
+
+For strings of 32 bytes or more, lane 0's blocks take 5 to 20 cycles more than the rate table (5% to
+10%). The run cannot tell whether the lane or the path through the top adds them, since it times the
+status lines at `wr_*`.
 
 Short packets
 ~~~~~~~~~~~~~
@@ -595,17 +694,20 @@ pattern: the status lines of 9 of the 16 packets cut inside their payload differ
 status lines never arrived (``458 of 475 lines and 43 of 48 status lines after 4000 idle cycles``), and
 the 8 packets cut inside the marker got the status lines that the model gives. The top drove `in_bytes`
 on the cut beat as the interface document gives it, and the lane left that port unused. After the fix in
-`lane_ingress` the run passes, with all 48 status lines, and it is now one of the sign-off runs. It also
-covers the lines of the fix, which the other eleven runs never reach.
+`lane_ingress` the test passes, with all 48 status lines, and it is now one of the sign-off tests. It also
+covers the lines of the fix, which the tests before it never reached.
 
 Mutants
 ~~~~~~~
 
 ``signoff run signoff/volute_rtx.toml --only mutants -j 3`` draws 30 mutants over all modules and 20 more
-in control logic. The bars are 85% and 70%. The first three rows below were taken on the RTL before the
-fix of finding F1 and with the eleven runs before ``short``, and the last on the RTL of this checkout with
-this bench. Each survivor below was run again from a Verilator build of the command's mutated sources with
-this bench, to see whether a new case or check catches it.
+in control logic. The bars are 85% and 70%. Every mutant figure in this section and the next was taken
+before the six tests added last (`status_counts` to `reset_start`) and before the mends of the RTL that
+they test, when each of the twelve runs held one test. The mutant checks have not been run on the present
+RTL and bench. The first three rows below were taken on the RTL before the fix of finding F1 and with the
+eleven runs before ``short``, and the last with the twelve runs. Each survivor below was run again from a
+Verilator build of the command's mutated sources with that bench, to see whether a new case or check
+catches it.
 
 .. list-table::
    :header-rows: 1
@@ -627,7 +729,7 @@ this bench, to see whether a new case or check catches it.
      - 26 of 30 (86.7%), pass
      - 18 of 20 (90%), pass
      - 1,072 s
-   * - this bench before a change to one message and to the `strings` watchdog, ``-j 3``
+   * - the bench before a change to one message and to the `strings` watchdog, ``-j 3``
        (``build/tb7/mut_rtx``)
      - 26 of 30 (86.7%), pass
      - 18 of 20 (90%), pass
@@ -705,7 +807,7 @@ Lane-level mutants
 ~~~~~~~~~~~~~~~~~~
 
 ``signoff run signoff/volute_lane.toml --only mutants -j 3`` draws its own 30 mutants over the lane's
-modules and 20 more in its control logic, with the same bars, and runs this bench on each with the
+modules and 20 more in its control logic, with the same bars, and runs the bench on each with the
 mutated lane in all four places.
 
 .. list-table::
@@ -726,12 +828,12 @@ mutated lane in all four places.
      - 24 of 30 (80%), fail
      - 17 of 20 (85%), pass
      - 666 s
-   * - this bench before a change to one message and to the `strings` watchdog
+   * - the bench before a change to one message and to the `strings` watchdog
      - ``build/tb7/mut``
      - 27 of 30 (90%), pass
      - 17 of 20 (85%), pass
      - 649 s
-   * - this bench
+   * - the bench after that change
      - ``build/tb7/mut2``
      - 27 of 30 (90%), pass
      - 17 of 20 (85%), pass
@@ -771,8 +873,8 @@ to count the activations. For the mutants with activations, the `mixed` run was 
 mutated value, with the program address, decode address, stack pointer and every output beat of each lane
 logged in every cycle and compared with the original's. The `frames` case was written from these figures.
 Before ``build/tb7/mut``, the `strings` run was made with the command's mutated netlist of
-``build/tb6/mut1`` and this bench for each of the six: it fails with mutants 23, 27 and 30 and passes with
-5, 6 and 26.
+``build/tb6/mut1`` and the bench of ``build/tb7/mut`` for each of the six: it fails with mutants 23, 27
+and 30 and passes with 5, 6 and 26.
 
 .. list-table::
    :header-rows: 1
