@@ -111,6 +111,7 @@ module rtx_merge (
   // copy arbiter
   logic [1:0]      copy_last;
   logic [3:0]      copy_favoured;
+  logic [3:0]      copy_opening;
   logic [3:0][3:0] copy_passed_by;
   logic [3:0]      copy_eligible;
   logic [3:0]      copy_choice;
@@ -446,12 +447,20 @@ module rtx_merge (
   endfunction
 
   // Favour word 1 within the round, since it completes a line for look-up,
-  // and a column line in the read slot, which a status line does not need.
-  // A column line waits for the read slot, and the cycle goes unused when
-  // the round holds no other lane that can be served.
-  assign copy_favoured   = copy_request & building;
+  // but only when the staging read will not need its memory. Word 1 goes to
+  // the memory that its word 0 did not, and a read of a line's second word
+  // waits while a word 1 is written to its memory. write_bank names the
+  // memory that such a read takes in the next cycle, so a word 1 whose word
+  // 0 went there is clear. Word 0 comes next, and any other word 1 last.
+  // The look-up arbiter favours a column line in the read slot, which a
+  // status line does not need. A column line waits for the read slot, and
+  // the cycle goes unused when the round holds no other lane that can be
+  // served.
+  assign copy_favoured   = copy_request & building & ~(build_bank ^ {4{write_bank}});
+  assign copy_opening    = copy_request & ~building;
   assign copy_eligible   = in_round(copy_request, copy_request, copy_passed_by);
-  assign copy_choice     = (|(copy_eligible & copy_favoured)) ? (copy_eligible & copy_favoured) : copy_eligible;
+  assign copy_choice     = (|(copy_eligible & copy_favoured)) ? (copy_eligible & copy_favoured) :
+                           (|(copy_eligible & copy_opening)) ? (copy_eligible & copy_opening) : copy_eligible;
   assign lookup_favoured = column_ready | (status_ready & {4{!(|(lookup_eligible & column_ready))}});
   assign lookup_eligible = in_round(lookup_request, lookup_staged, lookup_passed_by);
   assign lookup_choice   = lookup_eligible & lookup_favoured;
