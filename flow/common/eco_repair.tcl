@@ -17,55 +17,8 @@ if {$step eq "route"} {
     set block [ord::get_db_block]
     set repair_report $::env(REPORTS_DIR)/5_route_slew_drc.rpt
     file delete $repair_report
-    # A pin left without an access point stops the router (DRT-1231). The nets of that pin's cell are
-    # then routed again as well, and the router starts over, at most ECO_ACCESS_RETRIES times.
-    proc access_faults {log} {
-        set pins {}
-        set channel [open $log]
-        foreach line [split [read $channel] "\n"] {
-            if {[regexp {\[ERROR DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
-                lappend pins $pin
-            }
-        }
-        close $channel
-        return $pins
-    }
-    set retries [expr {[info exists ::env(ECO_ACCESS_RETRIES)] ? $::env(ECO_ACCESS_RETRIES) : 3}]
-    set handled {}
-    for {set attempt 0} {1} {incr attempt} {
-        if {![catch {detailed_route -output_drc $repair_report -droute_end_iter $iterations -verbose 1} message]} {
-            break
-        }
-        if {![string match "*DRT-1231*" $message] || $attempt >= $retries} {
-            utl::error FLW 995 "eco_repair: detailed routing stopped: $message"
-        }
-        if {![info exists ::env(RUN_LOG_NAME_STEM)]} {
-            utl::error FLW 996 "eco_repair: no log to read the pin without access from"
-        }
-        set fresh {}
-        foreach pin [access_faults $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log] {
-            if {$pin ni $handled} {
-                lappend fresh $pin
-                lappend handled $pin
-            }
-        }
-        if {[llength $fresh] == 0} {
-            utl::error FLW 997 "eco_repair: DRT-1231 without a new pin in the log"
-        }
-        foreach pin $fresh {
-            set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-            if {$inst eq "NULL"} {
-                utl::error FLW 998 "eco_repair: no cell for pin $pin"
-            }
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-                    odb::dbWire_destroy [$net getWire]
-                }
-            }
-        }
-        puts "eco_repair: no access point on $fresh; the nets of their cells are routed again"
-    }
+    source [file join [file dirname [info script]] access_retry.tcl]
+    route_with_access_retry $block eco_repair -output_drc $repair_report -droute_end_iter $iterations -verbose 1
     if {![design_is_routed]} {
         utl::error FLW 991 "eco_repair: the design has unrouted nets"
     }

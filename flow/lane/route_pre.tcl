@@ -24,3 +24,6 @@ set ::env(SLEW_MARGIN) 25
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4-M6 0.25
+
+# Keep the margins free for the top
+source [file join [file dirname [info script]] margin_obstruct.tcl]
