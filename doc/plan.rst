@@ -71,10 +71,11 @@ each line into the staging SRAMs as its beats arrive and looks up the staged lin
 
 The merger's two arbiters, one for copies into staging and one for look-ups, follow the round-robin scheme
 of the reference documents. A lane that has been granted while another lane waits is left out of the round
-until that lane is served. Within the round, the copy arbiter favours word 1, since it completes a line, and
-the look-up arbiter favours a column line in the read slot. The testbench carries three grant properties of
+until that lane is served. Within the round, the copy arbiter favours a word 1 whose SRAM the staging read will
+not need in that cycle, then word 0, then any other word 1, so that a word 1 rarely meets the read, and
+the look-up arbiter favours a column line in the read slot. `rtx_merge` carries three grant properties of
 the paper on a formal property library for arbiters (section II, Table 1) as assertions on both arbiters,
-taken on the lanes' requests: one grant at a time, a grant only on request, and each lane served within four
+taken on the lanes' requests and evaluated in every run of the testbench: one grant at a time, a grant only on request, and each lane served within four
 grants.
 
 Clocking and resets
