@@ -52,6 +52,8 @@ module rtx_merge (
   output logic              stage_bank,
   output logic [5:0]        stage_index,
   output logic [255:0]      word_data,
+  output logic              count_bump,
+  output logic [6:0]        count_key,
   output logic [3:0]        count_first,
   output logic [3:0]        count_second,
 
@@ -265,9 +267,7 @@ module rtx_merge (
     assign head_bytes[lane]  = kept_bytes;
     assign head_status[lane] = kept_status;
 
-    // A status line copies its counts, which must hold every line before it,
-    // so it waits until the lane has no staged line left. Word 0 waits for
-    // the line before to be staged whole.
+    // Word 0 waits for the line before to be staged whole
     assign two_words[lane]   = head_status[lane] || (head_bytes[lane] > 7'd32);
     assign head_wide[lane]   = head_bytes[lane] > 7'd16;
     assign build_wide[lane]  = build_bytes[lane] > 7'd48;
@@ -280,8 +280,7 @@ module rtx_merge (
     // A lane copies at most one word every other cycle, since its state
     // moves on at the end of the copy
     assign copy_request[lane] = !copy_first[lane] && !copy_second[lane] &&
-                                ((word0_ready[lane] && !(head_status[lane] && queued[lane] != 2'd0) &&
-                                  (queued[lane] != 2'd2) && !drop_line) ||
+                                ((word0_ready[lane] && (queued[lane] != 2'd2) && !drop_line) ||
                                  word1_ready[lane]);
 
     // Keep a line between its two words
@@ -376,14 +375,12 @@ module rtx_merge (
 
     // Ask for a look-up of the next staged line. Two column lines of a lane
     // can be in flight, and the second is cancelled when the first is held.
-    // The second must be for another slot, since it reads the table before
-    // the first writes it back. A status line waits for its lane's look-ups
-    // to end. A column line can be served only in the descriptor port's read
-    // slot, a status line in any cycle.
+    // A status line waits for its lane's look-ups to end. A column line can
+    // be served only in the descriptor port's read slot, a status line in any
+    // cycle.
     assign decided[lane]       = decision_valid && (decision_lane == 2'(lane));
     assign lookup_staged[lane] = (queued[lane] > flights[lane]) && (flights[lane] != 2'd2) && !waiting[lane] &&
                                  (!blocked[lane] || flights[lane] == 2'd0) &&
-                                 (flights[lane] == 2'd0 || queue_second.slot != queue_first.slot) &&
                                  (!queue_head[lane].status || flights[lane] == 2'd0);
     assign column_ready[lane]  = lookup_staged[lane] && room && !queue_head[lane].status && column_enable;
     assign status_ready[lane]  = lookup_staged[lane] && room && queue_head[lane].status;
@@ -498,7 +495,8 @@ module rtx_merge (
   // each select drives 128 bits towards the staging memories. Word 1 shares
   // word 0's index, so it must go to the other memory. A status line takes
   // its beat into the low half of word 0 and its counts from the output
-  // buffer.
+  // buffer. A column line is counted when its word 0 is copied, so a status
+  // line's counts hold exactly the lines that its lane copied before it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       copy_last    <= 2'd3;
@@ -509,6 +507,7 @@ module rtx_merge (
       select_high  <= '0;
       select_upper <= '0;
       select_top   <= '0;
+      count_bump   <= 1'b0;
       count_first  <= '0;
       count_second <= '0;
       stage_write  <= 1'b0;
@@ -527,6 +526,7 @@ module rtx_merge (
       select_high  <= copy_vector & ~building & ~head_status & head_wide;
       select_upper <= copy_vector & building & ~build_status;
       select_top   <= copy_vector & building & ~build_status & build_wide;
+      count_bump   <= |(copy_vector & ~building & ~head_status);
       count_first  <= copy_vector & ~building & head_status;
       count_second <= copy_vector & building & build_status;
       stage_write  <= copy_grant;
@@ -545,6 +545,7 @@ module rtx_merge (
   always_ff @(posedge copy_clk) begin
     stage_index <= {copy_lane, building[copy_lane] ? build_entry[copy_lane] : next_entry[copy_lane]};
     stage_bank  <= !(building[copy_lane] && build_bank[copy_lane]);
+    count_key   <= {copy_lane, head_slot[copy_lane]};
   end
 
   always_comb begin

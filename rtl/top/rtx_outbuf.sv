@@ -32,6 +32,8 @@ module rtx_outbuf #(
   input  logic         stage_bank,
   input  logic [5:0]   stage_index,
   input  logic [255:0] word_data,
+  input  logic         count_bump,
+  input  logic [6:0]   count_key,
   input  logic [3:0]   count_first,
   input  logic [3:0]   count_second,
 
@@ -72,9 +74,9 @@ module rtx_outbuf #(
   // even cycles, write-backs in odd cycles. A column line is looked up in an
   // odd cycle, so its decision in stage D falls in an even cycle, the only
   // cycle in which an APB write can land on its entry after the read. Status
-  // lines use their own registers and are looked up in any cycle. The two
-  // look-ups that a lane may have in flight are for different slots, so no
-  // look-up meets a pending update of its own entry.
+  // lines use their own registers and are looked up in any cycle. A lane's
+  // two look-ups in flight may be for one slot, and the second then takes
+  // the entry from the first one's write-back in stage D.
   logic         apb_pending;
   logic         apb_slot;
   logic         apb_read_issued;
@@ -124,6 +126,10 @@ module rtx_outbuf #(
   logic         w_cancel;
   logic         status_busy;
   logic         column_update;
+  logic         bypass_valid;
+  logic [6:0]   bypass_key;
+  logic [63:0]  bypass_value;
+  logic         bypass_empty;
 
   logic [3:0]   held_flag;
   logic [3:0][4:0] held_slot;
@@ -274,13 +280,17 @@ module rtx_outbuf #(
     d_empty  <= (m_read[63:42] == 22'd0);
   end
 
-  // Decide with an APB write landing in this cycle, since the entry was read
-  // ahead of it. A lane's second line in flight is cancelled when the first
-  // was held, and reads again after it.
+  // Decide with an APB write landing in this cycle, or else with the column
+  // write-back of the cycle before, since the entry was read ahead of both.
+  // A lane's second line in flight is cancelled when the first was held, and
+  // reads again after it.
   always_comb begin
     if (apb_write_now && apb_key == d_key) begin
       d_value = desc_write_data;
       d_held  = (desc_write_data[63:42] == 22'd0);
+    end else if (bypass_valid && {1'b0, bypass_key} == d_key) begin
+      d_value = bypass_value;
+      d_held  = bypass_empty;
     end else begin
       d_value = d_read;
       d_held  = d_empty;
@@ -316,6 +326,24 @@ module rtx_outbuf #(
     w_value  <= {d_value[63:42] - 22'd1, d_value[41:0] + 42'd1};
     w_next   <= d_value[41:0];
     w_place  <= d_place;
+  end
+
+  // Keep each column write-back for one cycle, for a look-up of the same
+  // entry that read the table as it was written
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bypass_valid <= 1'b0;
+    end else begin
+      bypass_valid <= column_update;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (column_update) begin
+      bypass_key   <= w_key;
+      bypass_value <= w_value;
+      bypass_empty <= (w_value[63:42] == 22'd0);
+    end
   end
 
   // Tell the merger in stage D, so that the lane's next line can be looked
@@ -380,17 +408,17 @@ module rtx_outbuf #(
   // -------------------------------------------------------------- line counts
 
   // Count the lines of each lane and slot since the lane's last status line,
-  // with one shared incrementer, since at most one line is decided a cycle.
-  // A status line copies its lane's counts into its two words once every
-  // line before it has been accepted. Lines that are in the top when the
-  // lanes go down still leave and are counted, so that a status line among
-  // them gets its own block's counts.
+  // with one shared incrementer, since at most one word is staged a cycle. A
+  // column line is counted when its word 0 is staged, and a status line
+  // copies its lane's counts into its two words and clears them with its
+  // word 1. Every line staged ahead of a status line leaves ahead of it, held
+  // or not, so the counts need not wait for the descriptors. Lines that are
+  // in the top when the lanes go down still leave and are counted, so that a
+  // status line among them gets its own block's counts.
   logic [3:0][383:0]  lane_counts;
   logic [127:0]       count_select;
   logic [11:0]        count_read;
   logic [11:0]        count_write;
-  logic               count_bump;
-  logic               count_clear;
   logic               lost_clear;
   logic [255:0]       count_data;
   logic [255:0]       staging_data;
@@ -406,11 +434,9 @@ module rtx_outbuf #(
     end
   end
 
-  // A status line clears its lane's counts when it is accepted, which is
-  // never a cycle that counts a line
-  assign count_bump   = w_valid && w_accept && !w_status;
-  assign count_clear  = w_valid && w_accept && w_status;
-  assign count_select = count_bump ? (128'd1 << w_key[6:0]) : 128'd0;
+  // A status line's word 1 clears its lane's counts, in a cycle that stages
+  // no other word
+  assign count_select = count_bump ? (128'd1 << count_key) : 128'd0;
 
   always_comb begin
     count_read = '0;
@@ -427,7 +453,7 @@ module rtx_outbuf #(
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (count_select[e] || (count_clear && w_lane == 2'(e / 32)) || lost_clear || !rst_n),
+      .enable      (count_select[e] || count_second[e / 32] || lost_clear || !rst_n),
       .test_enable (scan_en),
       .gclk        (count_clk)
     );

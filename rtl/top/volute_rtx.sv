@@ -110,6 +110,8 @@ module volute_rtx (
   logic         stage_bank;
   logic         stage_write;
   logic [5:0]   stage_index;
+  logic         count_bump;
+  logic [6:0]   count_key;
   logic [3:0]   count_first;
   logic [3:0]   count_second;
   logic [255:0] word_data;
@@ -461,6 +463,8 @@ module volute_rtx (
     .stage_second      (stage_second),
     .stage_bank        (stage_bank),
     .stage_index       (stage_index),
+    .count_bump        (count_bump),
+    .count_key         (count_key),
     .count_first       (count_first),
     .count_second      (count_second),
     .word_data         (word_data),
@@ -493,6 +497,8 @@ module volute_rtx (
     .stage_second      (stage_second),
     .stage_bank        (stage_bank),
     .stage_index       (stage_index),
+    .count_bump        (count_bump),
+    .count_key         (count_key),
     .count_first       (count_first),
     .count_second      (count_second),
     .word_data         (word_data),
