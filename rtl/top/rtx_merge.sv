@@ -91,7 +91,7 @@ module rtx_merge (
   logic [3:0][3:0]        next_entry;
 
   // staged lines of each lane, oldest first
-  logic [3:0][1:0]        queued;
+  logic [3:0][2:0]        queued;
   staged_t                queue_head [4];
 
   logic [3:0] transfer;
@@ -167,11 +167,12 @@ module rtx_merge (
     logic [3:0]   dropping;
     logic         push;
     logic         pop;
+    logic         queue_room;
+    logic         build_start;
     staged_t      push_entry;
-    staged_t      queue_entry [2];
-    staged_t      queue_first;
-    staged_t      queue_second;
-    logic         queue_start;
+    staged_t      queue_entry [4];
+    logic [1:0]   queue_start;
+    logic [2:0]   unasked;
 
     // Register each beat straight into its position. The lane's order gives
     // the position: beat 0 after a last beat, else the one after the last
@@ -245,7 +246,7 @@ module rtx_merge (
         assert (loadable[expected]);
       end
       if (rst_n && push) begin
-        assert (queued[lane] != 2'd2);
+        assert (queued[lane] != 3'd4);
       end
     end
 
@@ -277,16 +278,26 @@ module rtx_merge (
                                (build_status[lane] ||
                                 (position_valid[lane][2] && ((build_bytes[lane] <= 7'd48) || position_valid[lane][3])));
 
-    // A lane copies at most one word every other cycle, since its state
-    // moves on at the end of the copy
-    assign copy_request[lane] = !copy_first[lane] && !copy_second[lane] &&
-                                ((word0_ready[lane] && (queued[lane] != 2'd2) && !drop_line) ||
-                                 word1_ready[lane]);
+    // Word 0 is copied only when fewer than two of the lane's staged lines,
+    // counting a line that is pushed in this cycle, wait for a look-up. The
+    // queue then has room for the line, since at most two more are in
+    // flight. Behind a held line the top keeps as few lines as with a queue
+    // of two. Word 1 may follow its word 0 in the next cycle, and a word 0
+    // may follow a word 1. A word 0 waits a cycle after another word 0, whose
+    // positions are freed only then.
+    assign unasked            = queued[lane] - 3'(flights[lane]);
+    assign queue_room         = (unasked + 3'(push)) < 3'd2;
+    assign copy_request[lane] = (word0_ready[lane] && !copy_first[lane] && queue_room && !drop_line) ||
+                                word1_ready[lane];
 
-    // Keep a line between its two words
+    // Keep a line between its two words from the grant of word 0, so that
+    // word 1 can be granted in the next cycle. Word 0's memory is known only
+    // in its copy cycle.
+    assign build_start = copy_vector[lane] && !building[lane] && two_words[lane];
+
     clock_gate u_build_gate (
       .clk         (clk),
-      .enable      (copy_first[lane] && two_words[lane]),
+      .enable      (build_start),
       .test_enable (scan_en),
       .gclk        (build_clk)
     );
@@ -296,27 +307,32 @@ module rtx_merge (
       line_bytes_kept  <= head_bytes[lane];
       line_status_kept <= head_status[lane];
       line_entry_kept  <= next_entry[lane];
-      line_bank_kept   <= write_bank;
+    end
+
+    always_ff @(posedge clk) begin
+      if (copy_first[lane]) begin
+        line_bank_kept <= write_bank;
+      end
     end
 
     assign build_slot[lane]   = line_slot_kept;
     assign build_bytes[lane]  = line_bytes_kept;
     assign build_status[lane] = line_status_kept;
     assign build_entry[lane]  = line_entry_kept;
-    assign build_bank[lane]   = line_bank_kept;
+    assign build_bank[lane]   = copy_first[lane] ? write_bank : line_bank_kept;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         building[lane] <= 1'b0;
-      end else if (copy_first[lane] && two_words[lane]) begin
+      end else if (build_start) begin
         building[lane] <= 1'b1;
-      end else if (copy_second[lane] || (flush && build_open)) begin
+      end else if ((copy_vector[lane] && building[lane]) || (flush && build_open)) begin
         building[lane] <= 1'b0;
       end
     end
 
     // Queue a line once it is staged whole, and take it off once accepted.
-    // The two entries take turns, and queue_start names the oldest. A line
+    // The four entries form a ring, and queue_start names the oldest. A line
     // is pushed only when the queue has room, since its word 0 waited for it.
     assign push = (copy_first[lane] && !two_words[lane]) || copy_second[lane];
     assign pop  = decided[lane] && decision_accept && !(decision_second && blocked[lane]);
@@ -330,13 +346,13 @@ module rtx_merge (
       end
     end
 
-    for (genvar k = 0; k < 2; k++) begin : g_entry
+    for (genvar k = 0; k < 4; k++) begin : g_entry
       logic    queue_clk;
       staged_t stored;
 
       clock_gate u_queue_gate (
         .clk         (clk),
-        .enable      (push && (queue_start ^ queued[lane][0]) == 1'(k)),
+        .enable      (push && 2'(queue_start + queued[lane][1:0]) == 2'(k)),
         .test_enable (scan_en),
         .gclk        (queue_clk)
       );
@@ -351,18 +367,16 @@ module rtx_merge (
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         queued[lane] <= '0;
-        queue_start  <= 1'b0;
+        queue_start  <= '0;
       end else begin
-        queued[lane] <= queued[lane] + 2'(push) - 2'(pop);
+        queued[lane] <= queued[lane] + 3'(push) - 3'(pop);
         if (pop) begin
-          queue_start <= !queue_start;
+          queue_start <= queue_start + 2'd1;
         end
       end
     end
 
-    assign queue_first      = queue_entry[queue_start];
-    assign queue_second     = queue_entry[!queue_start];
-    assign queue_head[lane] = (flights[lane] == 2'd0) ? queue_first : queue_second;
+    assign queue_head[lane] = queue_entry[2'(queue_start + flights[lane])];
 
     // Step the staging entry with each line's word 0
     always_ff @(posedge clk) begin
@@ -379,7 +393,7 @@ module rtx_merge (
     // be served only in the descriptor port's read slot, a status line in any
     // cycle.
     assign decided[lane]       = decision_valid && (decision_lane == 2'(lane));
-    assign lookup_staged[lane] = (queued[lane] > flights[lane]) && (flights[lane] != 2'd2) && !waiting[lane] &&
+    assign lookup_staged[lane] = (queued[lane] > 3'(flights[lane])) && (flights[lane] != 2'd2) && !waiting[lane] &&
                                  (!blocked[lane] || flights[lane] == 2'd0) &&
                                  (!queue_head[lane].status || flights[lane] == 2'd0);
     assign column_ready[lane]  = lookup_staged[lane] && room && !queue_head[lane].status && column_enable;
