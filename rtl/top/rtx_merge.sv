@@ -75,11 +75,13 @@ module rtx_merge (
   logic [3:0]          error_seen;
 
   // beats by position
-  logic [3:0][3:0][127:0] position_data;
-  logic [3:0][3:0]        position_valid;
+  logic [3:0][5:0][127:0] position_data;
+  logic [3:0][5:0]        position_valid;
   logic [3:0][4:0]        head_slot;
   logic [3:0][6:0]        head_bytes;
   logic [3:0]             head_status;
+  logic [3:0][1:0]        copy_pair;
+  logic [3:0][1:0]        build_pair;
 
   // a line whose word 0 is staged and word 1 not yet
   logic [3:0]             building;
@@ -134,21 +136,32 @@ module rtx_merge (
   logic            lookup_clk;
 
   // word transfer
-  logic [3:0] select_low;
-  logic [3:0] select_high;
-  logic [3:0] select_upper;
-  logic [3:0] select_top;
+  logic [3:0] word0_grant;
+  logic [3:0] word1_grant;
+  logic [3:0][5:0] select_position;
   logic [3:0] head_wide;
   logic [3:0] build_wide;
 
   assign flush = !lanes_live;
 
+  function automatic logic [1:0] pair_after(input logic [1:0] pair);
+    return (pair == 2'd2) ? 2'd0 : pair + 2'd1;
+  endfunction
+
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
-    logic         head_clk;
     logic         build_clk;
-    logic [4:0]   kept_slot;
-    logic [6:0]   kept_bytes;
-    logic         kept_status;
+    logic [2:0][4:0] kept_slot;
+    logic [2:0][6:0] kept_bytes;
+    logic [2:0]   kept_status;
+    logic [1:0]   fill_pair;
+    logic [1:0]   fill_next;
+    logic [2:0]   place;
+    logic [2:0]   place_next;
+    logic [2:0]   freed;
+    logic [2:0]   freed_next;
+    logic [2:0]   filled_next;
+    logic         held_back;
+    logic         one_pair;
     logic [4:0]   line_slot_kept;
     logic [6:0]   line_bytes_kept;
     logic         line_status_kept;
@@ -159,12 +172,12 @@ module rtx_merge (
     logic         line_open;
     logic         build_open;
     logic         drop_line;
-    logic [3:0]   loadable;
-    logic [3:0]   arriving;
-    logic [3:0]   position_next;
-    logic [3:0]   freeing;
-    logic [3:0]   freeing_next;
-    logic [3:0]   dropping;
+    logic [5:0]   loadable;
+    logic [5:0]   arriving;
+    logic [5:0]   position_next;
+    logic [5:0]   freeing;
+    logic [5:0]   freeing_next;
+    logic [5:0]   dropping;
     logic         push;
     logic         pop;
     logic         queue_room;
@@ -174,41 +187,80 @@ module rtx_merge (
     logic [1:0]   queue_start;
     logic [2:0]   unasked;
 
-    // Register each beat straight into its position. The lane's order gives
-    // the position: beat 0 after a last beat, else the one after the last
-    // beat. out_ready for the next cycle is set only when that position will
-    // be empty or copied then, so no beat is lost or repeated.
+    // Register each beat straight into its position. The positions form a
+    // ring of three pairs, each holding a word, and a line starts in the pair
+    // after the last one used, so a line of one word leaves the next pair to
+    // the line after it. The lane's order gives the beat: beat 0 after a last
+    // beat, else the one after the last beat. out_ready for the next cycle is
+    // set only when the beat's position will be empty or copied then, so no
+    // beat is lost or repeated.
     assign transfer[lane] = out_valid[lane] && out_ready[lane];
-    assign freeing        = {{2{copy_second[lane] && !build_status[lane]}}, {2{copy_first[lane]}}};
+    assign freeing        = {{2{freed[2]}}, {2{freed[1]}}, {2{freed[0]}}};
     assign loadable       = ~position_valid[lane] | freeing;
-    assign arriving       = transfer[lane] ? (4'b0001 << expected) : 4'b0000;
+    assign place          = {expected[1] ? pair_after(fill_pair) : fill_pair, expected[0]};
+    assign arriving       = transfer[lane] ? (6'b000001 << place) : 6'b000000;
     assign expected_next  = (flush || (transfer[lane] && out_last[lane])) ? 2'd0 :
                             (transfer[lane] ? expected + 2'd1 : expected);
+    assign fill_next      = !(transfer[lane] && out_last[lane] && !drop_line) ? fill_pair :
+                            expected[1] ? pair_after(pair_after(fill_pair)) : pair_after(fill_pair);
+    assign place_next     = {expected_next[1] ? pair_after(fill_next) : fill_next, expected_next[0]};
 
     // Drop the line that was only partly in the top when the lanes go down,
     // and its word 0 if that is in staging already. A word 0 copied in the
     // cycle of the drop is dropped in the next.
     assign drop_line = flush && line_open;
-    assign dropping  = {1'b0, drop_line && (expected == 2'd3), drop_line, drop_line};
+    assign dropping  = drop_line ? ((6'b000011 << {fill_pair, 1'b0}) |
+                                    ((expected == 2'd3) ? (6'b000001 << {pair_after(fill_pair), 1'b0}) : 6'b0)) :
+                                   6'b0;
 
     assign position_next = (position_valid[lane] & ~freeing & ~dropping) | arriving;
 
-    // A copy granted now frees its positions in the next cycle
-    assign freeing_next = {{2{copy_vector[lane] && building[lane] && !build_status[lane]}},
-                           {2{copy_vector[lane] && !building[lane]}}};
+    // A copy granted now frees its pair in the next cycle: word 0 the pair
+    // named by copy_pair, word 1 the pair after it. A status line's word 1
+    // has no pair.
+    assign build_pair[lane] = pair_after(copy_pair[lane]);
+
+    for (genvar pair = 0; pair < 3; pair++) begin : g_free
+      assign freed_next[pair] = copy_vector[lane] &&
+                                (building[lane] ? (!build_status[lane] && build_pair[lane] == 2'(pair)) :
+                                                  copy_pair[lane] == 2'(pair));
+      assign filled_next[pair] = |(position_next[2 * pair +: 2]) && !freed_next[pair];
+    end
+
+    assign freeing_next = {{2{freed_next[2]}}, {2{freed_next[1]}}, {2{freed_next[0]}}};
+
+    // Keep at most two pairs full behind a held line, so that the top takes
+    // no more of the lane's lines than it holds with two pairs
+    assign held_back = blocked[lane] && !filled_next[place_next[2:1]] &&
+                       ((filled_next | (3'b001 << place_next[2:1])) == 3'b111);
+
+    // Step past a line once it is copied: after a line of one pair when its
+    // word 0 is copied, since the line's push reads its head in that cycle,
+    // and after a line of two pairs when its word 1 is granted
+    assign one_pair = head_status[lane] || (head_bytes[lane] <= 7'd32);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         out_ready[lane]      <= 1'b0;
         position_valid[lane] <= '0;
         expected             <= '0;
+        fill_pair            <= '0;
+        copy_pair[lane]      <= '0;
+        freed                <= '0;
         line_open            <= 1'b0;
         build_open           <= 1'b0;
         status_arrived[lane] <= 1'b0;
       end else begin
-        out_ready[lane]      <= !flush && (!position_next[expected_next] || freeing_next[expected_next]);
+        out_ready[lane]      <= !flush && (!position_next[place_next] || freeing_next[place_next]) && !held_back;
         position_valid[lane] <= position_next;
         expected             <= expected_next;
+        fill_pair            <= fill_next;
+        if (copy_first[lane] && one_pair) begin
+          copy_pair[lane] <= pair_after(copy_pair[lane]);
+        end else if (word1_grant[lane]) begin
+          copy_pair[lane] <= pair_after(build_pair[lane]);
+        end
+        freed                <= freed_next;
         line_open            <= !flush && (transfer[lane] ? !out_last[lane] : line_open);
         if (copy_first[lane]) begin
           build_open <= line_open && !(transfer[lane] && out_last[lane]);
@@ -221,13 +273,13 @@ module rtx_merge (
 
     // Load every position that may take the next beat, and mark it full only
     // when the beat moved
-    for (genvar b = 0; b < 4; b++) begin : g_beat
+    for (genvar b = 0; b < 6; b++) begin : g_beat
       logic         beat_clk;
       logic [127:0] stored_beat;
 
       clock_gate u_beat_gate (
         .clk         (clk),
-        .enable      (expected == 2'(b) && loadable[b]),
+        .enable      (place == 3'(b) && loadable[b]),
         .test_enable (scan_en),
         .gclk        (beat_clk)
       );
@@ -243,50 +295,65 @@ module rtx_merge (
     always_ff @(posedge clk) begin
       if (rst_n && transfer[lane]) begin
         assert (out_beat[lane] == expected);
-        assert (loadable[expected]);
+        assert (loadable[place]);
       end
       if (rst_n && push) begin
         assert (queued[lane] != 3'd4);
       end
     end
 
-    // Take the line's slot and size with its beat 0
-    clock_gate u_head_gate (
-      .clk         (clk),
-      .enable      (expected == 2'd0 && loadable[0]),
-      .test_enable (scan_en),
-      .gclk        (head_clk)
-    );
+    // Take the line's slot and size with its beat 0, in its pair
+    for (genvar pair = 0; pair < 3; pair++) begin : g_head
+      logic       head_clk;
+      logic [4:0] stored_slot;
+      logic [6:0] stored_bytes;
+      logic       stored_status;
 
-    always_ff @(posedge head_clk) begin
-      kept_slot   <= out_slot[lane];
-      kept_bytes  <= out_bytes[lane];
-      kept_status <= out_status[lane];
+      clock_gate u_head_gate (
+        .clk         (clk),
+        .enable      (expected == 2'd0 && fill_pair == 2'(pair) && loadable[2 * pair]),
+        .test_enable (scan_en),
+        .gclk        (head_clk)
+      );
+
+      always_ff @(posedge head_clk) begin
+        stored_slot   <= out_slot[lane];
+        stored_bytes  <= out_bytes[lane];
+        stored_status <= out_status[lane];
+      end
+
+      assign kept_slot[pair]   = stored_slot;
+      assign kept_bytes[pair]  = stored_bytes;
+      assign kept_status[pair] = stored_status;
     end
 
-    assign head_slot[lane]   = kept_slot;
-    assign head_bytes[lane]  = kept_bytes;
-    assign head_status[lane] = kept_status;
+    assign head_slot[lane]   = kept_slot[copy_pair[lane]];
+    assign head_bytes[lane]  = kept_bytes[copy_pair[lane]];
+    assign head_status[lane] = kept_status[copy_pair[lane]];
 
     // Word 0 waits for the line before to be staged whole
     assign two_words[lane]   = head_status[lane] || (head_bytes[lane] > 7'd32);
     assign head_wide[lane]   = head_bytes[lane] > 7'd16;
     assign build_wide[lane]  = build_bytes[lane] > 7'd48;
-    assign word0_ready[lane] = position_valid[lane][0] && !building[lane] &&
-                               (head_status[lane] || (head_bytes[lane] <= 7'd16) || position_valid[lane][1]);
+    assign word0_ready[lane] = position_valid[lane][{copy_pair[lane], 1'b0}] && !building[lane] &&
+                               (head_status[lane] || (head_bytes[lane] <= 7'd16) ||
+                                position_valid[lane][{copy_pair[lane], 1'b1}]);
     assign word1_ready[lane] = building[lane] &&
                                (build_status[lane] ||
-                                (position_valid[lane][2] && ((build_bytes[lane] <= 7'd48) || position_valid[lane][3])));
+                                (position_valid[lane][{build_pair[lane], 1'b0}] &&
+                                 ((build_bytes[lane] <= 7'd48) || position_valid[lane][{build_pair[lane], 1'b1}])));
 
-    // Word 0 is copied only when fewer than two of the lane's staged lines,
-    // counting a line that is pushed in this cycle, wait for a look-up. The
-    // queue then has room for the line, since at most two more are in
-    // flight. Behind a held line the top keeps as few lines as with a queue
-    // of two. Word 1 may follow its word 0 in the next cycle, and a word 0
-    // may follow a word 1. A word 0 waits a cycle after another word 0, whose
-    // positions are freed only then.
+    // Word 0 is copied only when the queue will have room for its line and
+    // fewer than three staged lines wait for a look-up, counting a line that
+    // is pushed in this cycle. Once a line is held, word 0 waits until fewer
+    // than two lines are staged, so that the top takes no more of the lane's
+    // lines behind a held line than with a queue of two. Word 1 may follow
+    // its word 0 in the next cycle, and a word 0 may follow a word 1. A word
+    // 0 waits a cycle after another word 0, whose positions are freed only
+    // then.
     assign unasked            = queued[lane] - 3'(flights[lane]);
-    assign queue_room         = (unasked + 3'(push)) < 3'd2;
+    assign queue_room         = blocked[lane] ? (({1'b0, queued[lane]} + 4'(push)) < 4'd2) :
+                                ((unasked + 3'(push)) < 3'd3 && ({1'b0, queued[lane]} + 4'(push)) < 4'd4);
     assign copy_request[lane] = (word0_ready[lane] && !copy_first[lane] && queue_room && !drop_line) ||
                                 word1_ready[lane];
 
@@ -506,21 +573,22 @@ module rtx_merge (
   end
 
   // Copy the granted word in the next cycle, through one-hot selects, since
-  // each select drives 128 bits towards the staging memories. Word 1 shares
-  // word 0's index, so it must go to the other memory. A status line takes
-  // its beat into the low half of word 0 and its counts from the output
-  // buffer. A column line is counted when its word 0 is copied, so a status
-  // line's counts hold exactly the lines that its lane copied before it.
+  // each select drives 128 bits towards the staging memories. A word comes
+  // from one of the three pairs. Word 1 shares word 0's index, so it must go
+  // to the other memory. A status line takes its beat into the low half of
+  // word 0 and its counts from the output buffer. A column line is counted
+  // when its word 0 is copied, so a status line's counts hold exactly the
+  // lines that its lane copied before it.
+  assign word0_grant = copy_vector & ~building;
+  assign word1_grant = copy_vector & building & ~build_status;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       copy_last    <= 2'd3;
       lookup_last  <= 2'd3;
       copy_first   <= '0;
       copy_second  <= '0;
-      select_low   <= '0;
-      select_high  <= '0;
-      select_upper <= '0;
-      select_top   <= '0;
+      select_position <= '0;
       count_bump   <= 1'b0;
       count_first  <= '0;
       count_second <= '0;
@@ -536,10 +604,15 @@ module rtx_merge (
       end
       copy_first   <= copy_vector & ~building;
       copy_second  <= copy_vector & building;
-      select_low   <= copy_vector & ~building;
-      select_high  <= copy_vector & ~building & ~head_status & head_wide;
-      select_upper <= copy_vector & building & ~build_status;
-      select_top   <= copy_vector & building & ~build_status & build_wide;
+      for (int lane = 0; lane < 4; lane++) begin
+        for (int pair = 0; pair < 3; pair++) begin
+          select_position[lane][2 * pair] <=
+            (word0_grant[lane] && copy_pair[lane] == 2'(pair)) || (word1_grant[lane] && build_pair[lane] == 2'(pair));
+          select_position[lane][2 * pair + 1] <=
+            (word0_grant[lane] && copy_pair[lane] == 2'(pair) && !head_status[lane] && head_wide[lane]) ||
+            (word1_grant[lane] && build_pair[lane] == 2'(pair) && build_wide[lane]);
+        end
+      end
       count_bump   <= |(copy_vector & ~building & ~head_status);
       count_first  <= copy_vector & ~building & head_status;
       count_second <= copy_vector & building & build_status;
@@ -565,11 +638,11 @@ module rtx_merge (
   always_comb begin
     word_data = '0;
     for (int lane = 0; lane < 4; lane++) begin
-      word_data = word_data |
-                  {{128{select_high[lane]}} & position_data[lane][1],
-                   {128{select_low[lane]}} & position_data[lane][0]} |
-                  {{128{select_top[lane]}} & position_data[lane][3],
-                   {128{select_upper[lane]}} & position_data[lane][2]};
+      for (int pair = 0; pair < 3; pair++) begin
+        word_data = word_data |
+                    {{128{select_position[lane][2 * pair + 1]}} & position_data[lane][2 * pair + 1],
+                     {128{select_position[lane][2 * pair]}} & position_data[lane][2 * pair]};
+      end
     end
   end
 

@@ -492,9 +492,9 @@ module rtx_outbuf #(
   //
   // Reads take a line's words one after the other, and each line starts in
   // the memory that was read last, so that the reads follow the pattern 0,
-  // 1, 1, 0. A word 0 staged in one cycle then has its word 1, which the
-  // merger copies two cycles later, land in the memory that is not read in
-  // that cycle. A line whose word 1 comes first is put back in order before
+  // 1, 1, 0. A word 0 staged in one cycle then has a word 1 that the merger
+  // copies two cycles later land in the memory that is not read in that
+  // cycle. A line whose word 1 comes first is put back in order before
   // the write stream. A read still gives way to a word 1 that needs its
   // memory, which the pattern makes rare.
   typedef struct packed {
