@@ -304,7 +304,7 @@ interface*.
      - With two look-ups of one lane in flight, a second look-up of the same slot reads the descriptor before
        the first line's update, so two lines get one address.
      - high
-     - The two look-ups of a lane are always for different slots.
+     - The second look-up of a slot takes the entry from the first line's write-back in stage D.
      - every run (each line's address against the model)
      - in the RTL
    * - D3
@@ -319,8 +319,8 @@ interface*.
      - A status line whose counts are taken while earlier lines of its lane are still in staging reports too
        few lines.
      - medium
-     - A status line takes its counts only once every earlier line of its lane has been accepted, and the
-       counts are cleared in the cycle it is accepted.
+     - A column line is counted when its word 0 is staged, and a status line copies its lane's counts into
+       its words and clears them with its word 1, so every line staged ahead of it is counted.
      - every run (status line counts against the model)
      - in the RTL
 

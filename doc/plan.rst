@@ -37,7 +37,7 @@ each line into the staging SRAMs as its beats arrive and looks up the staged lin
        register of `rtx_power` and opened by `scan_mode`
    * - `rtx_merge`
      - registers each lane's beats by their place in the line and copies every 32-byte word into staging
-       once it is whole, one word a cycle, round robin over the lanes. It keeps two staged lines for each
+       once it is whole, one word a cycle, round robin over the lanes. It keeps four staged lines for each
        lane and looks them up round robin, a column line in each read slot of the descriptor port and a
        status line in any cycle
    * - `rtx_outbuf`
@@ -246,24 +246,27 @@ one every two cycles, and the workload uses half of it.
 Write path
 ~~~~~~~~~~
 
-The merger registers each beat straight into one of four beat registers of its lane and copies a 32-byte
-word into staging as soon as both of its beats are there. A line's two words sit at the same index of the two
-staging SRAMs, in a ring of 16 entries for each lane. Word 0 goes to the SRAM that is not being read, and
-word 1, which is usually copied two cycles later, to the other one. The staging reads take a line's two words
+The merger registers each beat straight into one of six beat registers of its lane and copies a 32-byte
+word into staging as soon as both of its beats are there. The registers form a ring of three pairs, one word
+each, and a line starts in the pair after the last one used, so a line of one word or a status beat does not
+hold up the next line. A lane may copy a line's word 1 in the cycle after its word 0. A line's two words sit
+at the same index of the two staging SRAMs, in a ring of 16 entries for each lane. Word 0 goes to the SRAM that is not being read, and
+word 1, which is copied one or two cycles later, to the other one. The staging reads take a line's two words
 back to back and start each line in the SRAM that was read last, or in the other one when a word 1 needs that
-SRAM in the cycle. The reads then follow the pattern 0, 1, 1, 0, and a word 1 lands in the SRAM that is not
-being read. A line that starts in the SRAM of its word 1 is read word 1 first. Each word carries its place in
+SRAM in the cycle. The reads then follow the pattern 0, 1, 1, 0, and a word 1 copied two cycles after its
+word 0 lands in the SRAM that is not being read. A line that starts in the SRAM of its word 1 is read word 1 first. Each word carries its place in
 the stream, and two spare registers ahead of `wr_*` hold a word that is read ahead of its turn, so the lines
 leave in order. A read goes ahead when the head register and the spares have room for one more word,
 whatever `wr_ready` does next. A read still gives way to a word 1 that needs its SRAM, which the pattern
-makes rare. A status line waits until every earlier line of its lane has been accepted, so that its counts
-are complete, and its counts are cleared when it is accepted.
+makes rare. A column line is counted when its word 0 is staged. A status line copies its lane's counts into
+its two words and clears them with its word 1, so it need not wait for the lines ahead of it to be accepted.
 
-Each lane keeps two staged lines for look-up. A column line is looked up in a read slot of the descriptor
+Each lane keeps up to four staged lines. Once a line is held, the lane takes a new line only while fewer than
+two are staged, and it fills at most two pairs of beat registers. A column line is looked up in a read slot of the descriptor
 port and written back in the following write slot. A status line uses its lane's status descriptor register
-and is looked up in any cycle. A lane may have two look-ups in flight, always for different slots, so no
-look-up needs a bypass. When the first is held, the second is cancelled and looked up again after the first
-has left. An APB access takes the next read slot, and an APB write to a status descriptor also waits while a
+and is looked up in any cycle. A lane may have two look-ups in flight, also of one slot, and the second then
+takes the entry from the first line's write-back. When the first is held, the second is cancelled and looked
+up again after the first has left. An APB access takes the next read slot, and an APB write to a status descriptor also waits while a
 status line reads or writes that register.
 
 Lane FIFO depth
