@@ -349,5 +349,9 @@ The ``XRESET`` figures in both tables, the "3 of 3 orders" among them, came from
 stood then, whose core-first order overlapped the two resets (`apb_rst_n` was asserted before `core_rst_n`
 was released). That order no longer applies. The core-first order now applies `core_rst_n` alone and then
 `apb_rst_n`, so that it checks on the netlists that a core reset alone leaves no access in the APB crossing.
-Both tables' netlists predate the present RTL of the crossing, and the core-first order has not yet run on
-netlists of the present RTL.
+Both tables' netlists predate the present RTL of the crossing. On the placed netlist of a trial top of
+commit 37f2fde, whose crossing is the present one, with the final netlist of lane run 179ae00e, the reset
+simulation gave ``XRESET PASS: 39 control outputs known after reset in 3 of 3 orders``, the core-first
+order among them, and the power-down simulation ``POWERDOWN PASS: 473 of 473 lines and 24 of 24 status
+lines``. The merger has changed since that commit, and neither simulation has run on a final netlist of
+the present RTL.

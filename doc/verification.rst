@@ -440,7 +440,8 @@ The bench leaves these points unchecked:
 * a core reset alone from an access left in the `apb_clk` registers of the APB crossing. The bench cannot
   deposit that state, and `reset_start` starts from one random draw of Verilator's initial values, which
   does not reproduce it. The four-state reset simulation's core-first order (`core_rst_n` alone, then
-  `apb_rst_n`) checks it on the netlists, and it has not yet run on netlists of the present RTL.
+  `apb_rst_n`) checks it on the netlists. It passed on the placed netlist of a trial top of commit 37f2fde,
+whose crossing is the present one (see the sign-off guide).
 
 The order check of the column hold rests in part on a false premise. For the lines of the other slots of
 the held line's block it requires an order that the interface does not give (see the column hold above),
@@ -552,14 +553,11 @@ minute with two threads instead of many.
 Results
 -------
 
-The table gives the runs of the bench at commit 8e315e5, made by
-``signoff run signoff/volute_rtx.toml --only lock,design,bench --out build/bench``. The lock and design
-checks passed. The bench check passed 14 of its 16 items and failed two runs, `string_rate` and
-`write_capacity`, so the present RTL misses the bench's bounds on the string rate and on the write path's
-capacity. The check ran several runs at a time, and the twelve took 48.4 s in all. The wall time of each
-run is Verilator's and follows the load of the machine. The lane level (``signoff/volute_lane.toml``),
-the coverage and mutant checks, and seed sweeps of the `power`, `descriptors`, `errors`, `stress` and
-`short` tests were not run with this bench and RTL.
+The table gives the runs of the bench on the RTL, bench and cases of commit 1e935f8, made by
+``signoff run signoff/volute_rtx.toml --only lock,design,bench`` at commit de05c7a, whose RTL, bench and
+cases are the same. The lock and design checks passed, and the bench check passed all 16 of its items.
+The check ran several runs at a time, and the twelve took 55 s in all on a loaded machine. The same
+bench at the lane level (``signoff/volute_lane.toml``) passed its 15 items.
 
 .. list-table::
    :header-rows: 1
@@ -567,75 +565,62 @@ the coverage and mutant checks, and seed sweeps of the `power`, `descriptors`, `
    * - run
      - result
      - cycles
-     - wall time (s)
      - figures
    * - ``+test=workload``
      - pass
-     - 36,224
-     - 5.8
-     - `fields_per_cycle` 3.9652 (the rate table allows 4.0), `power_start_ns` 36,470, `power_end_ns` 39,584
+     - 36,098
+     - `fields_per_cycle` 3.9659 (the rate table allows 4.0), `power_start_ns` 36,470, `power_end_ns` 39,495
    * - ``+test=mixed,nullable``
      - pass
-     - 90,581
-     - 11.8
+     - 90,194
      - ingest stood still in `wide` after 164 beats, before a packet, so the busy check of `STATE` was made
-       in its weaker form (`STATE` read 0x1F0). `nullable_fields_per_cycle` 3.6136, 2,267 cycles against a
-       least time of 2,168 (limit 2,295), the column lines 2.042 cycles apart
+       in its weaker form (`STATE` read 0x1F0). `nullable_fields_per_cycle` 3.6670, 2,234 cycles against a
+       least time of 2,168 (limit 2,295), the column lines 2.014 cycles apart
    * - ``+test=strings,short``
      - pass
-     - 50,932
-     - 8.3
-     - `string_bytes_per_cycle` 2.723 against 2.727 by the rate table over 261 timed lines, widest wander 5
-       cycles. `frames`: 4 blocks timed, widest wander 4 cycles
+     - 50,500
+     - `string_bytes_per_cycle` 2.729 over 261 timed lines, widest wander 5 cycles. `frames`: 4 blocks
+       timed, widest wander 1 cycle
    * - ``+test=errors,power``
      - pass
-     - 63,740
-     - 8.3
-     - replays of 145 and 189 blocks. 21 lines left `wr_*` after `pm_pgood` fell, the last 43 cycles after
-       it, and 6 blocks were lost with 98 of their lines not written
+     - 63,596
+     - replays of 145 and 189 blocks. 31 lines left `wr_*` after `pm_pgood` fell, the last 58 cycles after
+       it, and 6 blocks were lost with 88 of their lines not written
    * - ``+test=descriptors,reset_apb``
      - pass
-     - 48,537
-     - 8.2
-     - column hold in block 16 with 18 lines of the block behind the held line, 9 rewrites under traffic
+     - 48,105
+     - 8 descriptors rewritten under traffic
    * - ``+test=reset_core,reset_min,stress +seed=1``
      - pass
-     - 143,947
-     - 16.3
-     - `ENABLE` cleared with a packet in progress
+     - 143,389
+     - `ENABLE` cleared with 65 blocks started, one of them in progress
    * - ``+test=status_counts``
      - pass
      - 20,212
-     - 2.4
      -
    * - ``+test=reset_read_race``
      - pass
-     - 41,751
-     - 7.5
+     - 41,652
      - of the 32 reads, 5 got `apb_pslverr` and 27 returned the `ID` value
    * - ``+test=string_rate``
-     - fail
-     - 19,455
-     - 4.5
-     - 9 of 12 groups over the bound (see below)
+     - pass
+     - 19,167
+     - every group within the bound (see below)
    * - ``+test=write_capacity``
-     - fail
-     - 15,405
-     - 2.5
-     - 115 and 111 beats in the first 120 cycles, against at least 116
+     - pass
+     - 15,342
+     - 120 and 120 beats in the first 120 cycles, against at least 116
    * - ``+test=copy_fairness``
      - pass
-     - 45,792
-     - 8.3
+     - 45,387
      - no failed grant assertion
    * - ``+test=reset_start +verilator+rand+reset+2 +verilator+seed+34``
      - pass
-     - 14,397
-     - 3.0
+     - 14,379
      -
 
 The `string_rate` run gave these cycles for the second and third blocks of lane 0 in each group, against
-the rate table's and the bound (the rate table plus 8):
+the rate table's. The bound is the rate table plus 8.
 
 .. list-table::
    :header-rows: 1
@@ -644,31 +629,26 @@ the rate table's and the bound (the rate table plus 8):
      - string length (bytes)
      - cycles
      - rate table
-     - result
    * - `rate_text`
      - 1, 16, 17
-     - 65, 69, 100
+     - 64, 68, 99
      - 64, 64, 96
-     - within the bound
    * - `rate_text`
      - 32, 64, 100, 128
-     - 106, 176, 272, 312
+     - 100, 163, 257, 292
      - 96, 160, 256, 288
-     - over
    * - `rate_text`
      - 200, 255, 256
-     - 476, 576, 570
+     - 452, 550, 548
      - 448, 544, 544
-     - over
    * - `rate_flag`
      - 255, 256
-     - 616, 612
+     - 583, 578
      - 576, 576
-     - over
 
-For strings of 32 bytes or more, lane 0's blocks take 5 to 20 cycles more than the rate table (5% to
-10%). The run cannot tell whether the lane or the path through the top adds them, since it times the
-status lines at `wr_*`.
+The margins are thin at the longest strings: 2 cycles at 255 bytes and 1 cycle with a BOOL after each
+string. There the top refuses the lane no beat in the timed blocks, so the cycles over the rate table are
+stalls inside the lane.
 
 Short packets
 ~~~~~~~~~~~~~
@@ -701,10 +681,11 @@ Mutants
 ~~~~~~~
 
 ``signoff run signoff/volute_rtx.toml --only mutants -j 3`` draws 30 mutants over all modules and 20 more
-in control logic. The bars are 85% and 70%. Every mutant figure in this section and the next was taken
-before the six tests added last (`status_counts` to `reset_start`) and before the mends of the RTL that
-they test, when each of the twelve runs held one test. The mutant checks have not been run on the present
-RTL and bench. The first three rows below were taken on the RTL before the fix of finding F1 and with the
+in control logic. The bars are 85% and 70%. On the RTL and bench of commit 1e935f8 (run at commit
+de05c7a) the check caught 26 of 30 (86.7%) and 19 of 20 (95%), with survivors 8, 9, 10 and 14 over all
+modules and 103 in control logic. The table and the survivors discussed below were taken before the six
+tests added last (`status_counts` to `reset_start`) and before the mends of the RTL that they test, when
+each of the twelve runs held one test. The first three rows below were taken on the RTL before the fix of finding F1 and with the
 eleven runs before ``short``, and the last with the twelve runs. Each survivor below was run again from a
 Verilator build of the command's mutated sources with that bench, to see whether a new case or check
 catches it.

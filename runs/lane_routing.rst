@@ -446,3 +446,49 @@ with survivors 5, 6 and 26.
 
 runs/volute_lane_final.png was the final stage's routing view after the slew repair; it now shows the lane
 of record (runs/lane_signoff.rst).
+
+Run 179ae00e: the lane RTL of commit 9a8c3c4
+--------------------------------------------
+
+The lane's fill now follows its drain row by row (commit 9a8c3c4). Its synthesized database is
+179ae00e. Placement read -46.1 ps at SS (TNS -7,286 ps), and the first routing went to GDS with no
+violation by the router, but the abstract stopped with ``FLW 935``: the global routes took net8970
+(to ``u_program_memory`` ``wd_in[7]``) 76 um up an M5 track at x 0.49 um, in the west margin that the
+lane's LEF leaves to the top, around the congestion beside the schema SRAM. Moving that net and one
+other out of the margin on the routed database, with the margins obstructed, stopped twice with
+``DRT-1231`` on a scan enable pin that the step had not touched
+(``u_columns.u_format.offset_count[0][68]``), with over a thousand violations reported in the first
+iteration.
+
+Since commit 91b9849 the margins are obstructed before global routing (``margin_obstruct.tcl``,
+sourced by ``route_pre.tcl``). Each of M2 to M6 is obstructed over the west 1.08 um and the top 1.0 um,
+widened by the abstract's wire reach less the layer's spacing and half width where no supply wire lies
+in the widening: M3, M4 and M5 west of 1.144 to 1.153 um, M4 and M6 above 164.446 and 164.458 um, the
+rest over the margin alone. The lane was routed again from its tree (the same placement and tree):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - result
+   * - tree
+     - +0.50 ps setup at SS, +6.04 ps hold
+   * - global routing
+     - no overflow (M3 62.4%, M2 56.1%), 516,611 um; -0.87 ps setup on 3 endpoints after the repair,
+       +6.04 ps hold
+   * - detailed routing
+     - 4,518, 3,606, 116, 11 and 0 violations in five iterations, 1 h 23 min on eight threads, 401,771 um
+   * - repairs on the routed database
+     - no routing violation to repair; the threshold-voltage swaps left 0 pins over the slew limit
+   * - final
+     - setup +4.6 ps at SS, hold +3.2 ps at FF, 10,382 um2 design, 60% utilization
+   * - abstract
+     - passes; register clock arrival 251.0 ps on average (230.7 to 280.4 ps) at SS
+
+A whole ``signoff run signoff/volute_lane.toml`` on this lane, with the bench of commit 37f2fde, passed
+26 checks, among them slack (36 of 36), electrical, clocks, routing, DRC, LVS, equivalence, the RTL
+comparison, gate-level simulation (24 of 24), coverage and mutants, and failed ir (0.306% drop on VSS
+against 0.3%, 2.14 mV at ``clkbuf_leaf_258_core_clk_regs``, 99.576, 127.44 um; the lane of record read
+0.233%) and record (its figures differ from the lane of record's row). The cause of the drop has not
+been looked into; signoff/pending lists it. runs/volute_lane_179ae00e_final.png is the final stage's
+routing view, reduced in size.

@@ -10,103 +10,70 @@ The host sets the block up over APB. The design has 24 SRAM macros (ASAP7 FakeRA
 
 ## Status
 
-RTL freeze is declared at commit bda0064. A later RTL change needs a reason from a report, a review or a
-failing test, written in its commit. One lane change followed: commit 793b92d makes the lane end a packet
-that is shorter than its header says at the bytes that it holds (review row F1), after the bench's `short`
-run failed on the frozen RTL. The top RTL is unchanged since the freeze. Coverage is in CI at both levels.
+The design is not signed off. The lane is laid out for the present RTL and passes every check of its
+`signoff run` but the static drop; the top is not laid out for the present RTL. The figures below come
+from commit 1e935f8 unless their row names another run.
 
-The lane is signed off; the top is not, so the design is not. The lane of record, run 437cea2a (the
-lane RTL of commit 793b92d), built from a clean build folder by the flow of commit cd1cff1 with the
-M5 straps 2.16 um apart and the slew margin on the global routes, had its whole `signoff run
-signoff/volute_lane.toml --record`: SIGNOFF PASS, 27 checks passed and 7 not applicable
-(runs/lane_signoff.rst; its figures are in runs/signoff.csv). Setup +5.30 ps at SS, hold +3.82 ps at
-FF, no pin over the slew limit, IR 0.183% on VDD and 0.233% on VSS against 0.3%, port skew 53.9 ps
-against 55.55 ps, 0 routing violations, DRC, LVS, equivalence and the RTL comparison pass. Its
-detailed routing took 1 h 05 min on eight threads, and the repair on the routed database had
-nothing to do. The lane's views (LEF, Liberty at SS, TT and FF, netlist, SPEF) are written from it,
-and its LEF obstructs a fixed box (the die less its top 1.0 um and its west 1.08 um, commits
-18769d7 and bde3169), so the LEF written from the lane's placement is the same file and the top can be floorplanned before the lane is
-routed. The lane's size (55,037 cells against about 24,000 planned) stays a project row in
-signoff/pending.
+RTL freeze was declared at commit bda0064. Two sets of RTL changes followed, each for a fault that a
+testbench run found and each with that run: commit 793b92d (the lane ends a packet that is shorter than
+its header says at the bytes that it holds, run `short`), and the change set of commits 16106b3 to
+1e935f8, whose runs all failed on the RTL before it.
 
-The top (run 1fc4f302, the frozen top RTL, tree rebuilt with the scan order fix of commit 197fb42 on
-the views of lane run 437cea2a) was routed again in detail after the port buffer fix, on fourteen
-threads in 5 h 38 min, to 23 violations (runs/top_routing.rst). Read at SS on its extracted wires it
-missed setup by 91.2 ps, with 152 pins over the slew limit, where the global routes' estimate of the
-same database read -23.7 ps and 5 pins: the estimate is light on long, heavily loaded nets. A copy of
-that routing, taken through the one-corner threshold-voltage swaps, fill and GDS with the flow of
-commit 55548b1 (build folder top-p1), had the top's first whole `signoff run`: SIGNOFF FAIL, with 20 checks passing, among them
-setup at every corner and mode (+28.6 ps), the static drop (1.96% on VSS, 1.46% on VDD_LANE, 1.40%
-on VDD, against 2.1%), equivalence, gate-level simulation, structure, crossings, bench, coverage
-and the mutants. It fails hold (-32.2 ps at FF, lane status pins into `u_merge`), slew (113 pins,
-long-wire buffers in the lane 0 clamp), port skew (the ingest port registers are clocked 115 ps
-before the port registers' mean, against 55.6 ps), the lane's obstructions (the top's database
-kept the lane master of lane run cf80a464, 0.245 um short on the lanes' east edge, and one of the 31
-nets routed in that strip is shorted into lane 3 at LVS), routing (21 markers), DRC (55 V7.AUX.1
-markers in the grid over the channel between the lane rows) and the RTL comparison (registers
-unmatched by name); signoff/pending lists each. On the same layout the project's SLVT share (11.18%)
-and utilization (lane 59.1%, L 84.9%, channels at most 11.88 um) scripts, the scan shift (11 top
-chains), the four-state reset (3 of 3 orders) and the power-down simulation (473 of 473 lines)
-pass. The flat timing script fails on it as sign-off does: setup +7.8 ps at SS, hold -33.4 ps at FF in `func` (lane status pins into `u_merge`). The clock skew script gives a widest register spread of 191.6 ps and a largest boundary skew of 147.9 ps at SS, and the clock-path slew script finds no SDC limit to judge (worst 58.2 ps).
+| fault | run that shows it | mended in |
+|---|---|---|
+| a status line's line counts were wrong after `pm_pgood` fell with lines in the top | `status_counts` | 16106b3, counts taken at staging in fd8f43e |
+| `s_axis_tready` was 1 for a cycle with `pm_ack` at 1 after `pm_pgood` fell | `status_counts` | 00f518a |
+| an APB read raced by a core reset completed without `apb_pslverr` and returned 0 | `reset_read_race` | 5a4dc19 |
+| a core reset alone, from an access left in the APB side, made the core carry it out | `reset_start` | 5a4dc19 |
+| a lane streamed strings at about half the rate table | `string_rate` | 9a8c3c4 (lane) |
+| the top held a lane's strings through `out_ready` (5% to 10% over the rate table at 32 bytes or more) | `string_rate` | fd8f43e, 49996a5, 76a7144 |
+| the write path kept 0.8 of its capacity for 64-byte lines | `write_capacity` | da157c3, 0eb0a21 |
+| the copy arbiter did not serve a requesting lane within four grants | `copy_fairness` and the grant assertions | 4728622 |
 
-The flow has changed since that run in ways that no sign-off run of the top has yet judged: flat
-synthesis (commit 84d9447; the RTL comparison passes on the flat synthesized netlist, 7 of 7 items),
-removal of the grid's V7 vias that stick out of an M8 strap (the DRC markers' cause), removal of
-the placer's buffers ahead of the clamps, two clock tree steps for the port skew (`cts_ungated.tcl`,
-`cts_ports.tcl`), timing of the global routes with 1.3 times the platform's resistance and 1.1
-times its capacitance on M2 to M7 (which reproduced the extracted -91.2 ps within 4 ps) with the
-25% slew margin for that stage alone, the clock gate split (`icg_split.tcl`, commit 755e11c), the
-small gated trees without buffers (`cts_unbuffer.tcl`, commit ef10e60), the trees' balance loop
-(commit 276a306) and the lane's fixed obstruction box. `flow/common/eco_repair.tcl`, a buffering repair on the routed
-database, exists, but its routing never finished on this design (`DRT-1231`, and a first
-iteration as long as a fresh routing).
+The checks that had been eased are restored: the interface no longer asks the resets to overlap at
+power-on, the four-state reset simulation applies `core_rst_n` alone in its core-first order, the
+crossing waiver of `u_apb.core_rdata` and `u_apb.core_error` states a reason that holds under a core
+reset, and the grant properties of both arbiters are asserted on the lanes' requests. The properties
+are assertions in `rtx_merge`, evaluated in every run of the testbench, and not assertions of the
+testbench, which cannot reach inside the design. Every bench run passes at both levels, and coverage
+and the mutants pass at the top (doc/verification.rst). Known weaknesses of the tests are listed there,
+among them the thin margins of `string_rate` (1 and 2 cycles at 255 bytes) and the dependence of
+`status_counts` on how much the top buffers.
 
-The top has been rebuilt from an empty build folder on the final lane's views (runs/top_routing.rst,
-runs 2b1880e3, 0222f0d1 and f0a3039e). The flat netlist's global routing converges since commit
-98b612d (M7 left whole, the tree's double-spacing rule off 592 small gate copies' nets), but on run
-f0a3039e's tree the repairs on the global routes took 4 h 30 min and stopped at -68.9 ps hold: the
-tree builder had taken the east of the band (5,692 of the 11,270 core-clock registers, behind 31 of
-the 679 clock gates) through one branch that crossed the SRAM wall, and the global routes clocked
-those registers 85 to 171 ps later at FF than the tree step had them. That tree was routed in detail
-once as it stood (fourteen threads, 2 h 45 min): 3,137 violations after nine iterations, most among
-the count registers' gate copies and hold buffers in the band; extracted, -65.2 ps setup, -51.8 ps
-hold and 168 slew pins; after the threshold-voltage swaps -7.88 ps setup at SS and -38.42 ps hold
-at FF. The buffering repair on the routed database met all three on its own reading, but its
-incremental global routing of 5,112 nets did not end in 50 minutes and was stopped. That layout went
-to GDS and two whole `signoff run`s. The first stopped reading its netlist, where 18 port-register leaf
-buffers shared their output net's name (`final.tcl` now renames such nets). The second gave SIGNOFF
-FAIL with 23 items passing, among them equivalence, the RTL comparison (7 of 7), gate-level
-simulation, power, the static drop, parasitics, macros and port skew; it fails setup (-33.9 ps at SS
-on 13 endpoints) and hold (-38.4 ps at FF on 34), clock-pin slew (155.5 ps at TT against 60 ps on 78
-pins, worst on a leaf of the ungated registers' tree), signal slew (104 pins),
-routing, DRC and LVS (101 shorts, all from the router's markers) and the record row (signoff/pending).
+The lane, run 179ae00e (the lane RTL of commit 9a8c3c4), was built from its tree again with the margins
+that its LEF leaves to the top obstructed before global routing (commit 91b9849), after the first
+routing had put a net in the west margin. It routed with no violation in 1 h 23 min on eight threads
+and ended at +4.6 ps setup at SS and +3.2 ps hold at FF. Its whole `signoff run
+signoff/volute_lane.toml --record` passes 26 checks, among them slack, routing, DRC, LVS, equivalence,
+the RTL comparison, gate-level simulation, coverage and mutants, and fails ir: 0.306% drop on VSS
+against 0.3%, at a clock leaf buffer, where the lane of record read 0.233% (runs/lane_routing.rst,
+signoff/pending). The lane of record before it, run 437cea2a (the lane RTL of commit 793b92d), had
+SIGNOFF PASS (runs/lane_signoff.rst).
 
-Commit 8f58d24 gives the east its own tree from the root net: clock gates move to their registers'
-centroid, the east's sinks go on a net of their own whose tree is built in a session of its own
-(`cts_east.tcl`) and replayed by the tree step, and the two branches are balanced. On the same
-placement a fresh global routing read 178 hold endpoints at FF (worst -42.5 ps) against 2,860
-(-121.5 ps), and the tree step put in 2,205 hold buffers against 4,043. The repair on the global
-routes then stopped its session with signal 11 until gate cloning and buffer removal were left out
-(`route.tcl`, commit a256782); so set, the whole global routing stage took 55 minutes and ended at
--34.8 ps setup on 7 endpoints and +6.4 ps hold at FF. That run
-has not been routed in detail. The build folders of these runs, that one and the routed one on the
-one tree among them, were lost with the build machine, so `make signoff` builds both levels again
-from an empty build folder on commit a256782's flow.
-`make signoff` now runs each flow stage only when its inputs' content has changed
-(`flow/common/stage.py`, `flow/stages.toml`), so a kept build folder resumes where its inputs first
-differ; it has not yet run end to end. Before the folders were lost, the runner had built the lane's
-views again from the lane of record (its inputs unchanged since commit cd1cff1 but for
-`abstract.tcl`) with the same SHA-256, and the top's placement also came out with the same SHA-256.
+The top is not laid out for this change set, and no top has been signed off. The top RTL of commit
+37f2fde was placed (+2.2 ps at SS) and its tree built on a trial lane's views: setup read -520.4 ps at
+the `pm_req` synchronizer, whose port lies far from `u_power`, and hold +10.01 ps after 3,478 hold
+buffers. On that placed netlist with the final lane the four-state reset simulation passes in 3 of 3
+orders and the power-down simulation passes (473 of 473 lines). The merger of commit 1e935f8 has not
+been placed. The flow of commit 37684c3 on the frozen top RTL ended global routing with congestion
+(`GRT-0116`), and no top of the present flow has been routed in detail (runs/top_routing.rst).
 
-The project's four-state reset and power-down simulations had found a fault on an earlier tree
-database of the top: its scan re-chaining had moved the read path of `apb_prdata[4]` along with the
-end of scan chain 10 (`ID` read 0x56545821); `scan_order.tcl` is fixed at both levels (commit
-197fb42).
+The last tops taken through the layout carry the frozen top RTL. Run 1fc4f302 was routed in detail to
+23 violations and had the top's first whole `signoff run` (SIGNOFF FAIL, 20 checks passing), and run
+f0a3039e, with flat synthesis, was routed on the tree builder's one tree to 3,137 violations (SIGNOFF
+FAIL, 23 checks passing: slack, clock-pin slew, signal slew, routing, DRC, LVS and record fail). Their
+build folders were lost with a build machine. runs/top_routing.rst gives both in full, and
+signoff/pending lists what stays open at the top.
+
+`make signoff` runs each flow stage only when its inputs' content has changed (`flow/common/stage.py`,
+`flow/stages.toml`), and builds both levels and their checks from committed files. It has not yet run
+end to end.
 
 Closed: the specification (doc/interface.rst, doc/plan.rst), the review table (doc/design_review.rst),
 the reference model and its self-test, the testbench with 12 runs, the lane flow to GDS and a whole
-sign-off run, the top flow through its clock tree with its checks, the clock tree and routing hooks, and `make signoff` with the project's own scripts
-(doc/signoff.rst).
+sign-off run, the top flow through its clock tree with its checks, and `make signoff` with the project's
+own scripts (doc/signoff.rst). Open: the lane's static drop, the top's layout and sign-off for this
+change set, and the rows of signoff/pending.
 
 Each figure comes from the run or commit named in its last column.
 

@@ -29,6 +29,8 @@ routing. Every figure rests on typical-only SRAM views and is an estimate. Lane 
 | lane | 437cea2a, slew repair | GDS after the slew repair on the routed database (9 driver copies, 4 nets and 3 violations' nets routed again) and a whole sign-off run with --record (26 checks pass; ir open) | -6.4 routed again, +7.85 after the swaps | 0 final | +3.30 FF final | 0 | 0 by the router; sign-off routing, DRC and LVS pass | 54,391 final | 8,616 um2 cells, 59% of the core | lane_routing.rst |
 | lane | 437cea2a, M5 straps 2.16 um apart | detailed routing (5 violations by the router, 2 h 42 min on eight threads); a copy without the slew repair to GDS (build folder lane-g2x) passes sign-off's ir (0.183% VDD, 0.233% VSS), routing, drc and lvs run on their own; the slew repair was still routing at the end of the session | +0.25 after the tree, +2.0 routed globally, +3.23 routed after the swaps (flow's reading) | 0 | +6.02 after the tree, +6.06 routed globally, +3.55 routed at FF | 0 | 5 by the router; sign-off routing 0 | 57,364 at global routing | | lane_ir.rst |
 | lane | 437cea2a of record (clean build, commit cd1cff1) | GDS, views and a whole sign-off run with --record: SIGNOFF PASS (27 checks pass, 7 not applicable) | +0.25 after the tree, +2.37 routed globally, +5.30 at sign-off | 0 | +6.02 after the tree, +3.82 FF at sign-off | 0 | 0 by the router (six iterations, 1 h 05 min); sign-off routing, DRC and LVS pass | 55,037 final | 8,670 um2 cells, 59.37% of the core, IR 0.233% VSS | lane_signoff.rst |
+| lane | 179ae00e (lane RTL of commit 9a8c3c4) | GDS; the abstract stopped with FLW 935 (net8970 routed 76 um up M5 at x 0.49 um, in the west margin) | -46.1 placed | -7,286 placed | not kept | 0 | 0 by the router | not kept | not kept | lane_routing.rst |
+| lane | 179ae00e, margins obstructed before global routing (commit 91b9849) | GDS, views and a whole sign-off run with --record: 26 checks pass, ir fails (0.306% on VSS against 0.3%, signoff/pending) | +0.50 after the tree, -0.87 routed globally, +4.6 final | 0 final | +6.04 after the tree, +3.2 FF final | 0 | 0 by the router (five iterations, 1 h 23 min on eight threads); sign-off routing, DRC and LVS pass | 56,349 after global routing (54,624 logic cells by sign-off's count) | 10,382 um2 design, 60% | lane_routing.rst |
 | top | 222674a0 | clock tree; global routing stopped with 34 to 68 gcells over | +72.4 placed, +2.2 after the tree | 0 | +10.0 | 34 to 68 gcells | not run | 43,850 after the tree | 7,581 um2 cells | top_routing.rst |
 | top | 1fc4f302 | global routing; detailed routing stopped in iteration 1; tree built again after a scan fault | +54.1 placed, +9.0 after the tree, +1.8 routed globally | 0 | +10.0 | 0 (1,722 gcells with the staging SRAMs low, reverted) | 26,497 after iteration 0 | 53,007 at global routing | 8,084 um2 cells | top_routing.rst |
 | top | 1fc4f302, rebuilt tree | detailed routing finished (30 violations, 6 h 19 min); routed setup -107.5 through the scan port buffers; then global routing again with the port buffer fix and a 25% slew margin, detailed routing under way | -28.7 routed globally, -107.5 routed; -23.7 routed globally again, one corner a session | -237.5 routed globally again | -31.5 routed (both corners in a session); -5.2 FF routed globally again | 0 | 30 | 52,033 at global routing again | | top_routing.rst |
@@ -42,6 +44,8 @@ routing. Every figure rests on typical-only SRAM views and is an estimate. Lane 
 | top | f0a3039e, small gated trees unbuffered | tree with cts_unbuffer.tcl (1,821 buffers and dummy loads removed); global routing 13 gcells over after 15 extra iterations, 7 after 25 (5 at capacity 0 beside the lower column channel), stopped in the router's second round | +0.04 after the tree | 0 | +10.00 after the tree (4,043 hold buffers) | not converged | not routed | | | top_routing.rst |
 | top | f0a3039e, M7 whole and gate nets without the tree's rule | global routing converged after 12 extra iterations (800,107 um); repairs on the global routes: 1,333 slew buffers, setup repair, hold repair stopped (RSZ-0064); 4 h 30 min in all; then routed in detail as it stood (2 h 45 min, fourteen threads), swaps, fill and GDS, and two whole sign-off runs | -336.5 after the slew repair, +0.311 after the setup repair; routed and extracted -65.2, -7.88 after the swaps | -66,723 before, 0 after; -18.7 after the swaps | -138.1 before the repair, -68.9 after (TNS -3.26 ns); -71.5 on a fresh global routing (2,266 endpoints); routed and extracted -51.8, -38.42 after the swaps | 0 | 3,137 routing violations after nine iterations | 53,660 in the placement after the hold repair (58,752 with taps, lanes and SRAMs; 12,344 hold buffers) | | top_routing.rst |
 | top | f0a3039e, the east's own clock tree | placement rebuilt by the stage runner (same SHA-256 as before); tree with the clock gates at their registers' centroid and the east built as a tree of its own (2,205 hold buffers); global routing converged after 12 extra iterations (792,607 um); repairs on the global routes without gate cloning and buffer removal (both in: signal 11), 55 minutes in all; not detail-routed | -310.8 after the slew repair, -34.8 after the setup repair (7 endpoints) | -74,288 before, -172.6 after | +6.4 at FF after the hold repair (452 endpoints before it); 178 endpoints, -42.5 ps on a fresh global routing without the stage's repairs | 0 | not routed | | | top_routing.rst |
+| top | f0a3039e on a trial lane's tree views (flow of commit 37684c3) | tree; global routing ended with congestion (GRT-0116) after the repair's incremental routing, in 59 minutes | +4.2 placed, +1.01 after the tree | 0 | +10.00 after the tree, 2,511 hold buffers | GRT-0116 | not run | 44,935 | | top_routing.rst |
+| top | b5da62b2 (top RTL of commit 37f2fde), same views | tree; not routed | +2.2 placed, -520.4 after the tree on the pm_req synchronizer (2 endpoints) | -525.3 after the tree | +10.01 after the tree, 3,478 hold buffers | not routed | not run | | | top_routing.rst |
 
 Top runs 3 to 5 read a lane LEF written from the lane's placed database and a Liberty view of the lane's
 port budgets, both in the build folder, so their slack leaves out paths inside the lanes.
