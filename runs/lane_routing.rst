@@ -485,10 +485,14 @@ rest over the margin alone. The lane was routed again from its tree (the same pl
    * - abstract
      - passes; register clock arrival 251.0 ps on average (230.7 to 280.4 ps) at SS
 
-A whole ``signoff run signoff/volute_lane.toml`` on this lane, with the bench of commit 37f2fde, passed
-26 checks, among them slack (36 of 36), electrical, clocks, routing, DRC, LVS, equivalence, the RTL
+A whole ``signoff run signoff/volute_lane.toml --record`` on this lane, with the RTL and bench of commit
+1e935f8, passed 26 checks, among them slack (36 of 36), electrical, clocks, routing, DRC, LVS, equivalence, the RTL
 comparison, gate-level simulation (24 of 24), coverage and mutants, and failed ir (0.306% drop on VSS
 against 0.3%, 2.14 mV at ``clkbuf_leaf_258_core_clk_regs``, 99.576, 127.44 um; the lane of record read
-0.233%) and record (its figures differ from the lane of record's row). The cause of the drop has not
-been looked into; signoff/pending lists it. runs/volute_lane_179ae00e_final.png is the final stage's
+0.233%), and wrote its figures to runs/signoff.csv: setup +4.61 ps at SS, hold +2.49 ps, 8,839 um2 of
+cells, 401,770 um of wire, 44.8 mW, mutants 27 of 30 and 17 of 20. The M5 straps east of x 96 um end at
+y 126.92 um, below the halo of ``u_string_odd.u_ram``, so the row whose VSS rail lies at y 127.44 um is fed
+along its rail alone east of x 98.6 um, and this placement put the leaf buffer there. Keeping cells out
+of that row, or carrying the straps up to the halo, needs a new run from placement; signoff/pending
+lists the miss. The lane has 15.30% SLVT cells. runs/volute_lane_179ae00e_final.png is the final stage's
 routing view, reduced in size.

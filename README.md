@@ -46,7 +46,8 @@ routing had put a net in the west margin. It routed with no violation in 1 h 23 
 and ended at +4.6 ps setup at SS and +3.2 ps hold at FF. Its whole `signoff run
 signoff/volute_lane.toml --record` passes 26 checks, among them slack, routing, DRC, LVS, equivalence,
 the RTL comparison, gate-level simulation, coverage and mutants, and fails ir: 0.306% drop on VSS
-against 0.3%, at a clock leaf buffer, where the lane of record read 0.233% (runs/lane_routing.rst,
+against 0.3%, at a clock leaf buffer placed in a row below an SRAM where the M5 straps end, so that
+the row is fed along its rail alone. The lane of record read 0.233% (runs/lane_routing.rst,
 signoff/pending). The lane of record before it, run 437cea2a (the lane RTL of commit 793b92d), had
 SIGNOFF PASS (runs/lane_signoff.rst).
 
@@ -79,32 +80,32 @@ Each figure comes from the run or commit named in its last column.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| fields per cycle, workload (`bench_fields_per_cycle`) | at least 3.95 | 3.9647 | bench, commit be5c48e |
-| bench runs passing | all, both levels | 12 of 12 (signoff bench 16 of 16 items) | bench, commit be5c48e |
-| nullable records, cycles | at most 1.04 x least + 40 = 2,295 | 2,284 | bench, commit be5c48e |
-| mutants caught at the top, all modules and control logic | 85% and 70% | 86.7% (26 of 30) and 90% (18 of 20) | mutants, commit 397920e |
-| mutants caught at the lane level, all modules and control logic | 85% and 70% | 90% (27 of 30) and 85% (17 of 20) | lane mutants, commit 7fe8ef9 |
-| line and branch coverage | 90% each | lane 98.63% and 98.20%, top 99.10% and 98.52% | signoff coverage, commit 793b92d |
-| lane instances | about 24,000 (ceiling 48,000, synthesis up to 72,000) | 55,037 placed in the final lane (48,060 logic cells by sign-off's count) | lane 437cea2a of record, commit cd1cff1 |
+| fields per cycle, workload (`bench_fields_per_cycle`) | at least 3.95 | 3.9659 | bench, commit 1e935f8 |
+| bench runs passing | all, both levels | 12 of 12 (signoff bench 16 of 16 items at the top, 15 of 15 at the lane level) | bench, commit 1e935f8 |
+| nullable records, cycles | at most 1.04 x least + 40 = 2,295 | 2,234 | bench, commit 1e935f8 |
+| mutants caught at the top, all modules and control logic | 85% and 70% | 86.7% (26 of 30) and 95% (19 of 20) | mutants, commit 1e935f8 |
+| mutants caught at the lane level, all modules and control logic | 85% and 70% | 90% (27 of 30) and 85% (17 of 20) | lane sign-off, commit 1e935f8 |
+| line and branch coverage | 90% each | lane 98.66% and 98.37%, top 99.10% and 98.69% | signoff coverage, commit 1e935f8 |
+| lane instances | about 24,000 (ceiling 48,000, synthesis up to 72,000) | 56,349 placed after global routing (54,624 logic cells by sign-off's count) | lane 179ae00e, commit 91b9849 |
 | top instances, own logic | about 13,000 (ceiling 26,000, synthesis up to 39,000) | 41,773 placed with 5,084 physical cells, 51,033 after the tree | top f0a3039e (flat synthesis) |
-| lane WNS at placement, SS | no worse than -55 ps | -7.6 ps | lane 437cea2a, first floorplan |
-| lane WNS and hold after the tree, SS | 0 at sign-off | +0.25 ps, hold +6.02 ps | lane 437cea2a of record, commit cd1cff1 |
-| lane WNS at global routing, SS | 0 at sign-off | +2.37 ps | lane 437cea2a of record, commit cd1cff1 |
-| lane slack at sign-off, every corner and mode | 0 | passes (36 of 36 items), +5.30 ps setup at SS, +3.82 ps hold at FF | lane 437cea2a of record, commit cd1cff1 (runs/lane_signoff.rst) |
-| top WNS at placement, SS | no worse than -55 ps | +54.1 ps | top 1fc4f302 |
+| lane WNS at placement, SS | no worse than -55 ps | -46.1 ps | lane 179ae00e |
+| lane WNS and hold after the tree, SS | 0 at sign-off | +0.50 ps, hold +6.04 ps | lane 179ae00e |
+| lane WNS at global routing, SS | 0 at sign-off | -0.87 ps on 3 endpoints after the repair | lane 179ae00e, commit 91b9849 |
+| lane slack at sign-off, every corner and mode | 0 | passes (36 of 36 items), +4.61 ps setup at SS, +2.49 ps hold | lane 179ae00e, commit 1e935f8 (runs/lane_routing.rst) |
+| top WNS at placement, SS | no worse than -55 ps | +2.2 ps with the top RTL of commit 37f2fde on a trial lane's views (+54.1 ps in run 1fc4f302, the frozen top RTL) | top b5da62b2; top 1fc4f302 |
 | top WNS and hold after the tree, SS | 0 at sign-off | +3.34 ps, hold +10.00 ps (margin) by the flow with 2,205 hold buffers, on the east's own tree (+0.04 ps with 4,043 on the tree builder's one tree) | top f0a3039e, commit 8f58d24 |
-| global routing overflow, lane | 0 | 0 | lane 437cea2a of record, commit cd1cff1 |
+| global routing overflow, lane | 0 | 0 | lane 179ae00e, commit 91b9849 |
 | global routing overflow, top | 0 | 0 after 12 extra iterations (792,607 um), on the east's own tree (7 gcells over after 25 before commit 98b612d) | top f0a3039e, commit a256782 |
 | top WNS and hold at global routing, SS and FF | 0 at sign-off | -34.8 ps setup on 7 endpoints after the repair (from -310.8 ps on 998), +6.4 ps hold at FF, 55 minutes; on the tree builder's one tree +0.311 ps setup and -68.9 ps hold (RSZ-0064) in 4 h 30 min | top f0a3039e, commit a256782 (the one tree: commit 98b612d) |
-| detailed routing violations, lane | 0 | 0 after six iterations (1 h 05 min on eight threads); sign-off routing, DRC and LVS pass | lane 437cea2a of record, commit cd1cff1 |
-| slew at every pin, lane | at most 0.32 ns | none over at SS, TT and FF (worst 0.2807 ns at SS), with the slew margin on the global routes and no repair on the routed database | lane 437cea2a of record, commit cd1cff1 |
+| detailed routing violations, lane | 0 | 0 after five iterations (1 h 23 min on eight threads); sign-off routing, DRC and LVS pass | lane 179ae00e, commit 91b9849 |
+| slew at every pin, lane | at most 0.32 ns | none over at SS, TT and FF (worst 0.2737 ns at SS) | lane 179ae00e, commit 1e935f8 |
 | detailed routing, top | finished | 3,137 violations after nine iterations (38,271 after iteration 0), 2 h 45 min on fourteen threads, on the tree builder's one tree; extracted -65.2 ps setup, -51.8 ps hold, 168 pins over the slew limit; -7.88 ps and -38.42 ps after the threshold-voltage swaps. The east's own tree is not yet routed in detail | top f0a3039e, commit 98b612d |
-| whole sign-off of the lane | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed, 7 not applicable (runs/lane_signoff.rst, runs/signoff.csv) | lane 437cea2a of record, commit cd1cff1 |
+| whole sign-off of the lane | SIGNOFF PASS | SIGNOFF OPEN, 26 checks passed, ir open (0.306% on VSS), 7 not applicable; the lane of record 437cea2a (commit cd1cff1) had SIGNOFF PASS (runs/lane_signoff.rst) | lane 179ae00e, commit 1e935f8 (runs/signoff.csv) |
 | whole sign-off of the top | SIGNOFF PASS | SIGNOFF FAIL, 23 checks pass (equivalence, RTL comparison, gate-level simulation, power, drop, parasitics, macros, port skew); setup -33.9 ps at SS, hold -38.4 ps at FF, clock-pin slew 155.5 ps at TT (78 pins), 104 slew pins, 101 LVS shorts and the routing and DRC markers of an unfinished detailed routing, no record row (signoff/pending) | top f0a3039e on the one tree, routed with 3,137 violations and swaps alone, commit a256782's final stage |
-| lane utilization and aspect | 54%, at most 1.6:1 | core fixed at 105.30 x 163.35 um (1.55:1), 59.37% by sign-off | lane 437cea2a of record, commit cd1cff1 |
+| lane utilization and aspect | 54%, at most 1.6:1 | core fixed at 105.30 x 163.35 um (1.55:1), 60% by the flow | lane 179ae00e |
 | channels between lanes | at most 12 um | 11.77 and 11.88 um (scripts/signoff/utilization.py: lane 59.1%, L 84.9%) | top 1fc4f302 |
-| SLVT share | at most 25% a level | lane 16.35%, top 11.18% (scripts/signoff/slvt_share.py) | lane 437cea2a of record (commit cd1cff1), top 1fc4f302 with the swaps alone (top-p1) |
-| static IR drop at the workload's power | 2.1% top, 0.3% lane | lane 0.183% VDD and 0.233% VSS at sign-off with the M5 straps 2.16 um apart (0.41% and 0.38% with them 5.4 um apart, runs/lane_ir.rst); top 1.96% VSS, 1.46% VDD_LANE, 1.40% VDD at sign-off | lane 437cea2a of record (commit cd1cff1); top 1fc4f302 with the swaps alone (top-p1) |
+| SLVT share | at most 25% a level | lane 15.30%, top 11.18% (scripts/signoff/slvt_share.py) | lane 179ae00e (commit 91b9849), top 1fc4f302 with the swaps alone (top-p1) |
+| static IR drop at the workload's power | 2.1% top, 0.3% lane | lane 0.188% VDD and 0.306% VSS at sign-off (over on VSS; 0.183% and 0.233% in the lane of record 437cea2a); top 1.96% VSS, 1.46% VDD_LANE, 1.40% VDD at sign-off | lane 179ae00e (commit 1e935f8); top 1fc4f302 with the swaps alone (top-p1) |
 
 Runs and their records are in runs/, with runs/README.md as the table. All timing rests on typical-only
 SRAM views and is an estimate.
