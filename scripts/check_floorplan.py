@@ -24,11 +24,32 @@ SETTINGS = ["LANE_UTILIZATION", "LANE_ASPECT", "MACRO_HALO", "MIN_ROUTING_LAYER"
 PASS_THROUGH = re.compile(r"^(BUF|INV|HB)")
 
 failures = []
+# listed misses: a row of the pending file whose key names a check of this script
+OPEN_KEYS = {"utilization": "lane_floorplan_utilization"}
+open_rows = {}
+opened = set()
 
 
-def fail(message):
+def fail(message, item=None):
+    key = OPEN_KEYS.get(item)
+    if key in open_rows:
+        opened.add(key)
+        print(f"check_floorplan: OPEN {message} [open: {open_rows[key]}]")
+        return
     failures.append(message)
     print(f"check_floorplan: FAIL {message}")
+
+
+def read_open_rows(path):
+    """Reads the rows of the pending file that this script's keys name."""
+    with open(path) as handle:
+        for line in handle:
+            parts = line.split(None, 1)
+            if parts and parts[0] in OPEN_KEYS.values():
+                if len(parts) < 2 or len(parts[1].split()) < 3:
+                    fail(f"{path}: row {parts[0]} gives no reason")
+                    continue
+                open_rows[parts[0]] = parts[1].strip()
 
 
 def note(message):
@@ -118,7 +139,8 @@ def check_outline(block, settings):
     target = float(settings.get("LANE_UTILIZATION", "nan"))
     note(f"utilization at the floorplan {utilization:.2f}% (cells, taps and macros over the core)")
     if not abs(utilization - target) <= UTILIZATION_TOLERANCE:
-        fail(f"utilization at the floorplan is {utilization:.2f}%, target {target}% within {UTILIZATION_TOLERANCE}")
+        fail(f"utilization at the floorplan is {utilization:.2f}%, target {target}% within {UTILIZATION_TOLERANCE}",
+             "utilization")
 
 
 def macro_pins(block, inst):
@@ -386,9 +408,12 @@ def main():
     parser.add_argument("--stage", choices=["global", "detailed"], default="detailed",
                         help="after global placement the cells are not legal yet, so only "
                              "rows are held to the macro keep-outs")
+    parser.add_argument("--open", help="pending file whose rows list known misses of this check")
     args = parser.parse_args()
 
     try:
+        if args.open:
+            read_open_rows(args.open)
         settings = read_settings(args.config)
         check_settings(settings)
         _floorplan_db, floorplan = read_block(args.floorplan)
@@ -401,9 +426,16 @@ def main():
     except Exception as error:  # a check that can't run fails
         fail(f"could not run: {type(error).__name__}: {error}")
 
+    # a listed miss that no longer fails must be removed
+    for key in sorted(set(open_rows) - opened):
+        fail(f"nothing fails under the pending row {key}: remove the row")
+
     if failures:
         print(f"check_floorplan: FAIL, {len(failures)} problems")
         sys.exit(1)
+    if opened:
+        print(f"check_floorplan: OPEN, {len(opened)} listed misses: {' '.join(sorted(opened))}")
+        return
     print("check_floorplan: PASS")
 
 

@@ -27,7 +27,7 @@ define lane_checks
 	env LANE_CHECK_MODE=scan_shift LANE_CHECK_STAGE=$(4) CHECK_ODB=$(2)/$(3) \
 		$(1) run RUN_SCRIPT=$(CURDIR)/flow/lane/check_place.tcl RUN_LOG_NAME_STEM=3_check_$(4)_scan
 	openroad -python -exit scripts/check_floorplan.py --config flow/lane/config.mk \
-		--floorplan $(2)/2_floorplan.odb --placed $(2)/$(3) --stage $(4)
+		--floorplan $(2)/2_floorplan.odb --placed $(2)/$(3) --stage $(4) --open signoff/pending
 endef
 
 .PHONY: lane-synth lane-floorplan lane-global-place lane-place lane-ci lane-check

@@ -73,7 +73,8 @@ end to end.
 Closed: the specification (doc/interface.rst, doc/plan.rst), the review table (doc/design_review.rst),
 the reference model and its self-test, the testbench with 12 runs, the lane flow to GDS and a whole
 sign-off run, the top flow through its clock tree with its checks, and `make signoff` with the project's
-own scripts (doc/signoff.rst). Open: the lane's static drop, the top's layout and sign-off for this
+own scripts (doc/signoff.rst). Open: the lane's starting utilization (55.32% against 54%, since the
+fill mend added cells to a core kept at its size), the lane's static drop, the top's layout and sign-off for this
 change set, and the rows of signoff/pending.
 
 Each figure comes from the run or commit named in its last column.
@@ -102,7 +103,7 @@ Each figure comes from the run or commit named in its last column.
 | detailed routing, top | finished | 3,137 violations after nine iterations (38,271 after iteration 0), 2 h 45 min on fourteen threads, on the tree builder's one tree; extracted -65.2 ps setup, -51.8 ps hold, 168 pins over the slew limit; -7.88 ps and -38.42 ps after the threshold-voltage swaps. The east's own tree is not yet routed in detail | top f0a3039e, commit 98b612d |
 | whole sign-off of the lane | SIGNOFF PASS | SIGNOFF OPEN, 26 checks passed, ir open (0.306% on VSS), 7 not applicable; the lane of record 437cea2a (commit cd1cff1) had SIGNOFF PASS (runs/lane_signoff.rst) | lane 179ae00e, commit 1e935f8 (runs/signoff.csv) |
 | whole sign-off of the top | SIGNOFF PASS | SIGNOFF FAIL, 23 checks pass (equivalence, RTL comparison, gate-level simulation, power, drop, parasitics, macros, port skew); setup -33.9 ps at SS, hold -38.4 ps at FF, clock-pin slew 155.5 ps at TT (78 pins), 104 slew pins, 101 LVS shorts and the routing and DRC markers of an unfinished detailed routing, no record row (signoff/pending) | top f0a3039e on the one tree, routed with 3,137 violations and swaps alone, commit a256782's final stage |
-| lane utilization and aspect | 54%, at most 1.6:1 | core fixed at 105.30 x 163.35 um (1.55:1), 60% by the flow | lane 179ae00e |
+| lane utilization and aspect | 54%, at most 1.6:1 | 55.32% at the floorplan (over the 1.0 point that scripts/check_floorplan.py allows, a listed miss in signoff/pending), core fixed at 105.30 x 163.35 um (1.55:1), 60% by the flow | lane 179ae00e; CI placement, commit 1e935f8 |
 | channels between lanes | at most 12 um | 11.77 and 11.88 um (scripts/signoff/utilization.py: lane 59.1%, L 84.9%) | top 1fc4f302 |
 | SLVT share | at most 25% a level | lane 15.30%, top 11.18% (scripts/signoff/slvt_share.py) | lane 179ae00e (commit 91b9849), top 1fc4f302 with the swaps alone (top-p1) |
 | static IR drop at the workload's power | 2.1% top, 0.3% lane | lane 0.188% VDD and 0.306% VSS at sign-off (over on VSS; 0.183% and 0.233% in the lane of record 437cea2a); top 1.96% VSS, 1.46% VDD_LANE, 1.40% VDD at sign-off | lane 179ae00e (commit 1e935f8); top 1fc4f302 with the swaps alone (top-p1) |
