@@ -55,8 +55,9 @@ The top is not laid out for this change set, and no top has been signed off. The
 37f2fde was placed (+2.2 ps at SS) and its tree built on a trial lane's views: setup read -520.4 ps at
 the `pm_req` synchronizer, whose port lies far from `u_power`, and hold +10.01 ps after 3,478 hold
 buffers. On that placed netlist with the final lane the four-state reset simulation passes in 3 of 3
-orders and the power-down simulation passes (473 of 473 lines). The merger of commit 1e935f8 has not
-been placed. The flow of commit 37684c3 on the frozen top RTL ended global routing with congestion
+orders and the power-down simulation passes (473 of 473 lines). The top RTL of commit 1e935f8 placed
+41,694 cells (+0.57 ps at SS), and after its tree only the same synchronizer missed setup (-317.9 ps on
+2 endpoints), with hold at +10.01 ps after 3,477 hold buffers. The flow of commit 37684c3 on the frozen top RTL ended global routing with congestion
 (`GRT-0116`), and no top of the present flow has been routed in detail (runs/top_routing.rst).
 
 The last tops taken through the layout carry the frozen top RTL. Run 1fc4f302 was routed in detail to
@@ -88,12 +89,12 @@ Each figure comes from the run or commit named in its last column.
 | mutants caught at the lane level, all modules and control logic | 85% and 70% | 90% (27 of 30) and 85% (17 of 20) | lane sign-off, commit 1e935f8 |
 | line and branch coverage | 90% each | lane 98.66% and 98.37%, top 99.10% and 98.69% | signoff coverage, commit 1e935f8 |
 | lane instances | about 24,000 (ceiling 48,000, synthesis up to 72,000) | 56,349 placed after global routing (54,624 logic cells by sign-off's count) | lane 179ae00e, commit 91b9849 |
-| top instances, own logic | about 13,000 (ceiling 26,000, synthesis up to 39,000) | 41,773 placed with 5,084 physical cells, 51,033 after the tree | top f0a3039e (flat synthesis) |
+| top instances, own logic | about 13,000 (ceiling 26,000, synthesis up to 39,000) | 41,694 placed with the top RTL of commit 1e935f8 (41,773 with 5,084 physical cells in run f0a3039e, the frozen top RTL) | top 43a5415e; f0a3039e (flat synthesis) |
 | lane WNS at placement, SS | no worse than -55 ps | -46.1 ps | lane 179ae00e |
 | lane WNS and hold after the tree, SS | 0 at sign-off | +0.50 ps, hold +6.04 ps | lane 179ae00e |
 | lane WNS at global routing, SS | 0 at sign-off | -0.87 ps on 3 endpoints after the repair | lane 179ae00e, commit 91b9849 |
 | lane slack at sign-off, every corner and mode | 0 | passes (36 of 36 items), +4.61 ps setup at SS, +2.49 ps hold | lane 179ae00e, commit 1e935f8 (runs/lane_routing.rst) |
-| top WNS at placement, SS | no worse than -55 ps | +2.2 ps with the top RTL of commit 37f2fde on a trial lane's views (+54.1 ps in run 1fc4f302, the frozen top RTL) | top b5da62b2; top 1fc4f302 |
+| top WNS at placement, SS | no worse than -55 ps | +0.57 ps with the top RTL of commit 1e935f8 on a trial lane's views (+2.2 ps at commit 37f2fde, +54.1 ps in run 1fc4f302 on the frozen top RTL) | top 43a5415e; b5da62b2; 1fc4f302 |
 | top WNS and hold after the tree, SS | 0 at sign-off | +3.34 ps, hold +10.00 ps (margin) by the flow with 2,205 hold buffers, on the east's own tree (+0.04 ps with 4,043 on the tree builder's one tree) | top f0a3039e, commit 8f58d24 |
 | global routing overflow, lane | 0 | 0 | lane 179ae00e, commit 91b9849 |
 | global routing overflow, top | 0 | 0 after 12 extra iterations (792,607 um), on the east's own tree (7 gcells over after 25 before commit 98b612d) | top f0a3039e, commit a256782 |
@@ -137,7 +138,7 @@ Python 3.11. Nothing else is installed.
 The test command is `make ci` (scripts/ci.sh): the model's self-test, the check that tests/cases equal their
 generator's output, `signoff run --only lock,design,bench,coverage` at both levels, signoff's mutants on the top
 (beside the lane flow), the lane flow through global placement with its checks, and `signoff run --early` on
-each level. It took 23.5 minutes on a clean clone at commit d25468a.
+each level. It took 14.9 minutes on a clean clone at commit 1413c46.
 
 | command | what it does |
 |---|---|
