@@ -75,7 +75,9 @@ set_output_delay {*}$apb_outside -min 0 $apb_outputs
 # pm_req and pm_pgood change at any time and enter two-flop synchronizers, and the power
 # manager samples pm_ack on its own clock. Each path keeps the functional bound of one core
 # period, and hold has no meaning on it.
-set_input_delay {*}$core_outside 0 [get_ports {pm_req pm_pgood}]
+# Launch them at the clock's edge, with no reference pin, since the path's bound leaves clock
+# latency out and a register's arrival would eat into it.
+set_input_delay -clock core_clk 0 [get_ports {pm_req pm_pgood}]
 set_output_delay {*}$core_outside 0 [get_ports pm_ack]
 set_max_delay 1111 -ignore_clock_latency -from [get_ports {pm_req pm_pgood}]
 set_false_path -hold -from [get_ports {pm_req pm_pgood}]
