@@ -53,11 +53,15 @@ SIGNOFF PASS (runs/lane_signoff.rst).
 
 The top is not laid out for this change set, and no top has been signed off. The top RTL of commit
 37f2fde was placed (+2.2 ps at SS) and its tree built on a trial lane's views: setup read -520.4 ps at
-the `pm_req` synchronizer, whose port lies far from `u_power`, and hold +10.01 ps after 3,478 hold
+the `pm_req` and `pm_pgood` synchronizers, whose ports lie far from `u_power`, and hold +10.01 ps after 3,478 hold
 buffers. On that placed netlist with the final lane the four-state reset simulation passes in 3 of 3
 orders and the power-down simulation passes (473 of 473 lines). The top RTL of commit 1e935f8 placed
-41,694 cells (+0.57 ps at SS), and after its tree only the same synchronizer missed setup (-317.9 ps on
-2 endpoints), with hold at +10.01 ps after 3,477 hold buffers. The flow of commit 37684c3 on the frozen top RTL ended global routing with congestion
+41,694 cells (+0.57 ps at SS), and after its tree only the same synchronizers missed setup (-317.9 ps on
+2 endpoints), with hold at +10.01 ps after 3,477 hold buffers. The synchronizers' input delay counted a
+register's clock arrival into a bound that leaves clock latency out, and commit a64e23f launches
+`pm_req` and `pm_pgood` at the clock's edge. Read again with it after the hold buffers, the tree
+database meets on the synchronizers and misses by 59.1 ps at clock gate enables fed from `wr_ready` and
+the stream's inputs (runs/top_routing.rst). The flow of commit 37684c3 on the frozen top RTL ended global routing with congestion
 (`GRT-0116`), and no top of the present flow has been routed in detail (runs/top_routing.rst).
 
 The last tops taken through the layout carry the frozen top RTL. Run 1fc4f302 was routed in detail to
