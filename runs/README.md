@@ -45,8 +45,8 @@ routing. Every figure rests on typical-only SRAM views and is an estimate. Lane 
 | top | f0a3039e, M7 whole and gate nets without the tree's rule | global routing converged after 12 extra iterations (800,107 um); repairs on the global routes: 1,333 slew buffers, setup repair, hold repair stopped (RSZ-0064); 4 h 30 min in all; then routed in detail as it stood (2 h 45 min, fourteen threads), swaps, fill and GDS, and two whole sign-off runs | -336.5 after the slew repair, +0.311 after the setup repair; routed and extracted -65.2, -7.88 after the swaps | -66,723 before, 0 after; -18.7 after the swaps | -138.1 before the repair, -68.9 after (TNS -3.26 ns); -71.5 on a fresh global routing (2,266 endpoints); routed and extracted -51.8, -38.42 after the swaps | 0 | 3,137 routing violations after nine iterations | 53,660 in the placement after the hold repair (58,752 with taps, lanes and SRAMs; 12,344 hold buffers) | | top_routing.rst |
 | top | f0a3039e, the east's own clock tree | placement rebuilt by the stage runner (same SHA-256 as before); tree with the clock gates at their registers' centroid and the east built as a tree of its own (2,205 hold buffers); global routing converged after 12 extra iterations (792,607 um); repairs on the global routes without gate cloning and buffer removal (both in: signal 11), 55 minutes in all; not detail-routed | -310.8 after the slew repair, -34.8 after the setup repair (7 endpoints) | -74,288 before, -172.6 after | +6.4 at FF after the hold repair (452 endpoints before it); 178 endpoints, -42.5 ps on a fresh global routing without the stage's repairs | 0 | not routed | | | top_routing.rst |
 | top | f0a3039e on a trial lane's tree views (flow of commit 37684c3) | tree; global routing ended with congestion (GRT-0116) after the repair's incremental routing, in 59 minutes | +4.2 placed, +1.01 after the tree | 0 | +10.00 after the tree, 2,511 hold buffers | GRT-0116 | not run | 44,935 | | top_routing.rst |
-| top | b5da62b2 (top RTL of commit 37f2fde), same views | tree; not routed | +2.2 placed, -520.4 after the tree on the pm_req synchronizer (2 endpoints) | -525.3 after the tree | +10.01 after the tree, 3,478 hold buffers | not routed | not run | | | top_routing.rst |
-| top | 43a5415e (top RTL of commit 1e935f8), same views | tree; not routed | +0.57 placed, -317.9 after the tree on the pm_req synchronizer (2 endpoints) | -609.3 after the tree | +10.01 after the tree, 3,477 hold buffers | not routed | not run | 41,694 placed | | top_routing.rst |
+| top | b5da62b2 (top RTL of commit 37f2fde), same views | tree; not routed | +2.2 placed, -520.4 after the tree on the pm_req and pm_pgood synchronizers (2 endpoints; input delay changed in commit a64e23f) | -525.3 after the tree | +10.01 after the tree, 3,478 hold buffers | not routed | not run | | | top_routing.rst |
+| top | 43a5415e (top RTL of commit 1e935f8), same views | tree; not routed | +0.57 placed, -317.9 after the tree on the pm_req and pm_pgood synchronizers (2 endpoints; input delay changed in commit a64e23f) | -609.3 after the tree | +10.01 after the tree, 3,477 hold buffers | not routed | not run | 41,694 placed | | top_routing.rst |
 
 Top runs 3 to 5 read a lane LEF written from the lane's placed database and a Liberty view of the lane's
 port budgets, both in the build folder, so their slack leaves out paths inside the lanes.
