@@ -496,3 +496,11 @@ along its rail alone east of x 98.6 um, and this placement put the leaf buffer t
 of that row, or carrying the straps up to the halo, needs a new run from placement; signoff/pending
 lists the miss. The lane has 15.30% SLVT cells. runs/volute_lane_179ae00e_final.png is the final stage's
 routing view, reduced in size.
+
+The placement and tree stages of this run ended before commit 91b9849, on the flow of commit 9d157ee.
+Files that those stages do not read but that count for the lane's first stage in ``flow/stages.toml``
+have changed since (``flow/lane/lane.mk``'s checks, ``flow/common/access_retry.tcl`` and
+``eco_repair.tcl``), so the stage runner lists ``lane-place`` as to run, and ``make signoff`` builds
+the lane again from placement. The runner checks that an earlier stage's outputs are the ones that its
+stamp records, not that its key is current, so the routing stages here ran while ``lane-place`` was so
+listed.
