@@ -113,3 +113,6 @@ foreach lane {0 1 2 3} {
     }
     puts "clamps: $moved gates moved under the pins of u_lane$lane at y [expr {$y / double($dbu)}]"
 }
+
+# The power handshake's registers go to their ports (sync_place.tcl).
+source $::env(VOLUTE_ROOT)/flow/top/sync_place.tcl

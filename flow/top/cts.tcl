@@ -335,6 +335,11 @@ top_balance_port_registers core_clk $clock_buffer
 detailed_placement
 top_repair_clock_slew $clock_buffer "port leaves balanced"
 
+# Clock the clamp enable register earlier (cts_clamp.tcl).
+source $::env(VOLUTE_ROOT)/flow/top/cts_clamp.tcl
+top_advance_clamp_clock $clock_buffer
+detailed_placement
+
 # Chain the scan flops again in the order of their leaves.
 estimate_parasitics -placement
 source $::env(VOLUTE_ROOT)/flow/top/scan_order.tcl

@@ -23,10 +23,11 @@ set_global_routing_layer_adjustment M7 [expr {[info exists ::env(TOP_GRT_M7_ADJU
 
 # A clock gate's own net routes without the tree's non-default rule (double spacing) when it
 # drives at most TOP_NDR_LOADS loads. After cts_unbuffer.tcl each small gate copy drives its
-# registers itself, and its net kept the rule of a tree's root; 0 keeps every rule.
+# registers itself, and its net kept the rule of a tree's root; 0 keeps the rule on every gate's own net.
 set ndr_loads [expr {[info exists ::env(TOP_NDR_LOADS)] ? $::env(TOP_NDR_LOADS) : 8}]
 set ndr_kept 0
 set ndr_cleared 0
+set ndr_gated_tree 0
 foreach net [[ord::get_db_block] getNets] {
     if {[$net getNonDefaultRule] eq "NULL"} {
         continue
@@ -40,11 +41,25 @@ foreach net [[ord::get_db_block] getNets] {
     if {$gated && [llength [$net getITerms]] - 1 <= $ndr_loads} {
         $net setNonDefaultRule NULL
         incr ndr_cleared
+        continue
+    }
+    # The nets of a tree that a clock gate drives through buffers lose the rule too: on a
+    # trial top of commit baa3d21 the repair's incremental global routing stopped with
+    # GRT-0183 (heap underflow in 3D maze routing) on clknet_0_u_merge.g_lane[0].g_beat[5].beat_clk,
+    # the root net of a beat register's gated tree, after it had dropped the rule on two such
+    # nets for congestion (GRT-0273).
+    set driver [$net getFirstOutput]
+    while {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+    }
+    if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        $net setNonDefaultRule NULL
+        incr ndr_gated_tree
     } else {
         incr ndr_kept
     }
 }
-puts "route: non-default rule taken off $ndr_cleared clock gates' nets of at most $ndr_loads loads, kept on $ndr_kept nets"
+puts "route: non-default rule taken off $ndr_cleared clock gates' nets of at most $ndr_loads loads and $ndr_gated_tree nets of gated trees, kept on $ndr_kept nets"
 
 # Repair slew to 75% of the limit on the global routes. On run 1fc4f302 the repair after
 # global routing met the limit on the global routes' estimate, yet 496 pins were over it on
