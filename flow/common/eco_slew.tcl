@@ -332,7 +332,10 @@ foreach name [concat $touched $drc_nets] {
 }
 global_route -end_incremental
 set slew_report $::env(REPORTS_DIR)/5_route_slew_drc.rpt
-detailed_route -output_drc $slew_report -droute_end_iter $iterations -verbose 1
+# On the lane of commit c6a5957 the router stopped here with DRT-1231 on a scan enable pin that
+# the step had not touched (access_retry.tcl).
+source [file join [file dirname [info script]] access_retry.tcl]
+route_with_access_retry $block eco_slew -output_drc $slew_report -droute_end_iter $iterations -verbose 1
 if {![design_is_routed]} {
     utl::error FLW 975 "eco_slew: the design has unrouted nets"
 }
