@@ -114,5 +114,5 @@ foreach lane {0 1 2 3} {
     puts "clamps: $moved gates moved under the pins of u_lane$lane at y [expr {$y / double($dbu)}]"
 }
 
-# The power handshake's registers go to their ports (sync_place.tcl).
-source $::env(VOLUTE_ROOT)/flow/top/sync_place.tcl
+# The power handshake ports lose placement's buffers (pm_unbuffer.tcl).
+source $::env(VOLUTE_ROOT)/flow/top/pm_unbuffer.tcl
