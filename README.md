@@ -10,9 +10,9 @@ The host sets the block up over APB. The design has 24 SRAM macros (ASAP7 FakeRA
 
 ## Status
 
-The design is not signed off. The lane is laid out for the present RTL and passes every check of its
-`signoff run` but the static drop; the top is not laid out for the present RTL. The figures below come
-from commit 1e935f8 unless their row names another run.
+The design is not signed off. The lane is laid out for the present RTL and its whole `signoff run` gives
+SIGNOFF PASS; the top is not laid out for the present RTL. The figures below come from commit
+1e935f8 (RTL and bench) and, for the lane's layout, commit c6a5957, unless their row names another run.
 
 RTL freeze was declared at commit bda0064. Two sets of RTL changes followed, each for a fault that a
 testbench run found and each with that run: commit 793b92d (the lane ends a packet that is shorter than
@@ -40,29 +40,36 @@ and the mutants pass at the top (doc/verification.rst). Known weaknesses of the 
 among them the thin margins of `string_rate` (1 and 2 cycles at 255 bytes) and the dependence of
 `status_counts` on how much the top buffers.
 
-The lane, run 179ae00e (the lane RTL of commit 9a8c3c4), was built from its tree again with the margins
-that its LEF leaves to the top obstructed before global routing (commit 91b9849), after the first
-routing had put a net in the west margin. It routed with no violation in 1 h 23 min on eight threads
-and ended at +4.6 ps setup at SS and +3.2 ps hold at FF. Its whole `signoff run
-signoff/volute_lane.toml --record` passes 26 checks, among them slack, routing, DRC, LVS, equivalence,
-the RTL comparison, gate-level simulation, coverage and mutants, and fails ir: 0.306% drop on VSS
-against 0.3%, at a clock leaf buffer placed in a row below an SRAM where the M5 straps end, so that
-the row is fed along its rail alone. The lane of record read 0.233% (runs/lane_routing.rst,
-signoff/pending). The lane of record before it, run 437cea2a (the lane RTL of commit 793b92d), had
-SIGNOFF PASS (runs/lane_signoff.rst).
+The lane, run 179ae00e (the lane RTL of commit 9a8c3c4), was built again from synthesis by the stage
+runner with the part of each row under a macro's halo blocked (commit c6a5957): the core's M5 straps stop
+at the halo's lower edge, so the rail there reached no strap across the halo's width, and the run before
+had put a clock leaf buffer on it (0.306% static drop on VSS against 0.3%). It routed with no violation in
+1 h 29 min on eight threads and ended at +8.4 ps setup at SS and +3.0 ps hold at FF (runs/lane_routing.rst). Its slew repair on the
+routed database ran with `ECO_SLEW_TARGET=300` on the command line, after the router of the repair at the
+stage's own target of 288 ps had stopped three times on scan enable pins without an access point (one net
+at 288.22 ps, under the 320 ps limit, needed it). Its whole `signoff run signoff/volute_lane.toml --record` gives SIGNOFF PASS (27 checks pass, 7 not applicable): static drop 0.189% on VDD and 0.227% on VSS against 0.3%, setup +8.415 ps at SS, hold +3.026 ps, worst slew 0.2882 ns against 0.32 ns. The lane of record before these two runs,
+run 437cea2a (the lane RTL of commit 793b92d), had SIGNOFF PASS (runs/lane_signoff.rst).
 
-The top is not laid out for this change set, and no top has been signed off. The top RTL of commit
-37f2fde was placed (+2.2 ps at SS) and its tree built on a trial lane's views: setup read -520.4 ps at
-the `pm_req` and `pm_pgood` synchronizers, whose ports lie far from `u_power`, and hold +10.01 ps after 3,478 hold
-buffers. On that placed netlist with the final lane the four-state reset simulation passes in 3 of 3
-orders and the power-down simulation passes (473 of 473 lines). The top RTL of commit 1e935f8 placed
-41,694 cells (+0.57 ps at SS), and after its tree only the same synchronizers missed setup (-317.9 ps on
-2 endpoints), with hold at +10.01 ps after 3,477 hold buffers. The synchronizers' input delay counted a
-register's clock arrival into a bound that leaves clock latency out, and commit a64e23f launches
-`pm_req` and `pm_pgood` at the clock's edge. Read again with it after the hold buffers, the tree
-database meets on the synchronizers and misses by 59.1 ps at clock gate enables fed from `wr_ready` and
-the stream's inputs (runs/top_routing.rst). The flow of commit 37684c3 on the frozen top RTL ended global routing with congestion
-(`GRT-0116`), and no top of the present flow has been routed in detail (runs/top_routing.rst).
+The top is not laid out for this change set, and no top has been signed off. Trial tops of the top RTL of
+commit 1e935f8 (run 43a5415e), placed on the final views of the lane run before this one (runs/top_routing.rst):
+
+- On the flow of commit baa3d21 the tree missed setup by 56.2 ps after its repair, at the clock gates of
+  `u_ingest`'s port queue fed from `u_power.clamp_open` through lane 0's clamp, and by 32.1 ps at the
+  `pm_req` synchronizer, whose port net ran 500 um to a buffer that placement had put in the band. Global
+  routing then converged in its last extra iteration, and the repair after it stopped with `GRT-0183` on a
+  gated tree's root net.
+- The flow now takes placement's buffers off the `pm_req`, `pm_pgood` and `pm_ack` nets before the
+  repair (`flow/top/pm_unbuffer.tcl`), clocks `u_power.clamp_open` from a buffer of its own about 150 ps up
+  its tree (`flow/top/cts_clamp.tcl`), and routes the nets of gated trees without the non-default rule.
+  From the same global placement the tree then met setup (+1.72 ps) and hold (+10.00 ps) after its repair,
+  and global routing converged after 15 extra iterations with no overflow (872,192 um); the repair after global routing was still running when these figures were written, so that stage has no timing figure
+- Moving the handshake registers to their north ports as well drew the ungated registers' tree to them,
+  and hold missed by 88.1 ps after the repair; that move was dropped.
+
+Earlier, the top RTL of commit 37f2fde placed at +2.2 ps and, with the final lane, passed the four-state
+reset simulation in 3 of 3 orders and the power-down simulation (473 of 473 lines) on its placed netlist.
+No top of the present flow has been routed in detail, and the top's stages have not run on the views of
+the lane above.
 
 The last tops taken through the layout carry the frozen top RTL. Run 1fc4f302 was routed in detail to
 23 violations and had the top's first whole `signoff run` (SIGNOFF FAIL, 20 checks passing), and run
@@ -76,11 +83,11 @@ signoff/pending lists what stays open at the top.
 end to end.
 
 Closed: the specification (doc/interface.rst, doc/plan.rst), the review table (doc/design_review.rst),
-the reference model and its self-test, the testbench with 12 runs, the lane flow to GDS and a whole
+the reference model and its self-test, the testbench with 12 runs, the lane flow to GDS and its whole
 sign-off run, the top flow through its clock tree with its checks, and `make signoff` with the project's
-own scripts (doc/signoff.rst). Open: the lane's starting utilization (55.32% against 54%, since the
-fill mend added cells to a core kept at its size), the lane's static drop, the top's layout and sign-off for this
-change set, and the rows of signoff/pending.
+own scripts (doc/signoff.rst). Open: the lane's starting utilization (55.32% against 54%, since the fill
+mend added cells to a core kept at its size), the top's layout and sign-off for this change set, and the
+rows of signoff/pending.
 
 Each figure comes from the run or commit named in its last column.
 
@@ -92,26 +99,26 @@ Each figure comes from the run or commit named in its last column.
 | mutants caught at the top, all modules and control logic | 85% and 70% | 86.7% (26 of 30) and 95% (19 of 20) | mutants, commit 1e935f8 |
 | mutants caught at the lane level, all modules and control logic | 85% and 70% | 90% (27 of 30) and 85% (17 of 20) | lane sign-off, commit 1e935f8 |
 | line and branch coverage | 90% each | lane 98.66% and 98.37%, top 99.10% and 98.69% | signoff coverage, commit 1e935f8 |
-| lane instances | about 24,000 (ceiling 48,000, synthesis up to 72,000) | 56,349 placed after global routing (54,624 logic cells by sign-off's count) | lane 179ae00e, commit 91b9849 |
+| lane instances | about 24,000 (ceiling 48,000, synthesis up to 72,000) | 54,624 logic cells by sign-off's count | lane 179ae00e, commit c6a5957 |
 | top instances, own logic | about 13,000 (ceiling 26,000, synthesis up to 39,000) | 41,694 placed with the top RTL of commit 1e935f8 (41,773 with 5,084 physical cells in run f0a3039e, the frozen top RTL) | top 43a5415e; f0a3039e (flat synthesis) |
-| lane WNS at placement, SS | no worse than -55 ps | -46.1 ps | lane 179ae00e |
-| lane WNS and hold after the tree, SS | 0 at sign-off | +0.50 ps, hold +6.04 ps | lane 179ae00e |
-| lane WNS at global routing, SS | 0 at sign-off | -0.87 ps on 3 endpoints after the repair | lane 179ae00e, commit 91b9849 |
-| lane slack at sign-off, every corner and mode | 0 | passes (36 of 36 items), +4.61 ps setup at SS, +2.49 ps hold | lane 179ae00e, commit 1e935f8 (runs/lane_routing.rst) |
+| lane WNS at placement, SS | no worse than -55 ps | -41.67 ps | lane 179ae00e, commit c6a5957 |
+| lane WNS and hold after the tree, SS | 0 at sign-off | +0.37 ps, hold +6.00 ps | lane 179ae00e, commit c6a5957 |
+| lane WNS at global routing, SS | 0 at sign-off | +1.07 ps after the repair | lane 179ae00e, commit c6a5957 |
+| lane slack at sign-off, every corner and mode | 0 | passes (36 of 36 items), +8.415 ps setup at SS, +3.026 ps hold | lane 179ae00e, commit c6a5957 (runs/lane_routing.rst) |
 | top WNS at placement, SS | no worse than -55 ps | +0.57 ps with the top RTL of commit 1e935f8 on a trial lane's views (+2.2 ps at commit 37f2fde, +54.1 ps in run 1fc4f302 on the frozen top RTL) | top 43a5415e; b5da62b2; 1fc4f302 |
 | top WNS and hold after the tree, SS | 0 at sign-off | +3.34 ps, hold +10.00 ps (margin) by the flow with 2,205 hold buffers, on the east's own tree (+0.04 ps with 4,043 on the tree builder's one tree) | top f0a3039e, commit 8f58d24 |
-| global routing overflow, lane | 0 | 0 | lane 179ae00e, commit 91b9849 |
+| global routing overflow, lane | 0 | 0 (518,145 um) | lane 179ae00e, commit c6a5957 |
 | global routing overflow, top | 0 | 0 after 12 extra iterations (792,607 um), on the east's own tree (7 gcells over after 25 before commit 98b612d) | top f0a3039e, commit a256782 |
 | top WNS and hold at global routing, SS and FF | 0 at sign-off | -34.8 ps setup on 7 endpoints after the repair (from -310.8 ps on 998), +6.4 ps hold at FF, 55 minutes; on the tree builder's one tree +0.311 ps setup and -68.9 ps hold (RSZ-0064) in 4 h 30 min | top f0a3039e, commit a256782 (the one tree: commit 98b612d) |
-| detailed routing violations, lane | 0 | 0 after five iterations (1 h 23 min on eight threads); sign-off routing, DRC and LVS pass | lane 179ae00e, commit 91b9849 |
-| slew at every pin, lane | at most 0.32 ns | none over at SS, TT and FF (worst 0.2737 ns at SS) | lane 179ae00e, commit 1e935f8 |
+| detailed routing violations, lane | 0 | 0 after five iterations (1 h 29 min on eight threads); sign-off routing, DRC and LVS pass | lane 179ae00e, commit c6a5957 |
+| slew at every pin, lane | at most 0.32 ns | none over at SS, TT and FF (worst 0.2882 ns at SS) | lane 179ae00e, commit c6a5957 |
 | detailed routing, top | finished | 3,137 violations after nine iterations (38,271 after iteration 0), 2 h 45 min on fourteen threads, on the tree builder's one tree; extracted -65.2 ps setup, -51.8 ps hold, 168 pins over the slew limit; -7.88 ps and -38.42 ps after the threshold-voltage swaps. The east's own tree is not yet routed in detail | top f0a3039e, commit 98b612d |
-| whole sign-off of the lane | SIGNOFF PASS | SIGNOFF OPEN, 26 checks passed, ir open (0.306% on VSS), 7 not applicable; the lane of record 437cea2a (commit cd1cff1) had SIGNOFF PASS (runs/lane_signoff.rst) | lane 179ae00e, commit 1e935f8 (runs/signoff.csv) |
+| whole sign-off of the lane | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed, 7 not applicable; the run before, with the rows under the halos open, read 0.306% drop on VSS | lane 179ae00e, commit c6a5957 (runs/signoff.csv) |
 | whole sign-off of the top | SIGNOFF PASS | SIGNOFF FAIL, 23 checks pass (equivalence, RTL comparison, gate-level simulation, power, drop, parasitics, macros, port skew); setup -33.9 ps at SS, hold -38.4 ps at FF, clock-pin slew 155.5 ps at TT (78 pins), 104 slew pins, 101 LVS shorts and the routing and DRC markers of an unfinished detailed routing, no record row (signoff/pending) | top f0a3039e on the one tree, routed with 3,137 violations and swaps alone, commit a256782's final stage |
 | lane utilization and aspect | 54%, at most 1.6:1 | 55.32% at the floorplan (over the 1.0 point that scripts/check_floorplan.py allows, a listed miss in signoff/pending), core fixed at 105.30 x 163.35 um (1.55:1), 60% by the flow | lane 179ae00e; CI placement, commit 1e935f8 |
 | channels between lanes | at most 12 um | 11.77 and 11.88 um (scripts/signoff/utilization.py: lane 59.1%, L 84.9%) | top 1fc4f302 |
 | SLVT share | at most 25% a level | lane 15.30%, top 11.18% (scripts/signoff/slvt_share.py) | lane 179ae00e (commit 91b9849), top 1fc4f302 with the swaps alone (top-p1) |
-| static IR drop at the workload's power | 2.1% top, 0.3% lane | lane 0.188% VDD and 0.306% VSS at sign-off (over on VSS; 0.183% and 0.233% in the lane of record 437cea2a); top 1.96% VSS, 1.46% VDD_LANE, 1.40% VDD at sign-off | lane 179ae00e (commit 1e935f8); top 1fc4f302 with the swaps alone (top-p1) |
+| static IR drop at the workload's power | 2.1% top, 0.3% lane | lane 0.189% VDD and 0.227% VSS at sign-off; top 1.96% VSS, 1.46% VDD_LANE, 1.40% VDD at sign-off | lane 179ae00e (commit c6a5957); top 1fc4f302 with the swaps alone (top-p1) |
 
 Runs and their records are in runs/, with runs/README.md as the table. All timing rests on typical-only
 SRAM views and is an estimate.
