@@ -559,6 +559,10 @@ A lane retires one field a cycle when its FIFO holds the bytes. The costs are th
    * - end of a record, start of a block, end of a block
      - 0
 
+A lane sends one beat a cycle on `out_*`, and string data fills one in each of its chunk cycles. A block's
+other lines and its status beat share those beats with string data, so a block of strings can take up to one
+cycle more than the table for each of those beats.
+
 An ARRAY item that reads no bytes (a null item, or a record without fields) still costs its cycles, so
 a block count of *n* such items holds its lane for at least *n* cycles, and no error ends it. The lane runs
 at most 2^32-1 items for one block count, so a count above 2^32-1 whose items read no bytes has no defined

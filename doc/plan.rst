@@ -178,7 +178,9 @@ block ends.
 
 The drain reads a line one 16-byte row a cycle, from the cycle after a string line is handed over, or after a
 fixed-width line's last value is written. An append may go into a line that is still draining once the drain
-has read the rows it writes in an earlier cycle, so a slot fills and drains its two lines at 16 bytes a cycle.
+has read the rows it writes in an earlier cycle, so a slot fills and drains its two lines at 16 bytes a cycle
+while the lane sends no other line. Each beat that the drain sends from another slot, or as the status beat,
+can hold the fill one cycle.
 A line's last row is written only when the whole line has left, and a bitmap line whose last byte is partly
 filled is not entered until it has left.
 
@@ -316,7 +318,8 @@ Strings
 ~~~~~~~
 
 A string of *L* bytes takes 1 + ceil(*L*/16) cycles at every alignment in the input and in its slot: one cycle
-for the length varint and one for each 16-byte chunk.
+for the length varint and one for each 16-byte chunk. Each beat of the block's other lines and of its status
+beat can add one cycle to a block of strings, as the *Volute-RTX interface* (section Lane rates) states.
 
 .. list-table::
    :header-rows: 1
