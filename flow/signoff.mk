@@ -28,7 +28,12 @@ SIGNOFF_BUILD = lane-place lane-cts lane-grt lane-droute lane-eco lane-eco-slew 
 	top-eco-timing top-fill top-final
 LANE_WORK ?= $(CURDIR)/build/lane
 TOP_WORK ?= $(CURDIR)/build/top
-STAGE = python3 flow/common/stage.py --lane $(LANE_WORK) --top $(TOP_WORK) --overrides "$(MAKEOVERRIDES)"
+# Make variables that one stage of the chain gets on its command line, and that count in its
+# key as if given there. The lane's slew repair aims at 300 ps, not eco_slew.tcl's 288 ps:
+# at 288 ps its detailed routing left a scan enable pin without an access point (DRT-1231)
+# three times on lane run 179ae00e, and the retry did not converge within an hour; at 300 ps
+# the run ended with its worst slew at 288.2 ps against the 320 ps limit.
+STAGE_VARS_lane-eco-slew = ECO_SLEW_TARGET=300
 SIGNOFF_RUNS = signoff-lane signoff-rtx
 SIGNOFF_CHECKS = check-flat-timing check-slvt-lane check-slvt-top check-utilization check-clock-skew \
 	check-clock-slew signoff-scan signoff-xreset signoff-powerdown
@@ -60,7 +65,10 @@ signoff:
 			*) stage=0;; \
 		esac; \
 		if [ $$stage = 1 ]; then \
-			$(STAGE) run $$part -- $(MAKE) --no-print-directory -f $(SIGNOFF_MAKEFILE) $$part > $$log 2>&1; \
+			vars=$$($(MAKE) --no-print-directory -s -f $(SIGNOFF_MAKEFILE) stage-vars-$$part); \
+			python3 flow/common/stage.py --lane $(LANE_WORK) --top $(TOP_WORK) \
+				--overrides "$(MAKEOVERRIDES) $$vars" run $$part -- \
+				$(MAKE) --no-print-directory -f $(SIGNOFF_MAKEFILE) $$part $$vars > $$log 2>&1; \
 		else \
 			$(MAKE) --no-print-directory -f $(SIGNOFF_MAKEFILE) $$part > $$log 2>&1; \
 		fi; \
@@ -74,9 +82,17 @@ signoff:
 	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
 	echo "signoff: PASS, every part"
 
-# which flow stages of the chain are up to date
+# a stage's own variables (STAGE_VARS_<stage>), printed for the loop above
+stage-vars-%:
+	@echo '$(STAGE_VARS_$*)'
+
+# which flow stages of the chain are up to date, each with its own variables
 signoff-stages:
-	$(STAGE) status
+	@for part in $(SIGNOFF_BUILD); do \
+		vars=$$($(MAKE) --no-print-directory -s -f $(SIGNOFF_MAKEFILE) stage-vars-$$part); \
+		python3 flow/common/stage.py --lane $(LANE_WORK) --top $(TOP_WORK) \
+			--overrides "$(MAKEOVERRIDES) $$vars" status | grep -E "^$$part "; \
+	done
 
 # signoff on each level, the lane first, since the top's levels check reads its run
 signoff-lane:

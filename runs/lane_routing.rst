@@ -555,6 +555,7 @@ setup +8.415 ps at SS, hold +3.026 ps, 8,838.5 um2 of cells, 402,700 um of wire,
 cells by sign-off's count. runs/volute_lane_179ae00e_final.png is now this run's final routing view,
 reduced in size.
 
-The lane's stages of this run were stamped by the stage runner, so ``make signoff`` takes them as
-current, except the slew repair, whose stamp records ``ECO_SLEW_TARGET=300``: without it on the command
-line, ``make signoff`` runs that stage again at 288 ps, and the stages after it.
+The lane's stages of this run were stamped by the stage runner. The slew repair's stamp records
+``ECO_SLEW_TARGET=300``, which ``make signoff`` gives that stage alone (``STAGE_VARS_lane-eco-slew`` in
+flow/signoff.mk, commit after 45c98a9), so ``make signoff-stages`` lists every lane stage of this run as up
+to date.

@@ -45,8 +45,8 @@ runner with the part of each row under a macro's halo blocked (commit c6a5957): 
 at the halo's lower edge, so the rail there reached no strap across the halo's width, and the run before
 had put a clock leaf buffer on it (0.306% static drop on VSS against 0.3%). It routed with no violation in
 1 h 29 min on eight threads and ended at +8.4 ps setup at SS and +3.0 ps hold at FF (runs/lane_routing.rst). Its slew repair on the
-routed database ran with `ECO_SLEW_TARGET=300` on the command line, after the router of the repair at the
-stage's own target of 288 ps had stopped three times on scan enable pins without an access point (one net
+routed database aims at 300 ps, which `make signoff` gives that stage (`STAGE_VARS_lane-eco-slew` in
+flow/signoff.mk), since the router of the repair at the script's own target of 288 ps had stopped three times on scan enable pins without an access point (one net
 at 288.22 ps, under the 320 ps limit, needed it). Its whole `signoff run signoff/volute_lane.toml --record` gives SIGNOFF PASS (27 checks pass, 7 not applicable): static drop 0.189% on VDD and 0.227% on VSS against 0.3%, setup +8.415 ps at SS, hold +3.026 ps, worst slew 0.2882 ns against 0.32 ns. The lane of record before these two runs,
 run 437cea2a (the lane RTL of commit 793b92d), had SIGNOFF PASS (runs/lane_signoff.rst).
 
