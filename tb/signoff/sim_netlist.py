@@ -19,6 +19,12 @@ MACRO_MODELS = [ROOT / "rtl" / "models" / name for name in (
 # Cells without signal pins, simulated as empty modules
 PHYSICAL_CELLS = re.compile(r"^(TAPCELL|FILLER|FILLERxp5|DECAP)\w*_ASAP7_75t_\w+$")
 
+# Clock gates of every size and threshold voltage: the kit gives each the same latch and AND
+# (a clock_gating_integrated_cell with the statetable "CLK ENA SE"), so each is simulated by
+# the ICGx1_ASAP7_75t_R model. The top's tree makes a gate that drives two registers or more
+# an ICGx4_ASAP7_75t_R.
+CLOCK_GATES = re.compile(r"^ICGx\w+_ASAP7_75t_(R|L|SL)$")
+
 INSTANCE_START = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*)$")
 PIN = re.compile(r"\.(\w+)\(\s*([^()]*?)\s*\)")
 
@@ -169,6 +175,7 @@ def model_files(work, netlists, more_sources=()):
     known = defined_modules(sources + list(more_sources))
     known.update(netlist.module for netlist in netlists)
     physical = []
+    gates = []
     missing = []
     for netlist in netlists:
         for master in netlist.masters():
@@ -176,6 +183,8 @@ def model_files(work, netlists, more_sources=()):
                 continue
             if PHYSICAL_CELLS.match(master):
                 physical.append(master)
+            elif CLOCK_GATES.match(master):
+                gates.append(master)
             else:
                 missing.append(master)
     if missing:
@@ -185,7 +194,14 @@ def model_files(work, netlists, more_sources=()):
         handle.write("// Empty models of cells without signal pins, written by tb/signoff/sim_netlist.py\n")
         for master in sorted(set(physical)):
             handle.write(f"module {master} ();\nendmodule\n")
-    return sources + [empty]
+    sized = work / "clock_gates.v"
+    with open(sized, "w") as handle:
+        handle.write("// Clock gates of other sizes as the ICGx1_ASAP7_75t_R model, written by tb/signoff/sim_netlist.py\n")
+        for master in sorted(set(gates)):
+            handle.write(f"module {master} (CLK, ENA, SE, GCLK);\n  input CLK;\n  input ENA;\n  input SE;\n"
+                         "  output GCLK;\n\n  ICGx1_ASAP7_75t_R gate (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));\n"
+                         "endmodule\n")
+    return sources + [empty, sized]
 
 
 def run_logged(command, log, timeout, echo=(), cwd=None):
