@@ -116,3 +116,6 @@ foreach lane {0 1 2 3} {
 
 # The power handshake ports lose placement's buffers (pm_unbuffer.tcl).
 source $::env(VOLUTE_ROOT)/flow/top/pm_unbuffer.tcl
+
+# The clamp gates' enable net is built again as a tree (clamp_tree.tcl).
+source $::env(VOLUTE_ROOT)/flow/top/clamp_tree.tcl
