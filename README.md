@@ -62,14 +62,23 @@ commit 1e935f8 (run 43a5415e), placed on the final views of the lane run before 
   repair (`flow/top/pm_unbuffer.tcl`), clocks `u_power.clamp_open` from a buffer of its own about 150 ps up
   its tree (`flow/top/cts_clamp.tcl`), and routes the nets of gated trees without the non-default rule.
   From the same global placement the tree then met setup (+1.72 ps) and hold (+10.00 ps) after its repair,
-  and global routing converged after 15 extra iterations with no overflow (872,192 um); the repair after global routing was still running when these figures were written, so that stage has no timing figure
+  and global routing converged after 15 extra iterations with no overflow (872,192 um); the repair after
+  it started from -853 ps at u_merge's beat registers, fed from `u_power.clamp_open` through the lanes'
+  clamps, and was stopped at -330.7 ps.
 - Moving the handshake registers to their north ports as well drew the ungated registers' tree to them,
   and hold missed by 88.1 ps after the repair; that move was dropped.
 
 Earlier, the top RTL of commit 37f2fde placed at +2.2 ps and, with the final lane, passed the four-state
 reset simulation in 3 of 3 orders and the power-down simulation (473 of 473 lines) on its placed netlist.
-No top of the present flow has been routed in detail, and the top's stages have not run on the views of
-the lane above.
+The stage runner then took the same top RTL through placement, the tree and global routing on the views
+of the lane above (runs/top_routing.rst, run 43a5415e on the views of lane run 179ae00e). On the flow
+of commit e4a6b25 the repair after global routing started from -455.0 ps and stopped with signal 11 in
+the detailed router's pin access. Commit 18e7b39 builds the clamp gates' enable net as a tree of group
+and lane buffers before placement's repair: placement +5.66 ps, the tree +0.64 ps setup and +10.01 ps
+hold, global routing with no overflow after 17 extra iterations (859,175 um), and the repair after it
+ended at -121.4 ps setup on 19 endpoints (TNS -376.8 ps), all at the clock gates of `u_ingest`'s port
+queue fed from `u_power.clamp_open` through an upper lane's `in_ready` clamp, and +7.29 ps hold at FF.
+No top of the present flow has been routed in detail.
 
 The last tops taken through the layout carry the frozen top RTL. Run 1fc4f302 was routed in detail to
 23 violations and had the top's first whole `signoff run` (SIGNOFF FAIL, 20 checks passing), and run

@@ -33,7 +33,9 @@ routing. Every figure rests on typical-only SRAM views and is an estimate. Lane 
 | lane | 179ae00e, margins obstructed before global routing (commit 91b9849) | GDS, views and a whole sign-off run with --record: SIGNOFF OPEN, 26 checks pass, ir open (0.306% on VSS against 0.3%, signoff/pending) | +0.50 after the tree, -0.87 routed globally, +4.6 final | 0 final | +6.04 after the tree, +3.2 FF final | 0 | 0 by the router (five iterations, 1 h 23 min on eight threads); sign-off routing, DRC and LVS pass | 56,349 after global routing (54,624 logic cells by sign-off's count) | 10,382 um2 design, 60% | lane_routing.rst |
 | lane | 179ae00e, rows under the halos blocked (commit c6a5957) | GDS, views and two whole sign-off runs with --record (the first failed ir on its stale pending row alone; the second: SIGNOFF PASS, 27 checks pass, drop 0.227% on VSS) | -41.67 placed, +0.37 after the tree, +1.07 routed globally, +8.4 final | -8,410 placed, 0 final | +6.00 after the tree, +3.0 FF final | 0 | 0 by the router (five iterations, 1 h 29 min on eight threads); sign-off routing, DRC and LVS pass | 54,624 logic cells by sign-off's count | 8,838.5 um2 cells | lane_routing.rst |
 | top | 43a5415e on the views of lane 179ae00e (margins obstructed), flow of commit baa3d21 | global routing (no overflow after 30 extra iterations); its repair stopped with GRT-0183 | +13.0 placed, -56.2 after the tree | not kept | +10.00 after the tree | 0 | not routed | not kept | | top_routing.rst |
-| top | the same placement, flow of commit e4a6b25 | global routing (no overflow after 15 extra iterations, 872,192 um); its repair unfinished | +13.05 placed, +1.72 after the tree | 0 after the tree | +10.00 after the tree | 0 | not routed | not kept | | top_routing.rst |
+| top | the same placement, flow of commit e4a6b25 | global routing (no overflow after 15 extra iterations, 872,192 um); its setup repair started from -853.1 and was stopped at -330.7 | +13.05 placed, +1.72 after the tree | 0 after the tree | +10.00 after the tree | 0 | not routed | not kept | | top_routing.rst |
+| top | 43a5415e on the views of lane 179ae00e (rows under the halos blocked, commit c6a5957), flow of commit e4a6b25, stage runner | global routing (no overflow after 26 extra iterations, 888,928 um); its setup repair stopped with signal 11 in the detailed router's pin access | +5.66 placed, -7.28 after the tree, -455.0 on the global routes before the setup repair, -116.9 at its 160th iteration | -66,328 before the setup repair | +10.00 after the tree | 0 | not routed | not kept | | top_routing.rst |
+| top | the same, clamp enable tree (commit 18e7b39), stage runner | global routing stamped (no overflow after 17 extra iterations, 859,175 um); detailed routing started | +5.66 placed, +0.64 after the tree, -275.1 on the global routes before the setup repair, -121.4 after it (19 endpoints, all at u_ingest's port queue clock gates) | -376.8 routed globally | +10.01 after the tree, +7.29 routed globally | 0 | not run | not kept | | top_routing.rst |
 | top | 222674a0 | clock tree; global routing stopped with 34 to 68 gcells over | +72.4 placed, +2.2 after the tree | 0 | +10.0 | 34 to 68 gcells | not run | 43,850 after the tree | 7,581 um2 cells | top_routing.rst |
 | top | 1fc4f302 | global routing; detailed routing stopped in iteration 1; tree built again after a scan fault | +54.1 placed, +9.0 after the tree, +1.8 routed globally | 0 | +10.0 | 0 (1,722 gcells with the staging SRAMs low, reverted) | 26,497 after iteration 0 | 53,007 at global routing | 8,084 um2 cells | top_routing.rst |
 | top | 1fc4f302, rebuilt tree | detailed routing finished (30 violations, 6 h 19 min); routed setup -107.5 through the scan port buffers; then global routing again with the port buffer fix and a 25% slew margin, detailed routing under way | -28.7 routed globally, -107.5 routed; -23.7 routed globally again, one corner a session | -237.5 routed globally again | -31.5 routed (both corners in a session); -5.2 FF routed globally again | 0 | 30 | 52,033 at global routing again | | top_routing.rst |
