@@ -57,7 +57,7 @@ Top runs 3 to 5 read a lane LEF written from the lane's placed database and a Li
 port budgets, both in the build folder, so their slack leaves out paths inside the lanes.
 
 The layout pictures are runs/volute_rtx_place.png (top run f8ae468f; grey: SRAMs, green: the four lanes,
-blue: logic, orange: flops), runs/volute_rtx_cts.png (top run 1fc4f302 after its tree), runs/volute_rtx_final.png (the final stage's routing view of top run 1fc4f302 with the swaps alone, build folder top-p1, reduced in size), runs/volute_rtx_f0a3039e_final.png (the same view of top run f0a3039e on the tree builder's one tree, routed with 3,137 violations),
+blue: logic, orange: flops), runs/volute_rtx_43a5415e_grt.png (top run 43a5415e with the clamp enable tree after global routing and its repair, on the views of lane run 179ae00e), runs/volute_rtx_cts.png (top run 1fc4f302 after its tree), runs/volute_rtx_final.png (the final stage's routing view of top run 1fc4f302 with the swaps alone, build folder top-p1, reduced in size), runs/volute_rtx_f0a3039e_final.png (the same view of top run f0a3039e on the tree builder's one tree, routed with 3,137 violations),
 runs/volute_lane_place.png (lane run b130d041) and runs/volute_lane_route.png
 (lane run cf80a464 at global routing), drawn by scripts/layout_png.py, and runs/volute_lane_final.png, the
 final stage's routing view of the lane of record (run 437cea2a, commit cd1cff1), reduced in size, and runs/volute_lane_179ae00e_final.png the same view of lane run 179ae00e with the rows under the halos blocked (commit c6a5957). runs/signoff.csv holds the figures
