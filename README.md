@@ -78,7 +78,9 @@ and lane buffers before placement's repair: placement +5.66 ps, the tree +0.64 p
 hold, global routing with no overflow after 17 extra iterations (859,175 um), and the repair after it
 ended at -121.4 ps setup on 19 endpoints (TNS -376.8 ps), all at the clock gates of `u_ingest`'s port
 queue fed from `u_power.clamp_open` through an upper lane's `in_ready` clamp, and +7.29 ps hold at FF.
-No top of the present flow has been routed in detail.
+Its detailed routing ended with 1,145 violations after nine iterations (1 h 24 min on fourteen threads);
+the stages after it (repairs on the routed database, fill, GDS) and the top's `signoff run` have not
+run.
 
 The last tops taken through the layout carry the frozen top RTL. Run 1fc4f302 was routed in detail to
 23 violations and had the top's first whole `signoff run` (SIGNOFF FAIL, 20 checks passing), and run
@@ -121,7 +123,7 @@ Each figure comes from the run or commit named in its last column.
 | top WNS and hold at global routing, SS and FF | 0 at sign-off | -34.8 ps setup on 7 endpoints after the repair (from -310.8 ps on 998), +6.4 ps hold at FF, 55 minutes; on the tree builder's one tree +0.311 ps setup and -68.9 ps hold (RSZ-0064) in 4 h 30 min | top f0a3039e, commit a256782 (the one tree: commit 98b612d) |
 | detailed routing violations, lane | 0 | 0 after five iterations (1 h 29 min on eight threads); sign-off routing, DRC and LVS pass | lane 179ae00e, commit c6a5957 |
 | slew at every pin, lane | at most 0.32 ns | none over at SS, TT and FF (worst 0.2882 ns at SS) | lane 179ae00e, commit c6a5957 |
-| detailed routing, top | finished | 3,137 violations after nine iterations (38,271 after iteration 0), 2 h 45 min on fourteen threads, on the tree builder's one tree; extracted -65.2 ps setup, -51.8 ps hold, 168 pins over the slew limit; -7.88 ps and -38.42 ps after the threshold-voltage swaps. The east's own tree is not yet routed in detail | top f0a3039e, commit 98b612d |
+| detailed routing, top | finished | 1,145 violations after nine iterations (34,073 after iteration 0), 1 h 24 min on fourteen threads; timing on the extracted wires not yet read. The run before on the frozen RTL's flat netlist (f0a3039e, commit 98b612d) had 3,137 | top 43a5415e with the clamp enable tree, commit 18e7b39 |
 | whole sign-off of the lane | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed, 7 not applicable; the run before, with the rows under the halos open, read 0.306% drop on VSS | lane 179ae00e, commit c6a5957 (runs/signoff.csv) |
 | whole sign-off of the top | SIGNOFF PASS | SIGNOFF FAIL, 23 checks pass (equivalence, RTL comparison, gate-level simulation, power, drop, parasitics, macros, port skew); setup -33.9 ps at SS, hold -38.4 ps at FF, clock-pin slew 155.5 ps at TT (78 pins), 104 slew pins, 101 LVS shorts and the routing and DRC markers of an unfinished detailed routing, no record row (signoff/pending) | top f0a3039e on the one tree, routed with 3,137 violations and swaps alone, commit a256782's final stage |
 | lane utilization and aspect | 54%, at most 1.6:1 | 55.32% at the floorplan (over the 1.0 point that scripts/check_floorplan.py allows, a listed miss in signoff/pending), core fixed at 105.30 x 163.35 um (1.55:1), 60% by the flow | lane 179ae00e; CI placement, commit 1e935f8 |

@@ -35,7 +35,7 @@ routing. Every figure rests on typical-only SRAM views and is an estimate. Lane 
 | top | 43a5415e on the views of lane 179ae00e (margins obstructed), flow of commit baa3d21 | global routing (no overflow after 30 extra iterations); its repair stopped with GRT-0183 | +13.0 placed, -56.2 after the tree | not kept | +10.00 after the tree | 0 | not routed | not kept | | top_routing.rst |
 | top | the same placement, flow of commit e4a6b25 | global routing (no overflow after 15 extra iterations, 872,192 um); its setup repair started from -853.1 and was stopped at -330.7 | +13.05 placed, +1.72 after the tree | 0 after the tree | +10.00 after the tree | 0 | not routed | not kept | | top_routing.rst |
 | top | 43a5415e on the views of lane 179ae00e (rows under the halos blocked, commit c6a5957), flow of commit e4a6b25, stage runner | global routing (no overflow after 26 extra iterations, 888,928 um); its setup repair stopped with signal 11 in the detailed router's pin access | +5.66 placed, -7.28 after the tree, -455.0 on the global routes before the setup repair, -116.9 at its 160th iteration | -66,328 before the setup repair | +10.00 after the tree | 0 | not routed | not kept | | top_routing.rst |
-| top | the same, clamp enable tree (commit 18e7b39), stage runner | global routing stamped (no overflow after 17 extra iterations, 859,175 um); detailed routing started | +5.66 placed, +0.64 after the tree, -275.1 on the global routes before the setup repair, -121.4 after it (19 endpoints, all at u_ingest's port queue clock gates) | -376.8 routed globally | +10.01 after the tree, +7.29 routed globally | 0 | not run | not kept | | top_routing.rst |
+| top | the same, clamp enable tree (commit 18e7b39), stage runner | global routing (no overflow after 17 extra iterations, 859,175 um) and detailed routing stamped: 1,145 violations after nine iterations, 1 h 24 min on fourteen threads | +5.66 placed, +0.64 after the tree, -275.1 on the global routes before the setup repair, -121.4 after it (19 endpoints, all at u_ingest's port queue clock gates) | -376.8 routed globally | +10.01 after the tree, +7.29 routed globally | 0 | 1,145 by the router | not kept | | top_routing.rst |
 | top | 222674a0 | clock tree; global routing stopped with 34 to 68 gcells over | +72.4 placed, +2.2 after the tree | 0 | +10.0 | 34 to 68 gcells | not run | 43,850 after the tree | 7,581 um2 cells | top_routing.rst |
 | top | 1fc4f302 | global routing; detailed routing stopped in iteration 1; tree built again after a scan fault | +54.1 placed, +9.0 after the tree, +1.8 routed globally | 0 | +10.0 | 0 (1,722 gcells with the staging SRAMs low, reverted) | 26,497 after iteration 0 | 53,007 at global routing | 8,084 um2 cells | top_routing.rst |
 | top | 1fc4f302, rebuilt tree | detailed routing finished (30 violations, 6 h 19 min); routed setup -107.5 through the scan port buffers; then global routing again with the port buffer fix and a 25% slew margin, detailed routing under way | -28.7 routed globally, -107.5 routed; -23.7 routed globally again, one corner a session | -237.5 routed globally again | -31.5 routed (both corners in a session); -5.2 FF routed globally again | 0 | 30 | 52,033 at global routing again | | top_routing.rst |
