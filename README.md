@@ -10,9 +10,15 @@ The host sets the block up over APB. The design has 24 SRAM macros (ASAP7 FakeRA
 
 ## Status
 
-The design is not signed off. The lane is laid out for the present RTL and its whole `signoff run` gives
-SIGNOFF PASS; the top is not laid out for the present RTL. The figures below come from commit
-1e935f8 (RTL and bench) and, for the lane's layout, commit c6a5957, unless their row names another run.
+The design is not signed off. The top's layout of the present RTL has not finished: no top layout of the
+top RTL of commit 1e935f8 has reached GDS, and no top has ever given SIGNOFF PASS. The last top layout
+that finished is run f0a3039e, of the frozen top RTL (unchanged since commit bda0064): routed in detail
+with 3,137 violations, filled, written to GDS and judged by a whole `signoff run` (SIGNOFF FAIL). The
+lane is laid out for the present RTL and its whole `signoff run` gives SIGNOFF PASS. No ECO script or
+metal-change patch has been retired: each script of the repairs on the routed database
+(`flow/common/eco_*.tcl`, `flow/common/access_retry.tcl`) is a stage of the present flow
+(`flow/stages.toml`). The figures below come from commit 1e935f8 (RTL and bench) and, for the lane's
+layout, commit c6a5957, unless their row names another run.
 
 RTL freeze was declared at commit bda0064. Two sets of RTL changes followed, each for a fault that a
 testbench run found and each with that run: commit 793b92d (the lane ends a packet that is shorter than
