@@ -557,5 +557,5 @@ reduced in size.
 
 The lane's stages of this run were stamped by the stage runner. The slew repair's stamp records
 ``ECO_SLEW_TARGET=300``, which ``make signoff`` gives that stage alone (``STAGE_VARS_lane-eco-slew`` in
-flow/signoff.mk, commit after 45c98a9), so ``make signoff-stages`` lists every lane stage of this run as up
+flow/signoff.mk, commit 146d5d0), so ``make signoff-stages`` lists every lane stage of this run as up
 to date.
