@@ -559,3 +559,16 @@ The lane's stages of this run were stamped by the stage runner. The slew repair'
 ``ECO_SLEW_TARGET=300``, which ``make signoff`` gives that stage alone (``STAGE_VARS_lane-eco-slew`` in
 flow/signoff.mk, commit 146d5d0), so ``make signoff-stages`` lists every lane stage of this run as up
 to date.
+
+Run 179ae00e built again on an empty build folder
+-------------------------------------------------
+
+On a build machine with an empty build folder, the stage runner took the lane of commit c6a5957 from
+synthesis to its views again (``lane-place`` to ``lane-abstract``, the stage variables of ``make
+signoff``). Synthesis gave the same database (run name 179ae00e), and each stage read as above:
+-41.67 ps at SS after placement; detailed routing 24,740, 4,494, 3,836, 190, 25 and 0 violations;
+no routing violation to repair; setup +8.41 ps at SS and hold +3.03 ps at FF after the swaps; the
+final report +8.4 ps setup at SS and +3.0 ps hold at FF; register clock arrival 253.0 ps on average
+(231.7 to 275.9 ps) in the abstract. The chain took 5 h 6 min (15:01 to 20:07 UTC), detailed routing
+2 h 53 min of it on eight threads, against 1 h 29 min on the machine of the runs above. The lane's whole
+``signoff run`` was not repeated on this build.
