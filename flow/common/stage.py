@@ -109,7 +109,7 @@ class Manifest:
                 raise StageError(f"{path}: stage without a name or named twice ({name})")
             if level_of(name) not in work:
                 raise StageError(f"{path}: stage {name} belongs to no known level")
-            unknown = set(stage) - {"name", "after", "files", "rest", "clean", "outputs"}
+            unknown = set(stage) - {"name", "after", "files", "rest", "unread", "clean", "outputs"}
             if unknown:
                 raise StageError(f"{path}: stage {name} has unknown keys {sorted(unknown)}")
             if not stage.get("outputs"):
@@ -130,8 +130,14 @@ class Manifest:
         own = set()
         for entry in stage.get("files", []):
             own.update(files_under(entry))
+        unread = set()
+        for entry in stage.get("unread", []):
+            found = files_under(entry)
+            if not found:
+                raise StageError(f"stage {name}: unread entry {entry} names no file")
+            unread.update(found)
         for entry in stage.get("rest", []):
-            own.update(f for f in files_under(entry) if f not in claimed)
+            own.update(f for f in files_under(entry) if f not in claimed and f not in unread)
         return sorted(own - self.ignore)
 
     def clean(self, name):
