@@ -65,15 +65,16 @@ You will find one log for each part, and a summary of every part's verdict, time
 
 Each flow stage runs through ``flow/common/stage.py``, which runs it only when the content of its
 inputs has changed since it last ended. ``flow/stages.toml`` names each stage's files; a level's first
-stage also takes every file under the level's folders that no later stage names. A stage's key is a
-SHA-256 over those files, the outputs of the stages before it, the versions of OpenROAD, Yosys and
-`signoff`, the flow's own scripts and the make variables given on the command line. When a stage ends
-it writes the key and its outputs' SHA-256 to ``stamps/STAGE.json`` in the level's build folder. A
-stage whose stamp holds the same key, and whose outputs still have the content recorded there, is not
-run. Otherwise its stamp goes, placement first removes the results of synthesis, floorplan and
-placement (the flow's own make decides by file dates), and the stage runs. A build folder kept from
-an earlier checkout therefore resumes at the first stage whose inputs differ, and the top's stages
-that take hours (global routing with its repairs, detailed routing) can end in separate runs of
+stage also takes every file under the level's folders that no later stage names, except those that it
+lists as read by the other level only (``eco_repair.tcl`` for the lane, ``eco_slew.tcl`` for the top).
+A stage's key is a SHA-256 over those files, the outputs of the stages before it, the versions of
+OpenROAD, Yosys and `signoff`, the flow's own scripts and the make variables given on the command line.
+When a stage ends it writes the key and its outputs' SHA-256 to ``stamps/STAGE.json`` in the level's
+build folder. A stage whose stamp holds the same key, and whose outputs still have the content recorded
+there, is not run. Otherwise its stamp goes, placement first removes the results of synthesis,
+floorplan and placement (the flow's own make decides by file dates), and the stage runs. A build folder
+kept from an earlier checkout therefore resumes at the first stage whose inputs differ, and the top's
+stages that take hours (global routing with its repairs, detailed routing) can end in separate runs of
 ``make signoff``. ``make signoff-stages`` lists each stage as up to date, to run, or waiting for an
 earlier stage. In an empty build folder every stage is built.
 
