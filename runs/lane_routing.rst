@@ -572,3 +572,42 @@ final report +8.4 ps setup at SS and +3.0 ps hold at FF; register clock arrival 
 (231.7 to 275.9 ps) in the abstract. The chain took 5 h 6 min (15:01 to 20:07 UTC), detailed routing
 2 h 53 min of it on eight threads, against 1 h 29 min on the machine of the runs above. The lane's whole
 ``signoff run`` was not repeated on this build.
+
+On a second build machine with an empty build folder, the same chain (flow of commit 54f0fce, whose
+stage keys leave out ``eco_repair.tcl`` at the lane) gave the same synthesis database (179ae00e) and
+the same figures at every stage: detailed routing 24,740, 4,494, 3,836, 190, 25 and 0 violations in
+1 h 27 min on eight threads, +8.4 ps setup at SS and +3.0 ps hold at FF by the final report, register
+clock arrival 253.0 ps on average. The chain took 2 h 35 min (22:26 to 01:01 UTC). The lane's whole
+``signoff run signoff/volute_lane.toml`` (four cores, not recorded) then gave SIGNOFF PASS: 28 checks
+pass, 6 not applicable, setup +8.415 ps, hold +3.026 ps, the same figures as its record row.
+
+Detailed routing again on the routed database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+To find why the router of a repair stops with ``DRT-1231`` on pins that the repair did not touch, the
+lane's ``5_2_route_eco.odb`` of this build (no routing violation) was routed again with nothing
+changed, one iteration on three threads, in a folder of its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - probe
+     - result
+   * - pin access computed again
+     - ``DRT-1231`` at ``u_program.u_stack.g_frame[0].below[3]``'s scan enable at 30% of iteration 0
+       (175 violations by then), the pin that stopped the slew repair at 288 ps
+   * - the database's access points (``-no_pin_access``)
+     - the same error on the same pin at 30%
+   * - as above, that pin's net (``net9763``, 66 pins) unrouted first
+     - ``DRT-1231`` at ``u_ingress.g_header[3].entry[79]``'s scan enable at 60% (320 violations)
+   * - as above, the 307 nets on scan enable pins of ``SDFHx1`` unrouted first
+     - no error; iteration 0 ended with 6,526 violations in 39 minutes
+
+So the error needs no change to the database: it comes from routing a net that already has wires
+again. The pin's only access point in the database lies at x 15.957 um, on its M1 at the east end of
+the cell's M2 bar (``SDFHx1``'s SE, M2 from 0.211 to 1.229 um of the cell); the gcell line at x 15.960
+um, where a tile of iteration 0 begins, leaves 32 nm of the pin's M1 and 11 nm of its M2 in the tile to
+the east, which holds no access point of it. ``SDFHx1``'s D and SI pins also carry an M2 bar; the top's
+repair of run 1fc4f302 stopped on a D pin (runs/top_routing.rst), whose cell was not read here. 4,708 signal pins of this database have their
+access point 3 nm from a gcell line. Unrouting the nets of such pins beforehand cleared the error in
+iteration 0 but left 6,526 violations, so it is not a mend; none is chosen yet.
