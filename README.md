@@ -17,7 +17,11 @@ with 3,137 violations, filled, written to GDS and judged by a whole `signoff run
 lane is laid out for the present RTL and its whole `signoff run` gives SIGNOFF PASS. No ECO script or
 metal-change patch has been retired: each script of the repairs on the routed database
 (`flow/common/eco_*.tcl`, `flow/common/access_retry.tcl`) is a stage of the present flow
-(`flow/stages.toml`). The figures below come from commit 1e935f8 (RTL and bench) and, for the lane's
+(`flow/stages.toml`). Built again on an empty build folder with the flow of commit 54f0fce, the lane
+gave the same figures and SIGNOFF PASS again, and the top of run 43a5415e gave the same figures through
+global routing and the first seven iterations of detailed routing, which had not ended when these
+figures were written; a reroute of the lane's routed database with nothing changed stops with
+`DRT-1231`, the error that stopped the top's repairs before (runs/lane_routing.rst). The figures below come from commit 1e935f8 (RTL and bench) and, for the lane's
 layout, commit c6a5957, unless their row names another run.
 
 RTL freeze was declared at commit bda0064. Two sets of RTL changes followed, each for a fault that a
