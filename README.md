@@ -19,8 +19,9 @@ metal-change patch has been retired: each script of the repairs on the routed da
 (`flow/common/eco_*.tcl`, `flow/common/access_retry.tcl`) is a stage of the present flow
 (`flow/stages.toml`). Built again on an empty build folder with the flow of commit 54f0fce, the lane
 gave the same figures and SIGNOFF PASS again, and the top of run 43a5415e gave the same figures through
-global routing and the first seven iterations of detailed routing, which had not ended when these
-figures were written; a reroute of the lane's routed database with nothing changed stops with
+detailed routing (1,145 violations after nine iterations) and the stage of the scripted repair of
+routing violations, which left all 1,145; the stages from the repair on the routed database on have not
+run on this build; a reroute of the lane's routed database with nothing changed stops with
 `DRT-1231`, the error that stopped the top's repairs before (runs/lane_routing.rst). The figures below come from commit 1e935f8 (RTL and bench) and, for the lane's
 layout, commit c6a5957, unless their row names another run.
 
