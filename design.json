@@ -72,7 +72,7 @@
     "plusargs": [
       "+test=workload",
       "+test=mixed,nullable",
-      "+test=strings,short",
+      "+test=strings,short,straddle",
       "+test=errors,power",
       "+test=descriptors,reset_apb",
       "+test=reset_core,reset_min,stress +seed=1",

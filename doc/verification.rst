@@ -170,7 +170,7 @@ takes at most twelve runs, and these are the twelve:
 
 * ``+test=workload``
 * ``+test=mixed,nullable``
-* ``+test=strings,short``
+* ``+test=strings,short,straddle``
 * ``+test=errors,power``
 * ``+test=descriptors,reset_apb``
 * ``+test=reset_core,reset_min,stress +seed=1``
@@ -300,6 +300,12 @@ takes at most twelve runs, and these are the twelve:
      - R7, F1, `short`
      - all checks, and each cut packet's status line with `LENGTH` and the records and bytes that the model
        decodes from the bytes that the packet holds
+   * - `straddle`
+     - 48 blocks at full rate, in groups of eight. Each lane first gets a block of 12 to 24 records whose last
+       field, a double, straddles the boundary into the block's last lane beat, and then a block whose payload
+       fits in one lane beat (see Window moves of two beats)
+     - `straddle`
+     - all checks
    * - `status_counts`
      - four int fields, so that every block writes one line to each of slots 0 to 3. Lane 0 slot 1 and
        lane 1 slot 3 get `LEFT` 0, and blocks 0 and 1 are sent. Once their lines with room have left and
@@ -480,6 +486,8 @@ twice the test's normal length.
      - 120
    * - ``short``
      - 30
+   * - ``straddle``
+     - 20
    * - ``status_counts``, ``write_capacity``, ``reset_start``
      - 60
    * - ``reset_read_race``
@@ -676,6 +684,38 @@ the 8 packets cut inside the marker got the status lines that the model gives. T
 on the cut beat as the interface document gives it, and the lane left that port unused. After the fix in
 `lane_ingress` the test passes, with all 48 status lines, and it is now one of the sign-off tests. It also
 covers the lines of the fix, which the tests before it never reached.
+
+Window moves of two beats
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``+test=straddle`` sends the `straddle` case. When a block's last field ends in the second beat of the lane's
+byte window and that beat is the block's last, the window leaves both beats at once, and the beat fetched
+ahead behind them becomes the first beat of the next block. The next block's end is then found by that
+beat's last flag. The case makes this happen in every lane with a beat fetched ahead that is itself a last
+beat. Its record is a long, a string of 0 to 2 letters and a double. Each lane gets six pairs: a block of
+12 to 24 records whose payload ends 1 to 7 bytes into its last lane beat, so that the last double starts
+in the beat before, and then a block of one record whose payload and header skip fit in one lane beat. The
+records are short, so the stream, sent without gaps, runs ahead of the lanes and each lane already holds
+the one-beat block's beat when the long block ends.
+
+The twelve runs before this case never moved the window by two beats with a fetched-ahead beat whose last
+flag differs from that of the first window beat: a count in `lane_window` of the RTL of commit 1e935f8
+found 192 moves by two beats in the twelve runs and none of these. The same count in the `straddle` run
+found 24 moves by two beats and all 24 of this kind, six in each lane. The count was kept in a copy of
+the RTL outside ``rtl/`` and is not part of the bench.
+
+A copy of that RTL in which such a move keeps the last flag of the first window beat instead of taking
+the fetched-ahead beat's (the assignment of `kept_last` from `beat_last` at index 2 left out) passes
+the twelve runs without `straddle` and fails ``+test=strings,short,straddle`` in `straddle`:
+
+.. code-block:: text
+
+   ERROR at 68.555 us (cycle 61706): irq is 1 with no held line and no block error
+   ERROR at 68.558 us (cycle 61708): lane 0 slot 0 line 4 (block 8): 64 bytes in 1 beats, expected 2
+
+With `LANE_COLUMNS` at 8 in `volute_lane` (the bench otherwise unchanged; the case's program uses two
+fixed-width slots and one string slot), the unchanged RTL passes ``+test=straddle`` and the copy with that
+assignment left out fails it with the same first error.
 
 Mutants
 ~~~~~~~

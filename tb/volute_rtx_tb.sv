@@ -1869,6 +1869,16 @@ module volute_rtx_tb;
       irq_allowed = 1'b0;
     endtask
 
+    // Blocks whose last field straddles a beat boundary into their last lane beat, each followed in its lane by a
+    // block of one lane beat; the stream runs without gaps, so the lane holds that beat when the long block ends
+    task automatic test_straddle();
+      load_case("straddle", 1'b0, 0);
+      bring_up(case_page, 1'b0, 1'b1);
+      start_traffic(beat_count, 0, 0);
+      wait_all("straddle");
+      check_end(block_offset + block_count, 32'h0);
+    endtask
+
     // irq follows the first block error; IRQ_STATUS holds each lane's error until cleared
     task automatic error_case_checks(string name);
       logic [31:0] data;
@@ -3424,6 +3434,7 @@ module volute_rtx_tb;
       "reset_min": return 180000;
       "stress": return 120000;
       "short": return 30000;
+      "straddle": return 20000;
       "status_counts": return 60000;
       "reset_read_race": return 100000;
       "string_rate": return 120000;
@@ -3504,6 +3515,7 @@ module volute_rtx_tb;
         "reset_min": tests.test_reset_min();
         "stress": tests.test_stress(seed);
         "short": tests.test_short();
+        "straddle": tests.test_straddle();
         "status_counts": tests.test_status_counts();
         "reset_read_race": tests.test_reset_read_race();
         "string_rate": tests.test_string_rate();

@@ -729,6 +729,48 @@ def case_rate_flag():
     return rate_groups("rate_flag", FLAGGED_SCHEMA, FLAGGED_LENGTHS, 18)
 
 
+STRADDLE_SCHEMA = {
+    "type": "record", "name": "Reading",
+    "fields": [{"name": "id", "type": "long"}, {"name": "label", "type": "string"}, {"name": "value", "type": "double"}],
+}
+
+
+def straddle_record(rng):
+    return {"id": rng.randint(-64, 63), "label": text(rng, 0, 2, 0.0), "value": rng.uniform(-1e6, 1e6)}
+
+
+def straddle_block(rng, encoder, count, accept):
+    """`count` records whose block meets `accept(payload bytes in the lane's first beat, payload bytes in its last
+    beat, payload bytes)`."""
+    while True:
+        records = [straddle_record(rng) for _ in range(count)]
+        payload = encoder.records(records)
+        header = len(long_bytes(len(records))) + len(long_bytes(len(payload)))
+        first = 16 - header % 16
+        if accept(first, (header + len(payload)) % 16 or 16, len(payload)):
+            return records
+
+
+def case_straddle():
+    """Groups of eight blocks: each lane first takes a block whose last field, a double, straddles the boundary
+    into the block's last lane beat (1 to 7 of its bytes there), and then a block whose payload fits in one
+    lane beat. The stream runs without gaps, so the lane has taken the one-beat block's beat in by the time
+    that the long block ends, and the window moves by two beats with that beat behind them."""
+    rng = random.Random(19)
+    builder = Builder([assemble(STRADDLE_SCHEMA, LANE_COLUMNS), None], 0)
+    encoder = Encoder(STRADDLE_SCHEMA)
+    for group in range(6):
+        for lane in range(LANES):
+            tail = 1 + (group * LANES + lane) % 7
+            records = straddle_block(rng, encoder, rng.randint(12, 24),
+                                     lambda first, last, size: size > first and last == tail)
+            builder.records_block(encoder, records)
+        for lane in range(LANES):
+            records = straddle_block(rng, encoder, 1, lambda first, last, size: size <= first)
+            builder.records_block(encoder, records)
+    return builder.finish("straddle")
+
+
 def main():
     global CASES
     arguments = [argument for argument in sys.argv[1:] if argument != "--check"]
@@ -782,6 +824,7 @@ GENERATORS = {
     "capacity": case_capacity,
     "rate_text": case_rate_text,
     "rate_flag": case_rate_flag,
+    "straddle": case_straddle,
 }
 
 if __name__ == "__main__":
