@@ -561,11 +561,12 @@ minute with two threads instead of many.
 Results
 -------
 
-The table gives the runs of the bench on the RTL, bench and cases of commit 1e935f8, made by
-``signoff run signoff/volute_rtx.toml --only lock,design,bench`` at commit de05c7a, whose RTL, bench and
-cases are the same. The lock and design checks passed, and the bench check passed all 16 of its items.
-The check ran several runs at a time, and the twelve took 55 s in all on a loaded machine. The same
-bench at the lane level (``signoff/volute_lane.toml``) passed its 15 items.
+The table gives the runs of the bench on the RTL of commit 1e935f8 (unchanged since) with the bench and
+cases of commit c9575b8, made by ``signoff run signoff/volute_rtx.toml --only lock,design,bench`` at that
+commit. The lock and design checks passed, and the bench check passed all 16 of its items. The check ran
+several runs at a time, and the twelve took 53 s in all. The same bench at the lane level
+(``signoff/volute_lane.toml``) passed its 15 items. Every run but the third gave the same cycles and
+figures as on the bench of commit de05c7a, which had no `straddle` case.
 
 .. list-table::
    :header-rows: 1
@@ -584,11 +585,11 @@ bench at the lane level (``signoff/volute_lane.toml``) passed its 15 items.
      - ingest stood still in `wide` after 164 beats, before a packet, so the busy check of `STATE` was made
        in its weaker form (`STATE` read 0x1F0). `nullable_fields_per_cycle` 3.6670, 2,234 cycles against a
        least time of 2,168 (limit 2,295), the column lines 2.014 cycles apart
-   * - ``+test=strings,short``
+   * - ``+test=strings,short,straddle``
      - pass
-     - 50,500
+     - 62,498
      - `string_bytes_per_cycle` 2.729 over 261 timed lines, widest wander 5 cycles. `frames`: 4 blocks
-       timed, widest wander 1 cycle
+       timed, widest wander 1 cycle. Without `straddle` (commit de05c7a) the run took 50,500 cycles
    * - ``+test=errors,power``
      - pass
      - 63,596
@@ -723,7 +724,9 @@ Mutants
 ``signoff run signoff/volute_rtx.toml --only mutants -j 3`` draws 30 mutants over all modules and 20 more
 in control logic. The bars are 85% and 70%. On the RTL and bench of commit 1e935f8 (run at commit
 de05c7a) the check caught 26 of 30 (86.7%) and 19 of 20 (95%), with survivors 8, 9, 10 and 14 over all
-modules and 103 in control logic. The table and the survivors discussed below were taken before the six
+modules and 103 in control logic. With the bench and cases of commit c9575b8 (the `straddle` case added),
+the same command, run at that commit, caught 26 of 30 (86.7%) and 19 of 20 (95%) again, with survivors of
+the same numbers and changes, in 1,183 s. The table and the survivors discussed below were taken before the six
 tests added last (`status_counts` to `reset_start`) and before the mends of the RTL that they test, when
 each of the twelve runs held one test. The first three rows below were taken on the RTL before the fix of finding F1 and with the
 eleven runs before ``short``, and the last with the twelve runs. Each survivor below was run again from a
@@ -859,8 +862,17 @@ mutated lane in all four places.
      - 27 of 30 (90%), pass
      - 17 of 20 (85%), pass
      - 615 s
+   * - the bench of commit c9575b8, with `straddle`
+     - ``build/signoff-only/lane-mutants``
+     - 27 of 30 (90%), pass
+     - 17 of 20 (85%), pass
+     - 782 s
 
-All four runs drew the same mutants, and the command proved mutant 13 equivalent in each. The last two
+All four runs drew the same mutants, and the command proved mutant 13 equivalent in each. The run with
+`straddle` proved mutant 13 equivalent as well. Its survivors are numbered 5, 6 and 25 over all modules and
+98, 100 and 105 in control logic. Their places and changes read like those of mutants 5, 6 and 26 and 97,
+99 and 104 below. The earlier runs' mutant lists were not kept, so the two draws were not compared mutant
+by mutant. The last two
 gave every mutant the same verdict and the same catching run. Their mutant check reports a failure all the
 same, because the project's list of pending items still holds a row for the lane's mutants and nothing
 under it fails any more.

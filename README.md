@@ -22,7 +22,7 @@ gave the same figures and SIGNOFF PASS again, and the top of run 43a5415e gave t
 detailed routing (1,145 violations after nine iterations) and the stage of the scripted repair of
 routing violations, which left all 1,145; the stages from the repair on the routed database on have not
 run on this build; a reroute of the lane's routed database with nothing changed stops with
-`DRT-1231`, the error that stopped the top's repairs before (runs/lane_routing.rst). The figures below come from commit 1e935f8 (RTL and bench) and, for the lane's
+`DRT-1231`, the error that stopped the top's repairs before (runs/lane_routing.rst). The figures below come from commit 1e935f8 (RTL), commit c9575b8 (bench and cases) and, for the lane's
 layout, commit c6a5957, unless their row names another run.
 
 RTL freeze was declared at commit bda0064. Two sets of RTL changes followed, each for a fault that a
@@ -49,7 +49,10 @@ are assertions in `rtx_merge`, evaluated in every run of the testbench, and not 
 testbench, which cannot reach inside the design. Every bench run passes at both levels, and coverage
 and the mutants pass at the top (doc/verification.rst). Known weaknesses of the tests are listed there,
 among them the thin margins of `string_rate` (1 and 2 cycles at 255 bytes) and the dependence of
-`status_counts` on how much the top buffers.
+`status_counts` on how much the top buffers. The `straddle` case (commit c9575b8, in the third run) moves
+the lane's byte window by two beats onto a fetched-ahead beat that is itself a block's last, which no run
+did before; a copy of the lane whose window keeps the wrong last flag in that move passed every run before
+and fails it (doc/verification.rst, Window moves of two beats). No RTL changed for it.
 
 The lane, run 179ae00e (the lane RTL of commit 9a8c3c4), was built again from synthesis by the stage
 runner with the part of each row under a macro's halo blocked (commit c6a5957): the core's M5 straps stop
@@ -115,12 +118,12 @@ Each figure comes from the run or commit named in its last column.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| fields per cycle, workload (`bench_fields_per_cycle`) | at least 3.95 | 3.9659 | bench, commit 1e935f8 |
-| bench runs passing | all, both levels | 12 of 12 (signoff bench 16 of 16 items at the top, 15 of 15 at the lane level) | bench, commit 1e935f8 |
-| nullable records, cycles | at most 1.04 x least + 40 = 2,295 | 2,234 | bench, commit 1e935f8 |
-| mutants caught at the top, all modules and control logic | 85% and 70% | 86.7% (26 of 30) and 95% (19 of 20) | mutants, commit 1e935f8 |
-| mutants caught at the lane level, all modules and control logic | 85% and 70% | 90% (27 of 30) and 85% (17 of 20) | lane sign-off, commit 1e935f8 |
-| line and branch coverage | 90% each | lane 98.66% and 98.37%, top 99.10% and 98.69% | signoff coverage, commit 1e935f8 |
+| fields per cycle, workload (`bench_fields_per_cycle`) | at least 3.95 | 3.9659 | bench, commit c9575b8 |
+| bench runs passing | all, both levels | 12 of 12 (signoff bench 16 of 16 items at the top, 15 of 15 at the lane level) | bench, commit c9575b8 |
+| nullable records, cycles | at most 1.04 x least + 40 = 2,295 | 2,234 | bench, commit c9575b8 |
+| mutants caught at the top, all modules and control logic | 85% and 70% | 86.7% (26 of 30) and 95% (19 of 20) | mutants, commit c9575b8 |
+| mutants caught at the lane level, all modules and control logic | 85% and 70% | 90% (27 of 30) and 85% (17 of 20) | lane mutants, commit c9575b8 |
+| line and branch coverage | 90% each | lane 98.66% and 98.37%, top 99.10% and 98.69% | signoff coverage, commit c9575b8 |
 | lane instances | about 24,000 (ceiling 48,000, synthesis up to 72,000) | 54,624 logic cells by sign-off's count | lane 179ae00e, commit c6a5957 |
 | top instances, own logic | about 13,000 (ceiling 26,000, synthesis up to 39,000) | 41,694 placed with the top RTL of commit 1e935f8 (41,773 with 5,084 physical cells in run f0a3039e, the frozen top RTL) | top 43a5415e; f0a3039e (flat synthesis) |
 | lane WNS at placement, SS | no worse than -55 ps | -41.67 ps | lane 179ae00e, commit c6a5957 |
