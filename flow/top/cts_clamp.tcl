@@ -12,6 +12,13 @@
 # TOP_CLAMP_ADVANCE_PS plus a buffer's allowance earlier, so that it is clocked about that much
 # before the other ungated registers. The hold repair that follows takes up what this costs at
 # the clamp's near loads.
+#
+# With 150 ps asked, top run 43a5415e on the views of lane run 179ae00e clocked the register
+# 187.3 ps before its leaf, and its repair on the global routes left 19 of the port queue's clock
+# gates at -121.4 ps, on the path through an upper lane's in_ready clamp (runs/top_routing.rst).
+# With 280 ps asked on the same placement, the register was clocked 284.1 ps before its leaf,
+# 96.8 ps earlier, and the tree met (+3.01 ps setup, +10.01 ps hold at FF, 2,531 hold buffers
+# against 1,853), so 280 ps is the default.
 
 proc top_clamp_arrival {pin} {
     estimate_parasitics -placement
@@ -22,7 +29,7 @@ proc top_clamp_arrival {pin} {
 
 proc top_advance_clamp_clock {clock_buffer} {
     set block [ord::get_db_block]
-    set advance [expr {[info exists ::env(TOP_CLAMP_ADVANCE_PS)] ? $::env(TOP_CLAMP_ADVANCE_PS) : 150.0}]
+    set advance [expr {[info exists ::env(TOP_CLAMP_ADVANCE_PS)] ? $::env(TOP_CLAMP_ADVANCE_PS) : 280.0}]
     # the buffer's own delay and its input wire, allowed for in choosing the net
     set allowance 50.0
     set found {}
