@@ -17,12 +17,14 @@ with 3,137 violations, filled, written to GDS and judged by a whole `signoff run
 lane is laid out for the present RTL and its whole `signoff run` gives SIGNOFF PASS. No ECO script or
 metal-change patch has been retired: each script of the repairs on the routed database
 (`flow/common/eco_*.tcl`, `flow/common/access_retry.tcl`) is a stage of the present flow
-(`flow/stages.toml`). Built again on an empty build folder with the flow of commit 54f0fce, the lane
-gave the same figures and SIGNOFF PASS again, and the top of run 43a5415e gave the same figures through
-detailed routing (1,145 violations after nine iterations) and the stage of the scripted repair of
-routing violations, which left all 1,145; the stages from the repair on the routed database on have not
-run on this build; a reroute of the lane's routed database with nothing changed stops with
-`DRT-1231`, the error that stopped the top's repairs before (runs/lane_routing.rst). The figures below come from commit 1e935f8 (RTL), commit c9575b8 (bench and cases) and, for the lane's
+(`flow/stages.toml`). Since commit 7d831a7 the top flow clocks the clamp enable register 280 ps early
+(150 ps before), and no top of that flow has been laid out on the lane's final views. The last top
+that reached detailed routing, run 43a5415e on the flow before it, left 1,145 violations after nine
+iterations, and its stages from the repair on the routed database on have not run. A trial of the
+present flow on the lane's tree views stopped in its repair on the global routes with `DPL-0036` (a
+long-wire buffer that the legalizer could not place), and wrote no database (runs/top_routing.rst).
+A reroute of the lane's routed database with nothing changed stops with `DRT-1231`, the error that
+stopped the top's repairs before (runs/lane_routing.rst). The figures below come from commit 1e935f8 (RTL), commit c9575b8 (bench and cases) and, for the lane's
 layout, commit c6a5957, unless their row names another run.
 
 RTL freeze was declared at commit bda0064. Two sets of RTL changes followed, each for a fault that a

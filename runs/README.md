@@ -52,6 +52,7 @@ routing. Every figure rests on typical-only SRAM views and is an estimate. Lane 
 | top | f0a3039e on a trial lane's tree views (flow of commit 37684c3) | tree; global routing ended with congestion (GRT-0116) after the repair's incremental routing, in 59 minutes | +4.2 placed, +1.01 after the tree | 0 | +10.00 after the tree, 2,511 hold buffers | GRT-0116 | not run | 44,935 | | top_routing.rst |
 | top | b5da62b2 (top RTL of commit 37f2fde), same views | tree; not routed | +2.2 placed, -520.4 after the tree on the pm_req and pm_pgood synchronizers (2 endpoints; input delay changed in commit a64e23f) | -525.3 after the tree | +10.01 after the tree, 3,478 hold buffers | not routed | not run | | | top_routing.rst |
 | top | 43a5415e (top RTL of commit 1e935f8), same views | tree; not routed | +0.57 placed, -317.9 after the tree on the pm_req and pm_pgood synchronizers (2 endpoints; input delay changed in commit a64e23f) | -609.3 after the tree | +10.01 after the tree, 3,477 hold buffers | not routed | not run | 41,694 placed | | top_routing.rst |
+| top | 43a5415e on the tree views of lane run 179ae00e, flow of commit 7d831a7 (clamp register 280 ps early) | tree; global routing; its slew repair stopped with DPL-0036, no database | -16.39 placed, +0.46 after the tree | -28.3 placed | +10.01 after the tree, 2,396 hold buffers | 0 (15 extra iterations, 864,378 um) | not routed | 51,242 legalized after the slew repair | | top_routing.rst |
 
 Top runs 3 to 5 read a lane LEF written from the lane's placed database and a Liberty view of the lane's
 port budgets, both in the build folder, so their slack leaves out paths inside the lanes.
