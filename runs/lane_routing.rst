@@ -611,3 +611,12 @@ the east, which holds no access point of it. ``SDFHx1``'s D and SI pins also car
 repair of run 1fc4f302 stopped on a D pin (runs/top_routing.rst), whose cell was not read here. 4,708 signal pins of this database have their
 access point 3 nm from a gcell line. Unrouting the nets of such pins beforehand cleared the error in
 iteration 0 but left 6,526 violations, so it is not a mend; none is chosen yet.
+
+On a third build machine with an empty build folder, the same chain (flow of commit 7d831a7, whose
+change lies in a top stage) gave the same synthesis database (179ae00e) and the same figures at
+every stage that it reached before these records were written: +0.37 ps setup and +6.00 ps hold after
+the tree; detailed routing 24,740, 4,494, 3,836, 190, 25 and 0 violations; setup +8.41 ps at SS and
+hold +3.03 ps at FF after the swaps. Detailed routing took 3 h 19 min on eight threads (18:09 to 21:28
+UTC), its first iteration 45 minutes, with a trial top's placement, tree and global routing on four
+threads beside it. The final stage was still running when these records were written; the views and
+the lane's whole ``signoff run`` have not run on this build.
