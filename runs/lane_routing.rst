@@ -614,9 +614,9 @@ iteration 0 but left 6,526 violations, so it is not a mend; none is chosen yet.
 
 On a third build machine with an empty build folder, the same chain (flow of commit 7d831a7, whose
 change lies in a top stage) gave the same synthesis database (179ae00e) and the same figures at
-every stage that it reached before these records were written: +0.37 ps setup and +6.00 ps hold after
-the tree; detailed routing 24,740, 4,494, 3,836, 190, 25 and 0 violations; setup +8.41 ps at SS and
-hold +3.03 ps at FF after the swaps. Detailed routing took 3 h 19 min on eight threads (18:09 to 21:28
-UTC), its first iteration 45 minutes, with a trial top's placement, tree and global routing on four
-threads beside it. The final stage was still running when these records were written; the views and
-the lane's whole ``signoff run`` have not run on this build.
+every stage: +0.37 ps setup and +6.00 ps hold after the tree; detailed routing 24,740, 4,494, 3,836,
+190, 25 and 0 violations; setup +8.41 ps at SS and hold +3.03 ps at FF after the swaps; the final
+report +8.4 ps setup at SS and +3.0 ps hold at FF; register clock arrival 253.0 ps on average (231.7
+to 275.9 ps) in the abstract. The chain took 5 h 30 min (16:26 to 21:56 UTC), detailed routing 3 h 19
+min of it on eight threads, its first iteration 45 minutes, with a trial top's placement, tree and
+global routing on four threads beside it. The lane's whole ``signoff run`` has not run on this build.
